@@ -1,0 +1,392 @@
+Pipit-LDPC specification
+========================
+
+Pipit-LDPC is the LDPC decoder cluster of the SSD controller's read path. One
+cluster serves eight flash channels. It takes the hard and reliability bits of
+quasi-cyclic LDPC codewords on a 256-bit stream, decodes each codeword in one
+of its engines with a tabu bit-flipping algorithm, and returns the corrected
+data with the codeword's tag and status on a 128-bit stream. A 32-bit APB3 port
+sets the decoding parameters and reads status and event counters.
+
+The design has two sign-off levels. The engine ``pipit_engine`` is hardened
+once and placed ``NUM_ENGINES`` times (eight) in the cluster top ``pipit_top``.
+The core clock ``clk`` runs at 800 MHz at the SS corner (0.63 V, 100 C). The
+APB clock ``pclk`` runs at 100 MHz and is asynchronous to ``clk``. The ports,
+registers and resets are specified in the interface specification.
+
+Code
+----
+
+The parity-check matrix H has 20 block rows and 150 block columns of 128 by
+128 circulants. A codeword has 19,200 bits, numbered ``128*j + k`` for bit
+``k`` of block column ``j``. Block columns 0 to 129 carry the 16,640 data bits.
+
+The block rows form four groups of five. Block column ``j`` meets exactly one
+block row of each group ``g``, namely row ``r = 5*g + (j mod 5)``, through a
+circulant with shift ``s[g][j]`` (0 to 127). Check bit ``i`` of that row
+contains bit ``(i + s[g][j]) mod 128`` of the column. Every column therefore
+has weight 4, and a block row recurs every fifth column.
+
+The shift table is listed in `Shift table`_. It was drawn by a seeded search
+that rejects any 4-cycle. Two columns share rows only when they are in the
+same residue class modulo 5, so the code is free of 4-cycles exactly when, for
+every residue class and every pair of groups ``g1 < g2``, the 30 differences
+``(s[g1][j] - s[g2][j]) mod 128`` are distinct. ``make girth`` checks this
+from the table.
+
+Each group of rows sums to the whole codeword, so at most 2,557 of the 2,560
+check rows are independent. The cluster does not encode. Test codewords are
+drawn from the null space of H by the reference model.
+
+Decoding algorithm
+------------------
+
+The decoder works on three planes of 19,200 bits: the hard bits ``h`` and
+reliability bits ``q`` from the channel, and the decisions ``d``. Each bit
+also has a 2-bit tabu stamp ``t``. The syndrome ``S`` has 2,560 bits, 128 for
+each block row. A codeword is decoded with the configuration that the engine
+copies when the codeword's syndrome pass starts (the *codeword configuration*).
+
+The configuration fields are the initial threshold ``T_init`` and the floor
+``T_min`` (0 to 7), the flip count ``F`` (0 to 65,535), the weak and strong
+weights ``w[0]`` and ``w[1]`` (0 to 3), the tabu tenure ``L`` (0 to 3) and the
+iteration limit ``N`` (0 to 63).
+
+For a 128-bit word ``x`` and a shift ``s``, the forward rotation is
+``rot(x, s)[k] = x[(k - s) mod 128]`` and the inverse rotation is
+``unrot(x, s)[i] = x[(i + s) mod 128]``.
+
+Syndrome pass
+~~~~~~~~~~~~~
+
+The syndrome pass visits columns 0 to 149 in order. For column ``j`` and each
+group ``g`` with row ``r``, it sets ``S[r] = S[r] xor unrot(h_j, s[g][j])``,
+where ``S[r]`` starts at zero for the first visit of the row (``j < 5``). It
+writes ``d_j = h_j`` and ``t_j = 0``.
+
+Iterations
+~~~~~~~~~~
+
+Iteration ``n`` (counted from 0) visits columns 0 to 149 in order with the
+threshold ``T_n``. The visit of column ``j`` computes, for each bit ``k``:
+
+.. code-block:: text
+
+   u[k]    = sum over g of rot(S[r_g], s[g][j])[k]          (0 to 4)
+   e[k]    = u[k] + w[q_j[k]] * (d_j[k] xor h_j[k])          (0 to 7)
+   cand[k] = (u[k] >= 1) and (t_j[k] == 0)
+   flip[k] = cand[k] and (e[k] >= T_n)
+
+It then updates the column and its four rows before the next column is
+visited:
+
+.. code-block:: text
+
+   d_j[k] = d_j[k] xor flip[k]
+   t_j[k] = L                if flip[k]
+            t_j[k] - 1       else if t_j[k] != 0
+            0                otherwise
+   S[r_g] = S[r_g] xor unrot(flip, s[g][j])     for each group g
+
+A later column therefore sees every flip of an earlier one. Note that a stamp
+counts down once per visit of its column, which is once per iteration, and
+that a tenure of 0 disables the tabu rule.
+
+Thresholds
+~~~~~~~~~~
+
+``T_0 = T_init``. For ``n >= 1``, ``T_n`` is derived from the candidate
+energies of a window of 150 column visits: the visits of columns 146 to 149 of
+iteration ``n-2`` (when ``n >= 2``) and of columns 0 to 145 of iteration
+``n-1``. The window ends four columns early because the energies of the last
+columns are still in the pipeline when iteration ``n`` starts. For each level
+``v`` from 1 to 7, ``C[v]`` counts the candidate bits of the window with
+``e >= v``. Then
+
+.. code-block:: text
+
+   T_hist = the largest v in 1..7 with C[v] >= F, or 0 if there is none
+   T_n    = max(T_hist, T_min)
+
+The window of ``T_1`` holds only columns 0 to 145 of iteration 0.
+
+Stop decision
+~~~~~~~~~~~~~
+
+The engine decides after the syndrome pass and after every iteration. With
+``n`` complete iterations (0 after the syndrome pass), the outcomes are tried
+in this order:
+
+========== ========================================================== =======
+outcome    condition                                                  code
+========== ========================================================== =======
+converged  every syndrome bit is zero                                 0
+stalled    ``n >= 1`` and no bit flipped in iteration ``n-1``          1
+limit      ``n == N``                                                 2
+continue   otherwise, iteration ``n`` runs                            none
+========== ========================================================== =======
+
+The returned data are the decisions of block columns 0 to 129 at the stop.
+The status byte is ``{n[5:0], code[1:0]}``. A codeword whose length on the
+read stream was wrong is not decoded and returns code 3 (framing) with
+``n = 0`` and all data bits zero.
+
+Default configuration
+~~~~~~~~~~~~~~~~~~~~~
+
+The reset values of the configuration registers are ``T_init = 4``,
+``T_min = 2``, ``F = 24``, ``w[0] = 1``, ``w[1] = 2``, ``L = 1`` and ``N = 20``.
+The reference model was run with them at the raw bit error rates of the test
+plan.
+
+Engine
+------
+
+The engine decodes one codeword at a time and visits one column per cycle. It
+holds three codewords of channel bits (one decoding and two loaded or
+loading) and two codewords of decisions and stamps (one decoding and one
+unloading).
+
+========================= ====================================================
+unit                      function
+========================= ====================================================
+loader                    writes load beats into the hard and reliability
+                          planes of a free channel slot
+column sequencer          phases, column and iteration counters, bank parity,
+                          addresses, stop decision
+syndrome rotators         a forward and an inverse 128-bit rotator for each
+                          row group
+metric lanes              128 lanes with unsatisfied count, weighted term,
+                          threshold compare, tabu check and stamp update
+histogram and threshold   cumulative candidate counts, next threshold, and
+                          replicated threshold registers next to the lanes
+unloader                  reads the decisions of a finished codeword into an
+                          output FIFO and sends them on the ``ul_`` port
+memories                  ten 256x128 single-port macros and eight 64x64
+                          one-read one-write macros behind wrapper modules
+========================= ====================================================
+
+Memories
+~~~~~~~~
+
+The ten ``fakeram_256x128`` macros form an even and an odd column bank. Each
+bank has five planes: hard bits, reliability bits, decisions, stamp bit 0 and
+stamp bit 1. Block column ``j`` lives in bank ``j mod 2`` at word
+``75 * slot + j / 2``. The hard and reliability planes hold channel slots 0 to
+2 (words 0 to 224). The decision and stamp planes hold decision slots 0 and 1
+(words 0 to 149).
+
+The eight ``fakeregfile_64x64`` macros hold the syndrome. Group ``g`` has two,
+one for bits 0 to 63 and one for bits 64 to 127 of its rows, and row
+``5*g + m`` is word ``m``. Words 5 to 63 are unused, because this is the
+smallest one-read one-write macro of the kit.
+
+A bank macro is read only in cycles whose parity equals its bank, and written
+only in the other cycles. The parity comes from a free-running toggle that
+reset clears. The decoder visits column ``j`` in a cycle of parity
+``j mod 2``, and 150 is even, so iterations follow each other without a gap.
+
+* The loader writes the channel planes in the write cycles of the beat's bank.
+  A beat that arrives in a read cycle of its bank is held for one cycle in a
+  holding register, so the load port never stalls.
+* Decision and stamp write-back has a latency of five cycles, which is odd, so
+  it also falls in a write cycle. The stamp planes are written on every visit.
+  The decision plane is written only for a column with at least one flip.
+* The unloader reads the decision plane of the finished codeword in the read
+  cycles of a bank that the decoder does not use (during a syndrome pass, and
+  while idle), and in write cycles that carry no decision write.
+
+Column pipeline
+~~~~~~~~~~~~~~~
+
+==================== ======== ===============================================
+stage                cycle    work
+==================== ======== ===============================================
+issue                0        addresses to the column's bank and to the four
+                              syndrome rows
+read                 1        macro outputs, first rotator levels
+rotate               2        rest of the forward rotation, lane inputs
+decide               3        energy, compare, tabu, flip, stamp, histogram
+                              input
+syndrome write       4        flips rotated back, rows written at the end of
+                              the cycle
+decision write       5        decisions and stamps written to the bank
+==================== ======== ===============================================
+
+Column ``j`` writes its rows at the end of its cycle 4. Column ``j+5`` reads
+them with the address taken at the end of its cycle 0, which is the end of
+column ``j``'s cycle 5. The loop therefore closes in five cycles with the
+macro read included, and no read and write of one syndrome word fall on the
+same edge. The syndrome pass ignores the read data of the first five columns,
+so the syndrome needs no clearing.
+
+The histogram counts the candidate energies of the decide stage. Its window
+for iteration ``n`` closes with column 145 of iteration ``n-1`` and leaves
+five cycles to finish the counts, compare them with ``F``, pick the
+threshold, and load the replicated threshold registers before column 0 of
+iteration ``n`` reaches its decide stage.
+
+The stop decision is taken in the cycle after the syndrome write of column
+149. It uses per-row zero flags registered with each syndrome write and the
+iteration's flip flag registered after column 149's decide stage. When the
+engine stops, the syndrome, decision and stamp write enables of the columns in
+flight (columns 0 to 4 of the next iteration) are gated in that cycle. Column
+149's own decision write is not gated.
+
+A codeword takes 150 cycles of syndrome pass, 150 cycles per iteration and six
+cycles at its stop. The engine starts the next loaded codeword's syndrome pass
+at the next even cycle after the stop, provided that its decision slot has
+been unloaded.
+
+Top
+---
+
+======================= ======================================================
+unit                    function
+======================= ======================================================
+read port               input register and two-entry skid buffer at the
+                        ``rd_`` pins, beat count and framing
+dispatcher              three credits for each engine, picks an engine at the
+                        first beat of a codeword
+distribution            valid-only pipeline of the beat, tag and engine select
+                        to every engine
+collector               register slices from each ``ul_`` port, a queue of
+                        engine numbers in finish order, a merge tree, and the
+                        output register at the ``out_`` pins
+APB and registers       APB3 slave on ``pclk``, configuration registers,
+                        status, events and counters
+crossings               configuration transfer to the core, status transfer to
+                        APB, event clear back to the core
+resets                  a synchronizer for each reset in each domain, and a
+                        pipelined reset tree to the engines
+======================= ======================================================
+
+Framing
+~~~~~~~
+
+Codewords are framed on ``rd_last``. A codeword ends with the beat that has
+``rd_last`` set, or with its 150th beat if that beat has no ``rd_last``. The
+beat after the end is column 0 of the next codeword. A codeword that ended
+with fewer than 150 beats, or whose 150th beat had no ``rd_last``, is returned
+with framing status. In the second case the beats up to and including the next
+``rd_last`` are accepted and dropped. A source that was interrupted by a core
+reset therefore loses at most the interrupted codeword, which comes back with
+framing status if its remaining beats are sent.
+
+Dispatch and return
+~~~~~~~~~~~~~~~~~~~
+
+Each engine has three credits, one for each channel slot. The dispatcher
+chooses an engine at the first beat of a codeword, among those with the most
+credits. A credit returns when the engine's codeword ends its decoding. While
+no engine has a credit, the first beat waits and ``rd_ready`` falls once the
+skid buffer is full.
+
+Codewords are returned whole, each as 130 beats, in the order in which they
+finished decoding. Codewords that finish in the same cycle go in engine order.
+The order between codewords is otherwise free, and the tag identifies them.
+
+Throughput
+~~~~~~~~~~
+
+The input accepts one beat per cycle, one codeword every 150 cycles. An engine
+needs ``150 * (1 + I) + 6`` cycles for a codeword of ``I`` iterations, so
+eight engines keep up while the mean iteration count stays below
+``(8 * 150 - 6) / 150 - 1 = 6.96``, and six below 4.96. The output needs 130
+of every 150 cycles at that rate. The sustained workload of the testbench
+measures the accepted input cycles per codeword.
+
+Clocks, resets and crossings
+----------------------------
+
+The modes are ``func`` and ``shift``. In ``func``, ``clk`` runs at 1.25 ns and
+``pclk`` at 10 ns, asynchronous to each other. In ``shift``, both run at 10 ns
+with ``scan_en`` high. Setup uncertainty is 40 ps on ``clk`` and 300 ps on
+``pclk``, and hold uncertainty is 10 ps on both.
+
+ASAP7's scan flops have no asynchronous reset, so every flop uses a
+synchronous reset from its own domain's synchronizer. The synchronized reset
+is ORed into every clock-gate enable, so gated registers reset too. Each
+domain synchronizes both resets: its own, which resets it, and the other
+domain's, which abandons the handshakes of its side of each crossing.
+
+The crossings use two schemes. Reset flags and handshake toggles pass through
+two-flop synchronizers. The configuration, status and clear words are
+qualified transfers, whose data is held in the sending domain until the
+synchronized toggle has been acknowledged. Every crossing path has
+``set_max_delay -ignore_clock_latency`` of one core period and
+``set_false_path -hold``.
+
+The end of either reset starts a transfer of the whole configuration from the
+APB registers to the core, so both sides agree again after a reset of one
+domain. The core accepts no codeword until it holds a configuration.
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+The engine is a rectangle with its pins on its west long edge in its own
+frame. It is placed mirrored but never rotated.
+
+The ten bank macros (16.72 by 84 um) and eight syndrome macros (8.36 by 28 um)
+take 15,918 um2. With about 3,600 um2 of cells, scan flops, spares and taps
+included, a starting utilization of 46% needs a core of
+``15,918 + 3,600 / 0.46 = 23,700`` um2, for example 126 by 188 um, which is
+1.49 to 1. The bank macros fill two rows of five, the even bank along the
+north edge and the odd bank along the south edge. The pins of every macro are
+on one long edge (M4), so mirrored pairs face a shared pin channel of about
+12 um, and the single macro of each row faces the west logic. The middle band
+of about 20 um is lower than the syndrome macros, which therefore sit in the
+west strip beside the loader, with the rotators between them and the band.
+The lanes sit in the pin channels and the band, bit-sliced along the macro's
+pin order. Macros keep R0 or MY, because their pins must stay on vertical
+edges. The ``ld_`` and ``ul_`` pins are grouped at the south end of the pin
+edge.
+
+Signals use M1 to M6. The grid ends on M6 straps, which are the engine's
+supply pins.
+
+Top
+~~~
+
+The top is an L in a 1.7 to 1 box, notched 40% of the width by 45% of the
+height at the northeast corner for the buffer manager. Eight engines fill it
+in five columns: the three west columns with two engines each over the full
+height, and the two east columns with one engine each under the notch.
+Engines are placed R0, MY or MX. Neighbours face a common vertical pin
+channel. The engines of a column abut. The only horizontal channel in the west
+part runs along the south edge and carries the read trunk. Every channel is
+at most 12 um wide. The strip of about 15 um between the east engines and the
+notch holds the collector and the output register next to the ``out_`` pins.
+
+With 126 by 188 um engines and 12 um channels, the box is about 661 by 389 um.
+The read stream enters on the south edge, the output leaves on the notch's
+west edge, and APB, clocks and resets enter on the west edge at the south
+channel.
+
+Signals use M1 to M7, with M7 over the engines. The grid is M8 and M9, with
+stacks from M9 onto the engines' M6 straps. The static drop limit of 2.5% per
+rail is split as 1.0% in the engine and 1.5% at the top. SRAM power is taken
+as 2.0 mW for each 256x128 macro and 0.8 mW for each 64x64 macro.
+
+Budgets
+-------
+
+=================== ============================ ==============================
+item                engine                       top
+=================== ============================ ==============================
+cells               28,000 (estimate)            10,000 own, 234,000 in all
+macros              18                           144 inside the engines
+scan chains         17, at most 300 flops each   11 own, ``pclk`` flops apart
+SLVT cells          at most 32%                  at most 32%
+spares              3% of cell area, every cell  the same, with spare flops on
+                    within 20 um                 ``clk`` and ``pclk``
+static drop         1.0%                         1.5%
+=================== ============================ ==============================
+
+Shift table
+-----------
+
+.. include:: shift_table.rst
