@@ -1,0 +1,30 @@
+{
+  "top": "pipit_engine",
+  "files": [
+    "rtl/pipit_pkg.sv",
+    "rtl/pipit_shift_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/engine/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "pipit_tb",
+    "files": ["rtl/top/*.sv", "tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "instance": "dut.gen_engine[0].u_engine",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/pipit_model.py",
+  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/pipit_engine/config.mk", "sdc": ["constraints/pipit_engine.func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_codeword", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

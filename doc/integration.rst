@@ -1,0 +1,61 @@
+Integration notes
+=================
+
+``pipit_top`` is delivered as a hardened block with its own power grid on M8
+and M9, signal routing on M1 to M7, and the views built by ``make``: GDS, LEF,
+Liberty for each corner, the netlist, SPEF and SDC for each mode. Two copies
+are placed in the SSD controller, one for each group of eight flash channels.
+
+Clocks and resets
+-----------------
+
+``clk`` is the 800 MHz core clock and ``pclk`` the APB clock. They are
+asynchronous, and the cluster synchronizes everything that crosses between
+them. The block's port budgets count from the mean clock arrival at its
+registers, so the parent must balance its own tree to that arrival.
+
+``rst_n`` and ``presetn`` may be asserted and released asynchronously. Each
+must be held for at least 40 ns with both clocks running. Either may be used
+alone: a core reset loses the codewords in the cluster, and an APB reset
+returns the registers to their reset values while decoding goes on.
+
+Start-up
+--------
+
+After both resets, the cluster transfers the reset configuration to the core
+and then raises ``rd_ready``. To use other decoding parameters, software
+writes THRESH, FLIPS, WEIGHTS and LIMIT and waits for ``STATUS.CFG_ACTIVE``
+before the first codeword that must use them. ``STATUS.CORE_READY`` shows
+that EVENTS and COUNT can be read.
+
+Streams
+-------
+
+The read stream carries one block column per beat, hard bits in the low half
+and reliability bits in the high half, 150 beats per codeword with
+``rd_last`` on the last. The source may stall at any beat. It must mark the
+last beat of every codeword, because framing follows ``rd_last``. A codeword
+of the wrong length comes back with framing status, and the cluster resumes
+with the next beat as column 0.
+
+Codewords return in the order in which they finished, not in input order, so
+the sink must match them by ``out_tag``. ``out_status`` gives the outcome and
+the number of iterations.
+
+Scan
+----
+
+The block has 147 scan chains of at most 300 flops. Chains 0 to 9 are the
+top's ``clk`` flops, chain 10 its ``pclk`` flops, and chains 11 onwards the
+engines' (17 for each engine, engine ``e`` chain ``c`` on bit
+``11 + 17*e + c``). No chain mixes clocks. In the ``shift`` mode both clocks
+run at 10 ns with ``scan_en`` high.
+
+Floorplan and power
+-------------------
+
+The block is an L, notched at its northeast corner for the buffer manager.
+The read stream pins are on the south edge, the output pins on the notch's
+west edge, and APB, clocks and resets on the west edge next to the south
+corner. Supply pins are the M9 straps. The static drop inside the block is
+held to 1.5% of the supply, from which the parent's share follows.
