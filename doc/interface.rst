@@ -97,9 +97,9 @@ no effect.
 ======= ========== ====== ======= =============================================
 address register   access reset   fields
 ======= ========== ====== ======= =============================================
-0x000   THRESH     rw     0x24    [2:0] T_INIT, [6:4] T_MIN
-0x004   FLIPS      rw     0x18    [15:0] F, minimum candidate count
-0x008   WEIGHTS    rw     0x121   [1:0] W_WEAK, [5:4] W_STRONG, [9:8] TENURE
+0x000   THRESH     rw     0x34    [2:0] T_INIT, [6:4] T_MIN
+0x004   FLIPS      rw     0x60    [15:0] F, minimum candidate count
+0x008   WEIGHTS    rw     0x21    [1:0] W_WEAK, [5:4] W_STRONG, [9:8] TENURE
 0x00c   LIMIT      rw     0x14    [5:0] ITER_LIMIT
 0x010   STATUS     ro     0x0     [0] CFG_ACTIVE, [1] CORE_READY
 0x014   EVENTS     w1c    0x0     [0] FAILED, [1] FRAMING

@@ -135,9 +135,12 @@ Default configuration
 ~~~~~~~~~~~~~~~~~~~~~
 
 The reset values of the configuration registers are ``T_init = 4``,
-``T_min = 2``, ``F = 24``, ``w[0] = 1``, ``w[1] = 2``, ``L = 1`` and ``N = 20``.
-The reference model was run with them at the raw bit error rates of the test
-plan.
+``T_min = 3``, ``F = 96``, ``w[0] = 1``, ``w[1] = 2``, ``L = 0`` and ``N = 20``.
+They were chosen with the reference model (``model/tune.py``). The floor of 3
+keeps the decoder from flipping the many correct bits that see two unsatisfied
+checks. The tabu rule is off by default because a stamped bit that is the last
+wrong bit makes the next iteration flip nothing, which ends the codeword as
+stalled.
 
 Engine
 ------

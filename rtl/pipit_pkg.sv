@@ -19,11 +19,11 @@ package pipit_pkg;
 
   // register reset values
   localparam logic [2:0] RESET_T_INIT = 3'd4;
-  localparam logic [2:0] RESET_T_MIN = 3'd2;
-  localparam logic [15:0] RESET_FLIPS = 16'd24;
+  localparam logic [2:0] RESET_T_MIN = 3'd3;
+  localparam logic [15:0] RESET_FLIPS = 16'd96;
   localparam logic [1:0] RESET_W_WEAK = 2'd1;
   localparam logic [1:0] RESET_W_STRONG = 2'd2;
-  localparam logic [1:0] RESET_TENURE = 2'd1;
+  localparam logic [1:0] RESET_TENURE = 2'd0;
   localparam logic [5:0] RESET_LIMIT = 6'd20;
 
 endpackage
