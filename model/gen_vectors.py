@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+"""Writes the testbench vector sets under tests/cases/<set>/.
+
+Every file holds one hex value per line, most significant digit first.
+
+config.hex   THRESH, FLIPS, WEIGHTS and LIMIT register values, 8 digits each
+meta.hex     the number of codewords, then one 8-digit word per codeword:
+             [31:16] channel bit errors (saturated), [15:8] bits that column 0
+             of the iteration after the stop would flip (saturated), [7:0]
+             status byte
+input.hex    150 lines of 64 digits per codeword, rd_data of beat j with the
+             hard bits in 127:0 and the reliability bits in 255:128
+expect.hex   131 lines of 32 digits per codeword, the status byte and then the
+             out_data of columns 0 to 129
+"""
+import argparse
+import dataclasses
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from code_params import BLOCK_COLUMNS, Z  # noqa: E402
+from codewords import CodewordSource, assert_codeword, error_pattern, receive  # noqa: E402
+from pipit_model import CONVERGED, LIMIT, OUTCOME_NAMES, STALLED, Config, Engine, read_defaults  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+WORKLOAD_BER = 0.0046
+STUCK_BER = 0.006
+WEIGHTS = 1 << np.arange(Z, dtype=object)
+
+
+def column_value(bits):
+    return int(np.dot(bits.astype(object), WEIGHTS))
+
+
+class Case:
+    def __init__(self, source, seed, error_rate=None, errors=None):
+        rng = np.random.default_rng(seed)
+        self.word = source.draw(rng)
+        assert_codeword(source.shifts, self.word)
+        if errors is not None:
+            flipped = error_pattern(errors, rng)
+        else:
+            flipped = rng.random(self.word.shape) < error_rate
+        self.hard, self.reliable = receive(self.word, flipped, rng)
+        self.errors = int(flipped.sum())
+
+
+def decode(engine, cases, config):
+    return engine.decode([case.hard for case in cases], [case.reliable for case in cases], config)
+
+
+def write_set(name, config, cases, results, root):
+    folder = root / "tests" / "cases" / name
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "config.hex").write_text("".join(f"{value:08x}\n" for value in config.registers()))
+
+    meta = [f"{len(cases):08x}"]
+    inputs = []
+    expects = []
+    for case, result in zip(cases, results):
+        meta.append(f"{min(case.errors, 0xFFFF) << 16 | min(result.next_column0_flips, 0xFF) << 8 | result.status:08x}")
+        for column in range(BLOCK_COLUMNS):
+            value = column_value(case.reliable[column]) << Z | column_value(case.hard[column])
+            inputs.append(f"{value:064x}")
+        expects.append(f"{result.status:032x}")
+        expects.extend(f"{column_value(bits):032x}" for bits in result.data)
+    for file_name, lines in (("meta.hex", meta), ("input.hex", inputs), ("expect.hex", expects)):
+        (folder / file_name).write_text("\n".join(lines) + "\n")
+
+    outcomes = [result.outcome for result in results]
+    counts = " ".join(f"{OUTCOME_NAMES[code]} {outcomes.count(code)}" for code in range(3))
+    mean = np.mean([result.iterations for result in results])
+    registers = " ".join(f"{value:x}" for value in config.registers())
+    print(f"{name:11s} {len(cases):3d} codewords  config {registers}  mean iterations {mean:.2f}  {counts}")
+    return mean
+
+
+def batch(source, base, first, count, **channel):
+    return [Case(source, [base, index], **channel) for index in range(first, first + count)]
+
+
+def workload(source, engine, defaults, root):
+    cases = batch(source, 1, 0, 48, error_rate=WORKLOAD_BER)
+    results = decode(engine, cases, defaults)
+    mean = write_set("workload", defaults, cases, results, root)
+    if mean < 4.2:
+        raise SystemExit(f"workload mean iterations {mean:.2f} is below 4.2")
+
+
+def clean(source, engine, defaults, root):
+    cases = [Case(source, [2, index], errors=errors) for index, errors in enumerate((0, 1, 2, 3, 5, 8))]
+    results = decode(engine, cases, defaults)
+    if results[0].status != 0:
+        raise SystemExit("error-free codeword did not converge at once")
+    write_set("clean", defaults, cases, results, root)
+
+
+def stop(source, engine, defaults, root):
+    config = dataclasses.replace(defaults, limit=4)
+    wanted = {STALLED: 4, LIMIT: 4}
+    chosen = []
+    first = 0
+    while any(wanted.values()):
+        cases = batch(source, 3, first, 64, error_rate=WORKLOAD_BER * 1.4)
+        for case, result in zip(cases, decode(engine, cases, config)):
+            if wanted.get(result.outcome) and result.next_column0_flips > 0:
+                wanted[result.outcome] -= 1
+                chosen.append(case)
+        first += 64
+        if first > 4096:
+            raise SystemExit("stop set not found")
+    write_set("stop", config, chosen, decode(engine, chosen, config), root)
+
+
+def stuck(source, engine, defaults, root):
+    config = dataclasses.replace(defaults, limit=4)
+    cases = batch(source, 4, 0, 6, error_rate=STUCK_BER)
+    write_set("stuck", config, cases, decode(engine, cases, config), root)
+
+
+def extremes(source, engine, defaults, root):
+    configs = (
+        dataclasses.replace(defaults, t_init=7, t_min=0, flips=0),
+        dataclasses.replace(defaults, tenure=0),
+        dataclasses.replace(defaults, tenure=3, w_weak=3, w_strong=3),
+        dataclasses.replace(defaults, limit=0),
+        dataclasses.replace(defaults, limit=63, flips=65535),
+        dataclasses.replace(defaults, w_weak=0, w_strong=0),
+    )
+    for index, config in enumerate(configs):
+        cases = batch(source, 5 + index, 0, 5, error_rate=WORKLOAD_BER)
+        write_set(f"extremes_{chr(ord('a') + index)}", config, cases, decode(engine, cases, config), root)
+
+
+SETS = {"workload": workload, "clean": clean, "stop": stop, "stuck": stuck, "extremes": extremes}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("sets", nargs="*", default=list(SETS))
+    parser.add_argument("--root", default=str(ROOT))
+    args = parser.parse_args()
+
+    source = CodewordSource()
+    engine = Engine(source.shifts)
+    defaults = read_defaults()
+    for name in args.sets:
+        SETS[name](source, engine, defaults, Path(args.root))
+
+
+if __name__ == "__main__":
+    main()
