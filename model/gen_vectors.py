@@ -79,7 +79,8 @@ def write_set(name, config, cases, results, root):
 
 
 def batch(source, base, first, count, **channel):
-    return [Case(source, [base, index], **channel) for index in range(first, first + count)]
+    base = base if isinstance(base, list) else [base]
+    return [Case(source, base + [index], **channel) for index in range(first, first + count)]
 
 
 def workload(source, engine, defaults, root):
@@ -98,40 +99,51 @@ def clean(source, engine, defaults, root):
     write_set("clean", defaults, cases, results, root)
 
 
-def stop(source, engine, defaults, root):
-    config = dataclasses.replace(defaults, limit=4)
-    wanted = {STALLED: 4, LIMIT: 4}
+def pick(source, engine, config, base, error_rate, wanted, probe=False):
+    """Codewords in seed order whose outcome is still wanted, until every count is met.
+
+    With probe set, only codewords whose next column 0 would flip bits are taken.
+    """
+    wanted = dict(wanted)
     chosen = []
     first = 0
     while any(wanted.values()):
-        cases = batch(source, 3, first, 64, error_rate=WORKLOAD_BER * 1.4)
+        if first >= 4096:
+            raise SystemExit(f"no codewords found for {wanted}")
+        cases = batch(source, base, first, 64, error_rate=error_rate)
         for case, result in zip(cases, decode(engine, cases, config)):
-            if wanted.get(result.outcome) and result.next_column0_flips > 0:
+            if wanted.get(result.outcome) and (result.next_column0_flips > 0 or not probe):
                 wanted[result.outcome] -= 1
                 chosen.append(case)
         first += 64
-        if first > 4096:
-            raise SystemExit("stop set not found")
-    write_set("stop", config, chosen, decode(engine, chosen, config), root)
+    return chosen
+
+
+def stop(source, engine, defaults, root):
+    config = dataclasses.replace(defaults, t_init=3, t_min=2, flips=24, tenure=1, limit=4)
+    cases = pick(source, engine, config, 3, 0.004, {STALLED: 4, LIMIT: 4}, probe=True)
+    write_set("stop", config, cases, decode(engine, cases, config), root)
 
 
 def stuck(source, engine, defaults, root):
     config = dataclasses.replace(defaults, limit=4)
-    cases = batch(source, 4, 0, 6, error_rate=STUCK_BER)
+    cases = pick(source, engine, config, 4, STUCK_BER, {STALLED: 2, LIMIT: 4})
     write_set("stuck", config, cases, decode(engine, cases, config), root)
 
 
 def extremes(source, engine, defaults, root):
-    configs = (
-        dataclasses.replace(defaults, t_init=7, t_min=0, flips=0),
-        dataclasses.replace(defaults, tenure=0),
-        dataclasses.replace(defaults, tenure=3, w_weak=3, w_strong=3),
-        dataclasses.replace(defaults, limit=0),
-        dataclasses.replace(defaults, limit=63, flips=65535),
-        dataclasses.replace(defaults, w_weak=0, w_strong=0),
+    sets = (
+        (dataclasses.replace(defaults, t_init=7, t_min=0, flips=0), [(0.0, {CONVERGED: 1}), (0.003, {STALLED: 4})]),
+        (dataclasses.replace(defaults, t_init=2, t_min=2, flips=65535, tenure=0), [(0.0, {CONVERGED: 1}), (0.002, {LIMIT: 4})]),
+        (dataclasses.replace(defaults, tenure=3, w_weak=3, w_strong=3), [(0.004, {CONVERGED: 3, STALLED: 2})]),
+        (dataclasses.replace(defaults, limit=0), [(0.0, {CONVERGED: 1}), (0.003, {LIMIT: 4})]),
+        (dataclasses.replace(defaults, limit=63, flips=65535), [(0.007, {CONVERGED: 3, STALLED: 1, LIMIT: 2})]),
+        (dataclasses.replace(defaults, w_weak=0, w_strong=0), [(0.005, {CONVERGED: 3, STALLED: 2})]),
     )
-    for index, config in enumerate(configs):
-        cases = batch(source, 5 + index, 0, 5, error_rate=WORKLOAD_BER)
+    for index, (config, parts) in enumerate(sets):
+        cases = []
+        for part, (error_rate, wanted) in enumerate(parts):
+            cases += pick(source, engine, config, [10 + index, part], error_rate, wanted)
         write_set(f"extremes_{chr(ord('a') + index)}", config, cases, decode(engine, cases, config), root)
 
 
