@@ -142,6 +142,21 @@ checks. The tabu rule is off by default because a stamped bit that is the last
 wrong bit makes the next iteration flip nothing, which ends the codeword as
 stalled.
 
+The table gives the model's results for 400 codewords at each raw bit error
+rate (``model/tune.py --count 400``). The channel marks a flipped bit weak
+with probability 0.7 and a correct bit with probability 0.05.
+
+========= =============== ========= ======= =====
+raw BER   mean iterations converged stalled limit
+========= =============== ========= ======= =====
+0.002     2.28            99.8%     0.3%    0.0%
+0.003     2.96            98.5%     1.0%    0.5%
+0.004     3.84            95.0%     3.3%    1.8%
+0.0045    4.52            92.5%     4.3%    3.3%
+0.005     5.33            88.5%     6.8%    4.8%
+0.0055    6.07            84.8%     9.5%    5.8%
+========= =============== ========= ======= =====
+
 Engine
 ------
 

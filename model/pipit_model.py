@@ -29,13 +29,13 @@ WINDOW_END = BLOCK_COLUMNS - 4
 
 @dataclass(frozen=True)
 class Config:
-    t_init: int = 4
-    t_min: int = 2
-    flips: int = 24
-    w_weak: int = 1
-    w_strong: int = 2
-    tenure: int = 1
-    limit: int = 20
+    t_init: int
+    t_min: int
+    flips: int
+    w_weak: int
+    w_strong: int
+    tenure: int
+    limit: int
 
     def registers(self):
         """THRESH, FLIPS, WEIGHTS and LIMIT register values."""
