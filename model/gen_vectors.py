@@ -23,7 +23,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from code_params import BLOCK_COLUMNS, Z  # noqa: E402
 from codewords import CodewordSource, assert_codeword, error_pattern, receive  # noqa: E402
-from pipit_model import CONVERGED, LIMIT, OUTCOME_NAMES, STALLED, Config, Engine, read_defaults  # noqa: E402
+from pipit_model import CONVERGED, LIMIT, OUTCOME_NAMES, STALLED, Engine, read_defaults  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 WORKLOAD_BER = 0.0046

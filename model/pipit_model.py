@@ -14,7 +14,7 @@ from pathlib import Path
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from code_params import BLOCK_COLUMNS, BLOCK_ROWS, DATA_COLUMNS, GROUPS, RESIDUES, Z, row_of  # noqa: E402
+from code_params import BLOCK_COLUMNS, DATA_COLUMNS, GROUPS, Z, row_of  # noqa: E402
 from codewords import CodewordSource, channel, shift_table, syndrome  # noqa: E402
 
 CONVERGED = 0
