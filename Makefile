@@ -1,7 +1,7 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all girth vectors shift-table bench-check lint ci
+.PHONY: all girth vectors shift-table model-check
 
 all: girth
 
@@ -11,6 +11,9 @@ shift-table:
 girth:
 	$(PYTHON) model/check_girth.py model/shift_table.txt
 	! $(PYTHON) model/check_girth.py tests/cases/girth/planted_4cycle.txt
+
+model-check:
+	$(PYTHON) model/check_model.py
 
 vectors:
 	$(PYTHON) model/gen_vectors.py

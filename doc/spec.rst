@@ -34,9 +34,9 @@ every residue class and every pair of groups ``g1 < g2``, the 30 differences
 ``(s[g1][j] - s[g2][j]) mod 128`` are distinct. ``make girth`` checks this
 from the table.
 
-Each group of rows sums to the whole codeword, so at most 2,557 of the 2,560
-check rows are independent. The cluster does not encode. Test codewords are
-drawn from the null space of H by the reference model.
+Each group of rows sums to the whole codeword. The rank of H is 2,545, because
+each residue class has three dependent rows. The cluster does not encode.
+Test codewords are drawn from the null space of H by the reference model.
 
 Decoding algorithm
 ------------------
