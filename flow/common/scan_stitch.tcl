@@ -1,0 +1,84 @@
+# Stitch the scan flops of each clock into the chains that scan_chains names
+# for it ({clock {chain ...}}), in a serpentine order over rows of 10 um, so
+# that each chain is a local walk. The first stage of a synchronizer is
+# followed by its second stage, so its output reaches no other flop.
+set block [ord::get_db_block]
+set band [ord::microns_to_dbu 10.0]
+
+foreach {clock chains} $scan_chains {
+  set order {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    lappend order [list $row [expr {$row % 2 ? -$x : $x}] [$inst getName]]
+  }
+  set names {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $order]] {
+    lappend names [lindex $entry 2]
+  }
+
+  # synchronizer pairs
+  set second {}
+  foreach name $names {
+    if {[regexp {^(.*)stage2(.*)$} $name -> prefix suffix]
+        && [lsearch -exact $names ${prefix}stage1$suffix] >= 0} {
+      dict set second ${prefix}stage1$suffix $name
+    }
+  }
+  set paired {}
+  foreach name $names {
+    if {[lsearch -exact [dict values $second] $name] >= 0} {
+      continue
+    }
+    lappend paired $name
+    if {[dict exists $second $name]} {
+      lappend paired [dict get $second $name]
+    }
+  }
+
+  set length [expr {int(ceil(double([llength $paired]) / [llength $chains]))}]
+  set start 0
+  foreach chain $chains {
+    set end [expr {min($start + $length, [llength $paired]) - 1}]
+    if {$chain eq [lindex $chains end]} {
+      set end [expr {[llength $paired] - 1}]
+    } elseif {[string match *stage1* [lindex $paired $end]]} {
+      incr end
+    }
+    set members [lrange $paired $start $end]
+    set start [expr {$end + 1}]
+
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set net [$input getNet]
+    foreach name $members {
+      set inst [$block findInst $name]
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $net
+      set output [$inst findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_scan"]
+        $output connect $net
+      }
+    }
+
+    # The RTL ties scan_out low. Drop the tie and drive the port from the
+    # last flop of the chain.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$port getNet]
+    $port disconnect
+    $port connect $net
+    if {[$tied getITermCount] <= 1 && [$tied getBTermCount] == 0} {
+      foreach iterm [$tied getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tied
+    }
+    utl::info FLW 902 "Chain $chain on $clock: [llength $members] flops."
+  }
+}

@@ -1,0 +1,104 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export PIPIT_ROOT := $(CURDIR)
+
+FLOW_THREADS ?= 8
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+# The platform sets DONT_USE_CELLS after the design config is read, so the
+# list goes on make's command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+ENGINE_WORK = $(PIPIT_ROOT)/build/flow/pipit_engine
+ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/pipit_engine/base
+ENGINE_REPORTS = $(ENGINE_WORK)/reports/asap7/pipit_engine/base
+ENGINE_FLOW = $(ORFS) DESIGN_CONFIG=$(PIPIT_ROOT)/flow/pipit_engine/config.mk WORK_HOME=$(ENGINE_WORK)
+
+TOP_WORK = $(PIPIT_ROOT)/build/flow/pipit_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/pipit_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/pipit_top/base
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(PIPIT_ROOT)/flow/pipit_top/config.mk WORK_HOME=$(TOP_WORK)
+
+.PHONY: engine-synth engine-floorplan engine-place engine-views engine-congestion engine-image
+.PHONY: top-synth top-floorplan top-place top-congestion top-image
+.PHONY: check-floorplan check-floorplan-cases early early-engine early-top
+
+engine-synth:
+	$(ENGINE_FLOW) synth
+
+engine-floorplan:
+	$(ENGINE_FLOW) floorplan
+
+engine-place:
+	$(ENGINE_FLOW) place
+
+# abstract and timing views for the top, one corner a session
+engine-views: $(ENGINE_RESULTS)/pipit_engine_fast.lib
+
+$(ENGINE_RESULTS)/pipit_engine_fast.lib: $(ENGINE_RESULTS)/3_place.odb
+	$(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+
+top-synth: engine-views
+	$(TOP_FLOW) synth
+
+top-floorplan: engine-views
+	$(TOP_FLOW) floorplan
+
+top-place: engine-views
+	$(TOP_FLOW) place
+
+# global route of the placed database, for congestion only
+engine-congestion:
+	CONGESTION_DB=$(ENGINE_RESULTS)/3_place.odb CONGESTION_REPORT=$(ENGINE_REPORTS)/3_congestion.rpt \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 \
+	$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) flow/common/congestion.tcl \
+		> $(ENGINE_REPORTS)/3_congestion.log 2>&1
+
+top-congestion:
+	CONGESTION_DB=$(TOP_RESULTS)/3_place.odb CONGESTION_REPORT=$(TOP_REPORTS)/3_congestion.rpt \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) flow/common/congestion.tcl \
+		> $(TOP_REPORTS)/3_congestion.log 2>&1
+
+# layout pictures of the placed levels
+engine-image:
+	LAYOUT_DB=$(ENGINE_RESULTS)/3_place.odb LAYOUT_SHAPES=$(ENGINE_REPORTS)/3_place.shapes \
+		$(OPENROAD) -no_init -exit flow/common/layout_dump.tcl > /dev/null
+	$(KLAYOUT) -zz -r flow/common/layout_image.py -rd shapes=$(ENGINE_REPORTS)/3_place.shapes \
+		-rd image=doc/images/pipit_engine_place.png -rd width=900 -rd height=1300
+
+top-image:
+	LAYOUT_DB=$(TOP_RESULTS)/3_place.odb LAYOUT_SHAPES=$(TOP_REPORTS)/3_place.shapes \
+		$(OPENROAD) -no_init -exit flow/common/layout_dump.tcl > /dev/null
+	$(KLAYOUT) -zz -r flow/common/layout_image.py -rd shapes=$(TOP_REPORTS)/3_place.shapes \
+		-rd image=doc/images/pipit_top_place.png -rd width=1700 -rd height=1000
+
+check-floorplan:
+	LEVEL=pipit_engine RESULTS_DIR=$(ENGINE_RESULTS) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=pipit_top RESULTS_DIR=$(TOP_RESULTS) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# every spoiled case must be rejected
+check-floorplan-cases:
+	for case in tests/cases/floorplan_*/case.tcl; do \
+		level=$$(cat $$(dirname $$case)/level); \
+		log=build/$$(basename $$(dirname $$case)).log; \
+		if LEVEL=$$level RESULTS_DIR=$(PIPIT_ROOT)/build/flow/$$level/results/asap7/$$level/base CHECK_CASE=$$case \
+			$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $$log 2>&1 \
+			|| ! grep -q "floorplan checks failed" $$log; then \
+			echo "$$case: not rejected"; exit 1; \
+		fi; \
+		echo "$$case: rejected"; grep "^FAIL" $$log; \
+	done
+
+early: early-engine early-top
+
+early-engine:
+	signoff run signoff/pipit_engine.toml --early $(ENGINE_RESULTS)/3_place.odb --out build/signoff/pipit_engine.early
+
+early-top:
+	signoff run signoff/pipit_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/pipit_top.early

@@ -1,0 +1,55 @@
+export PLATFORM = asap7
+export DESIGN_NAME = pipit_engine
+export DESIGN_NICKNAME = pipit_engine
+
+BLOCK_DIR = $(PIPIT_ROOT)/flow/pipit_engine
+ENGINE_FILES ?= rtl/engine/files.f
+
+# synthesis
+export VERILOG_FILES = $(addprefix $(PIPIT_ROOT)/,$(shell sed -e 's@//.*@@' -e 's@#.*@@' $(PIPIT_ROOT)/$(ENGINE_FILES)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PIPIT_ROOT)/constraints/pipit_engine.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# The shift table is read as a 256 by 28 bit ROM, which becomes logic.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(PIPIT_ROOT)/flow/common/rc.tcl
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(BLOCK_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/setup.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.5
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/scan.tcl
+export POST_RESIZE_TCL = $(BLOCK_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(PIPIT_ROOT)/flow/common/report_place.tcl
+export TNS_END_PERCENT = 100
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 10

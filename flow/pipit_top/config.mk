@@ -1,0 +1,55 @@
+export PLATFORM = asap7
+export DESIGN_NAME = pipit_top
+export DESIGN_NICKNAME = pipit_top
+
+BLOCK_DIR = $(PIPIT_ROOT)/flow/pipit_top
+ENGINE_VIEWS = $(PIPIT_ROOT)/build/flow/pipit_engine/results/asap7/pipit_engine/base
+
+# synthesis
+#
+# The engine's sources give slang its ports; the engine itself is a black
+# box, timed by the views of its placed database.
+export VERILOG_FILES = $(addprefix $(PIPIT_ROOT)/,$(shell sed -e 's@//.*@@' -e 's@#.*@@' \
+  $(PIPIT_ROOT)/rtl/top/files.f $(PIPIT_ROOT)/rtl/engine/files.f | awk 'NF && !seen[$$0]++'))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = pipit_engine
+export SDC_FILE = $(PIPIT_ROOT)/constraints/pipit_top.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# engine views
+export ADDITIONAL_LEFS = $(ENGINE_VIEWS)/pipit_engine.lef
+export ADDITIONAL_LIBS = $(ENGINE_VIEWS)/pipit_engine_slow.lib
+export GDS_ALLOW_EMPTY = fake.* pipit_engine
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_VIEWS)/pipit_engine_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_VIEWS)/pipit_engine_fast.lib
+export LAYER_PARASITICS_FILE = $(PIPIT_ROOT)/flow/common/rc.tcl
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(BLOCK_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/setup.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/scan.tcl
+export POST_RESIZE_TCL = $(BLOCK_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(PIPIT_ROOT)/flow/common/report_place.tcl
+export TNS_END_PERCENT = 100
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,1 @@
+source $::env(PIPIT_ROOT)/flow/common/scan_swap.tcl
