@@ -50,7 +50,8 @@ module pipit_column_pipeline
     logic        bank;
     logic [2:0]  row;
     logic [7:0]  word;
-    logic [27:0] shifts;
+    logic [27:0] move;
+    logic [27:0] keep;
   } column_t;
 
   logic valid1;
@@ -84,7 +85,8 @@ module pipit_column_pipeline
   assign issue_tag.bank = issue_column[0];
   assign issue_tag.row = issue_row;
   assign issue_tag.word = issue_decision_word;
-  assign issue_tag.shifts = pipit_shift_pkg::column_shifts(issue_column);
+  assign issue_tag.move = pipit_shift_pkg::column_shifts(issue_column);
+  assign issue_tag.keep = ~issue_tag.move;
 
   // read: syndrome rows from the macros, first rotator levels, bank select
   logic           stage1_clk;
@@ -134,7 +136,8 @@ module pipit_column_pipeline
       .LEVELS      (3)
     ) u_rotate_low (
       .data_in  (syndrome_read[g]),
-      .shift    (tag1.shifts[7*g +: 3]),
+      .move     (tag1.move[7*g +: 3]),
+      .keep     (tag1.keep[7*g +: 3]),
       .data_out (rotated_low[g])
     );
   end
@@ -199,7 +202,8 @@ module pipit_column_pipeline
       .LEVELS      (4)
     ) u_rotate_high (
       .data_in  (rotated_low2[g]),
-      .shift    (tag2.shifts[7*g+3 +: 4]),
+      .move     (tag2.move[7*g+3 +: 4]),
+      .keep     (tag2.keep[7*g+3 +: 4]),
       .data_out (rotated[g])
     );
 
@@ -323,7 +327,8 @@ module pipit_column_pipeline
       .LEVELS      (7)
     ) u_rotate_back (
       .data_in  (syndrome4[g]),
-      .shift    (tag4.shifts[7*g +: 7]),
+      .move     (tag4.move[7*g +: 7]),
+      .keep     (tag4.keep[7*g +: 7]),
       .data_out (syndrome_write_data[g])
     );
   end

@@ -4,7 +4,8 @@ module pipit_rotator #(
   parameter int LEVELS = 7
 ) (
   input  logic [pipit_pkg::Z-1:0] data_in,
-  input  logic [LEVELS-1:0]       shift,
+  input  logic [LEVELS-1:0]       move,
+  input  logic [LEVELS-1:0]       keep,
   output logic [pipit_pkg::Z-1:0] data_out
 );
 
@@ -14,7 +15,7 @@ module pipit_rotator #(
 
   assign level[0] = data_in;
 
-  // forward moves bit k to k + step, inverse moves it to k - step
+  // keep comes from its own register as the complement of move, so a level maps to one and-or gate
   for (genvar i = 0; i < LEVELS; i++) begin : gen_level
     localparam int STEP = 1 << (FIRST_LEVEL + i);
 
@@ -26,7 +27,7 @@ module pipit_rotator #(
       assign moved = {level[i][Z-1-STEP:0], level[i][Z-1:Z-STEP]};
     end
 
-    assign level[i+1] = shift[i] ? moved : level[i];
+    assign level[i+1] = (moved & {Z{move[i]}}) | (level[i] & {Z{keep[i]}});
   end
 
   assign data_out = level[LEVELS];
