@@ -37,6 +37,14 @@ module pipit_tb;
   localparam int MAY_WAIT = 1;
   localparam int MUST_WAIT = 2;
 
+  // reference decoder with one threshold fault, to pick codewords that expose it
+  localparam int VARIANT_EXACT = 0;
+  localparam int VARIANT_STRICT = 1;
+  localparam int VARIANT_LOWER = 2;
+  localparam int VARIANT_SHORT = 3;
+  localparam int VARIANT_LONG = 4;
+  localparam int VARIANT_NO_TAIL = 5;
+
   localparam int KIND_SET = 0;
   localparam int KIND_MODEL = 1;
   localparam int KIND_FRAMING = 2;
@@ -154,6 +162,8 @@ module pipit_tb;
   logic [1:0] model_stamp [BEATS][128];
   logic [7:0] model_status = '0;
   longint model_calls = 0;
+  int model_variant = 0;
+  int model_first_counts [BEATS][8];
 
   // vector sets
   string set_name [MAX_SETS];
@@ -303,10 +313,13 @@ module pipit_tb;
       int residue;
       int unsatisfied;
       int energy;
+      int window_end;
       bit flipped;
       bit all_zero;
 
       model_calls++;
+      window_end = model_variant == VARIANT_SHORT ? 145 : (model_variant == VARIANT_LONG ? 147 : 146);
+      for (int j = 0; j < BEATS; j++) for (int v = 0; v < 8; v++) model_first_counts[j][v] = 0;
       t_init = int'(regs[0][2:0]);
       t_min = int'(regs[0][6:4]);
       flips = int'(regs[1][15:0]);
@@ -353,7 +366,14 @@ module pipit_tb;
         // threshold from the window ending at column 145
         if (n > 0) begin
           histogram_threshold = 0;
-          for (int v = 1; v < 8; v++) if (window_tail[v] + head[v] >= flips) histogram_threshold = v;
+          for (int v = 1; v < 8; v++) begin
+            case (model_variant)
+              VARIANT_STRICT: if (window_tail[v] + head[v] > flips) histogram_threshold = v;
+              VARIANT_LOWER: if (window_tail[v] + head[v] >= flips - 1) histogram_threshold = v;
+              VARIANT_NO_TAIL: if (head[v] >= flips) histogram_threshold = v;
+              default: if (window_tail[v] + head[v] >= flips) histogram_threshold = v;
+            endcase
+          end
           threshold = histogram_threshold > t_min ? histogram_threshold : t_min;
         end
         for (int v = 0; v < 8; v++) begin
@@ -374,7 +394,8 @@ module pipit_tb;
               energy = unsatisfied;
               if (model_dec[j][k] != model_hard[j][k]) energy += weight[model_rel[j][k]];
               for (int v = 1; v <= energy; v++) begin
-                if (j < 146) head[v]++;
+                if (n == 0) model_first_counts[j][v]++;
+                if (j < window_end) head[v]++;
                 else tail[v]++;
               end
               if (energy >= threshold) begin
@@ -1670,6 +1691,71 @@ module pipit_tb;
       check_events(400);
     endtask
 
+    // thresholds at their boundaries
+    static function automatic bit model_differs(regs_t regs, int variant);
+      logic [7:0] status;
+      logic [127:0] data [OUT_BEATS];
+      model_variant = VARIANT_EXACT;
+      model_decode(regs);
+      status = model_status;
+      for (int j = 0; j < OUT_BEATS; j++) data[j] = model_dec[j];
+      model_variant = variant;
+      model_decode(regs);
+      model_variant = VARIANT_EXACT;
+      if (status != model_status) return 1'b1;
+      for (int j = 0; j < OUT_BEATS; j++) if (data[j] != model_dec[j]) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // candidates of the first iteration, whose window does not depend on F
+    static function automatic int window_count(int end_column, int level);
+      int total;
+      total = 0;
+      if (level > 7) return 0;
+      for (int j = 0; j < end_column; j++) total += model_first_counts[j][level];
+      return total;
+    endfunction
+
+    static task automatic run_boundaries(input int workload);
+      regs_t regs;
+      int index;
+      int flips;
+      int tag;
+      int exposed;
+      bit found;
+
+      exposed = 0;
+      for (int variant = VARIANT_STRICT; variant <= VARIANT_NO_TAIL; variant++) begin
+        found = 1'b0;
+        for (int attempt = 0; attempt < 6 && !found; attempt++) begin
+          index = $urandom_range(set_count[workload] - 1);
+          regs = random_regs(3, 5);
+          regs[0] = {25'd0, 3'($urandom_range(1)), 1'b0, 3'($urandom_range(5, 3))};
+          model_load_set(set_base[workload] + index);
+          model_decode(regs);
+          for (int level = 2; level < 8 && !found; level++) begin
+            case (variant)
+              VARIANT_LOWER: flips = window_count(146, level + 1) + 1;
+              VARIANT_LONG: flips = window_count(147, level);
+              default: flips = window_count(146, level);
+            endcase
+            if (flips < 1) continue;
+            regs[1] = 32'(flips);
+            found = model_differs(regs, variant);
+          end
+        end
+        // counted outside the branch, because Verilator 5.046 drops a write that precedes a wait inside an if
+        exposed += int'(found);
+        if (found) begin
+          write_config(regs);
+          tag = send_set(workload, index, 0);
+          drain(20000);
+        end
+      end
+      $display("threshold faults exposed by chosen codewords: %0d of 5", exposed);
+      if (exposed < 3) fail("too few codewords found at threshold boundaries");
+    endtask
+
     // failures and events
     static task automatic run_stuck();
       int stuck;
@@ -1732,6 +1818,8 @@ module pipit_tb;
         check_events(400);
       end
       if (found == 0) fail("no extremes set found");
+      require_set("workload", id);
+      run_boundaries(id);
     endtask
 
     // configuration changes under traffic
