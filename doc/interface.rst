@@ -170,7 +170,13 @@ presetn  40 ns with   Clears the APB registers to their reset values and the
 
 The minimum length covers two ``pclk`` cycles for the other domain's
 synchronizer and one for its handshake logic to settle, with margin. While
-``presetn`` is asserted, APB requests are ignored.
+``presetn`` is asserted, APB requests are ignored. The APB side leaves reset
+two ``pclk`` edges after ``presetn`` rises, so an access that starts within
+that time is held with ``pready`` low until then.
+
+``presetn`` alone does not lower ``rd_ready`` or ``out_valid``, because the
+core keeps its configuration until the transfer of the reset values replaces
+it.
 
 A source that was interrupted by ``rst_n`` may resume at any beat. The cluster
 takes the next beat it accepts as column 0, so an interrupted codeword comes
