@@ -81,10 +81,17 @@ module pipit_core_regs
   always_ff @(posedge clk) begin
     if (!crossing_rst_n) begin
       config_ack <= 1'b0;
-      config_held <= 1'b0;
     end else begin
       config_ack <= config_req_sync;
-      config_held <= config_held || config_capture;
+    end
+  end
+
+  // an apb reset leaves the configuration in use, so only the core reset clears this
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_held <= 1'b0;
+    end else if (config_capture) begin
+      config_held <= 1'b1;
     end
   end
 
