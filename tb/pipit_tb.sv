@@ -219,6 +219,7 @@ module pipit_tb;
   int source_gap_percent = 0;
   int source_gap_max = 0;
   bit randomize_tags = 1'b0;
+  int input_stalls = 0;
   int tracker_beats = 0;
   bit tracker_dropping = 1'b0;
 
@@ -1352,6 +1353,8 @@ module pipit_tb;
       out_ready_percent = 95;
       drain(30000);
       check_events(400);
+      $display("read port held a beat for %0d cycles", input_stalls);
+      if (input_stalls == 0) fail("the output stalls never filled the engines");
     endtask
 
     static function automatic int distance(int a, int b);
@@ -1959,6 +1962,7 @@ module pipit_tb;
     end else begin
       bench::offer_nothing();
     end
+    if (rst_n && core_configured && rd_valid && !rd_ready) input_stalls++;
     if (rd_valid) source_idle_edges = 0;
     else source_idle_edges++;
   end
