@@ -62,9 +62,8 @@ or long codeword returns framing status, and the beats of a long codeword
 after its 150th are dropped up to and including the next ``rd_last``.
 
 ``rd_ready`` is low while ``rst_n`` is asserted, until the core holds a
-configuration after a reset of either domain, while the skid buffer is full,
-and while a first beat waits for an engine credit. Beats inside a codeword
-never wait for a credit.
+configuration after a reset of ``rst_n``, and at the first beat of a codeword
+while no engine has a credit. Beats inside a codeword never wait.
 
 Output stream
 ~~~~~~~~~~~~~

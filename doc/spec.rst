@@ -262,8 +262,8 @@ Top
 ======================= ======================================================
 unit                    function
 ======================= ======================================================
-read port               input register and two-entry skid buffer at the
-                        ``rd_`` pins, beat count and framing
+read port               input register at the ``rd_`` pins, beat count,
+                        framing and ready prediction
 dispatcher              three credits for each engine, picks an engine at the
                         first beat of a codeword
 distribution            valid-only pipeline of the beat, tag and engine select
@@ -296,9 +296,10 @@ Dispatch and return
 
 Each engine has three credits, one for each channel slot. The dispatcher
 chooses an engine at the first beat of a codeword, among those with the most
-credits. A credit returns when the engine's codeword ends its decoding. While
-no engine has a credit, the first beat waits and ``rd_ready`` falls once the
-skid buffer is full.
+credits. A credit returns when the engine's codeword ends its decoding. The
+read port has no skid buffer. It lowers ``rd_ready`` for the beat after a last
+beat while no engine has a credit, so a beat that is accepted never waits and
+the stream needs no buffer beyond the pin register.
 
 Codewords are returned whole, each as 130 beats, in the order in which they
 finished decoding. Codewords that finish in the same cycle go in engine order.
