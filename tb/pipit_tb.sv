@@ -240,7 +240,6 @@ module pipit_tb;
 
   // apb master
   realtime apb_edge_time = -1.0;
-  int apb_last_waits = 0;
   realtime apb_release_time = -100.0;
 
 
@@ -756,14 +755,13 @@ module pipit_tb;
         end
       end
       apb_edge_time = $realtime;
-      apb_last_waits = waits;
       apb_idle();
       if (aborted) return;
       rdata = prdata;
       error = pslverr;
-      // the slave may still be in its synchronized reset just after presetn rises
-      if (wait_mode == NO_WAIT && waits != 0 && $realtime - apb_release_time < 4.0 * pclk_period) begin
-        $display("note: apb %s of %h right after presetn took %0d wait states", kind, address, waits);
+      // an access that starts before the APB side leaves reset is held until then
+      if (wait_mode == NO_WAIT && $realtime - apb_release_time < 5.0 * pclk_period) begin
+        if (waits > 2) fail($sformatf("apb %s of %h right after presetn took %0d wait states", kind, address, waits));
       end else if (wait_mode == NO_WAIT && waits != 0) begin
         fail($sformatf("apb %s of %h took %0d wait states", kind, address, waits));
       end
@@ -934,7 +932,6 @@ module pipit_tb;
     endfunction
 
     static function automatic void apb_reset_begin();
-      core_configured = 1'b0;
       apb_regs = DEFAULT_REGS;
       note_config();
     endfunction
@@ -1278,6 +1275,7 @@ module pipit_tb;
       int target;
       longint estimate [8];
       int rank [8];
+      int stalls_before;
       int wave;
 
       power_on(1'b0);
@@ -1346,6 +1344,9 @@ module pipit_tb;
       source_gap_percent = 3;
       source_gap_max = 6;
       for (int i = 0; i < set_count[workload]; i++) tag = send_set(workload, i, 0);
+      stalls_before = input_stalls;
+      out_ready_percent = 0;
+      for (int waited = 0; waited < 15000 && input_stalls < stalls_before + 300; waited++) @(posedge clk);
       for (int phase = 0; phase < 8 && (source_queue.size() > 0 || mandatory_outstanding() > 0); phase++) begin
         out_ready_percent = (phase % 2 == 0) ? $urandom_range(20, 90) : 0;
         wait_cycles(phase % 2 == 0 ? $urandom_range(300, 900) : $urandom_range(600, 2500));
@@ -1353,8 +1354,7 @@ module pipit_tb;
       out_ready_percent = 95;
       drain(30000);
       check_events(400);
-      $display("read port held a beat for %0d cycles", input_stalls);
-      if (input_stalls == 0) fail("the output stalls never filled the engines");
+      if (input_stalls < stalls_before + 300) fail("the output stall never filled the engines");
     endtask
 
     static function automatic int distance(int a, int b);
@@ -1484,8 +1484,7 @@ module pipit_tb;
       while (!(source_queue.size() > 0 && source_queue[0].owner == victim && source_queue[0].position == 40)) @(posedge clk);
       wait_between_edges();
       pulse_apb_reset();
-      apb_read_check(ADDR_THRESH, DEFAULT_REGS[0], 1'b0, MAY_WAIT);
-      if (apb_last_waits != 0) $display("note: first access after presetn took %0d wait states", apb_last_waits);
+      apb_read_check(ADDR_THRESH, DEFAULT_REGS[0], 1'b0, NO_WAIT);
       check_registers();
       wait_status(CFG_ACTIVE | CORE_READY, 400);
       wait_source_empty(20000);
