@@ -8,23 +8,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "pipit_tb",
-    "files": ["rtl/top/*.sv", "tb/*.sv"],
+    "files": [
+      "rtl/top/*.sv",
+      "tb/*.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.gen_engine[0].u_engine",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=stalls",
+      "+test=stop",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=resets",
+      "+test=framing",
+      "+test=stuck",
+      "+test=extremes",
+      "+test=config",
+      "+test=random"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/pipit_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pipit_engine/config.mk", "sdc": ["constraints/pipit_engine.func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_codeword", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pipit_engine/config.mk",
+    "sdc": [
+      "constraints/pipit_engine.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_codeword",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -43,7 +43,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=stalls",
+      "+test=stop",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=resets",
+      "+test=framing",
+      "+test=stuck",
+      "+test=extremes",
+      "+test=config",
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",
