@@ -33,10 +33,13 @@ set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Scan is not used in this mode, but the enable stays free so that the flow
-# times and repairs the shift paths. Chain 10 holds the pclk flops, every
-# other chain clk flops.
+# times and repairs the shift paths. The enable is static here and reaches
+# about 13,000 scan and gate enables, so its outside share is 250 ps. Chain
+# 10 holds the pclk flops, every other chain clk flops.
+set_input_delay {*}$core -max 250 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set apb_chain {scan_in[10] scan_out[10]}
-set core_scan_inputs [get_ports scan_en]
+set core_scan_inputs {}
 set core_scan_outputs {}
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
   if {[get_name $port] in $apb_chain} {

@@ -70,13 +70,13 @@ engine-image:
 	LAYOUT_DB=$(ENGINE_RESULTS)/3_place.odb LAYOUT_SHAPES=$(ENGINE_REPORTS)/3_place.shapes \
 		$(OPENROAD) -no_init -exit flow/common/layout_dump.tcl > /dev/null
 	$(KLAYOUT) -zz -r flow/common/layout_image.py -rd shapes=$(ENGINE_REPORTS)/3_place.shapes \
-		-rd image=doc/images/pipit_engine_place.png -rd width=900 -rd height=1300
+		-rd congestion=$(wildcard $(ENGINE_REPORTS)/3_congestion.rpt) -rd image=doc/images/pipit_engine_place.png -rd width=900 -rd height=1300
 
 top-image:
 	LAYOUT_DB=$(TOP_RESULTS)/3_place.odb LAYOUT_SHAPES=$(TOP_REPORTS)/3_place.shapes \
 		$(OPENROAD) -no_init -exit flow/common/layout_dump.tcl > /dev/null
 	$(KLAYOUT) -zz -r flow/common/layout_image.py -rd shapes=$(TOP_REPORTS)/3_place.shapes \
-		-rd image=doc/images/pipit_top_place.png -rd width=1700 -rd height=1000
+		-rd congestion=$(wildcard $(TOP_REPORTS)/3_congestion.rpt) -rd image=doc/images/pipit_top_place.png -rd width=1700 -rd height=1000
 
 check-floorplan:
 	LEVEL=pipit_engine RESULTS_DIR=$(ENGINE_RESULTS) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
@@ -98,7 +98,7 @@ check-floorplan-cases:
 early: early-engine early-top
 
 early-engine:
-	signoff run signoff/pipit_engine.toml --early $(ENGINE_RESULTS)/3_place.odb --out build/signoff/pipit_engine.early
+	signoff run -j $(FLOW_THREADS) signoff/pipit_engine.toml --early $(ENGINE_RESULTS)/3_place.odb --out build/signoff/pipit_engine.early
 
 early-top:
-	signoff run signoff/pipit_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/pipit_top.early
+	signoff run -j $(FLOW_THREADS) signoff/pipit_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/pipit_top.early

@@ -1,3 +1,5 @@
+import re
+
 import pya
 
 colors = {
@@ -12,8 +14,9 @@ colors = {
     "macro": 0x404040,
     "pin": 0xf79646,
     "supply": 0x8064a2,
+    "overflow": 0xff00ff,
 }
-filled = {"cell", "slvt", "flop", "tap", "macro", "blockage", "pin"}
+filled = {"cell", "slvt", "flop", "tap", "macro", "blockage", "pin", "overflow"}
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -25,6 +28,14 @@ with open(shapes) as listing:
         kind, *corners = line.split()
         x0, y0, x1, y1 = (float(value) for value in corners)
         top.shapes(layers[kind]).insert(pya.DBox(x0, y0, x1, y1))
+
+# gcells that global routing left over capacity, if a report is given
+if congestion:
+    with open(congestion) as report:
+        for line in report:
+            if line.strip().startswith("bbox"):
+                x0, y0, x1, y1 = (float(value) for value in re.findall(r"-?\d+\.\d+", line)[:4])
+                top.shapes(layers["overflow"]).insert(pya.DBox(x0, y0, x1, y1))
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")

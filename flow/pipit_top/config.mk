@@ -21,8 +21,12 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # engine views
+#
+# The memory views only let slang resolve the engine's sources.
 export ADDITIONAL_LEFS = $(ENGINE_VIEWS)/pipit_engine.lef
-export ADDITIONAL_LIBS = $(ENGINE_VIEWS)/pipit_engine_slow.lib
+export ADDITIONAL_LIBS = $(ENGINE_VIEWS)/pipit_engine_slow.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.* pipit_engine
 
 # corners
@@ -44,6 +48,9 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
+# The routability passes inflate the channel cells until the placer
+# diverges (GPL-0305). The channels' congestion is judged by global route.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(BLOCK_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(PIPIT_ROOT)/flow/common/report_place.tcl

@@ -17,5 +17,7 @@ set channel [expr {0.432 * floor((1.7 * $height - 5 * $engine_width) / 3 / 0.432
 set width [expr {5 * $engine_width + 3 * $channel}]
 utl::info FLW 920 [format "Die %.3f by %.3f um, channels %.3f um." $width $height $channel]
 
+# The rows start one row above the south edge, so that the lowest rail lies
+# inside the die and keeps its vias.
 set ::env(DIE_AREA) [list 0 0 $width $height]
-set ::env(CORE_AREA) [list 0 0 $width $height]
+set ::env(CORE_AREA) [list 0 0.27 $width $height]

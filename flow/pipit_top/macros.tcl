@@ -10,27 +10,27 @@ set south 10.8
 
 # engines
 #
-# Columns from the west, each with the side of its pin edge: the first two
-# and the third and fourth face shared channels, the fifth faces the back of
-# the fourth across the last channel. A mirrored engine keeps its pins on
-# tracks because its width and height are multiples of the 0.432 by 2.16 um
-# grid.
+# Columns from the west, each with its orientation and the channel east of
+# it: the first two and the third and fourth face shared channels, the
+# second and third stand back to back, and the fifth faces the back of the
+# fourth across the last channel. A mirrored engine keeps its pins on tracks
+# because its width and height are multiples of the 0.432 by 2.16 um grid.
 set columns {
-  {MY {0 1}}
-  {R0 {2 3}}
-  {MY {4 5}}
-  {R0 {6}}
-  {R0 {7}}
+  {MY {0 1} 1}
+  {R0 {2 3} 0}
+  {MY {4 5} 1}
+  {R0 {6} 1}
+  {R0 {7} 0}
 }
 set x 0.0
 foreach column $columns {
-  lassign $column orientation engines
+  lassign $column orientation engines gap
   set y $south
   foreach index $engines {
     place_macro -macro_name "gen_engine\\\[$index\\\].u_engine" -location [list $x $y] -orientation $orientation
     set y [expr {$y + $engine_height}]
   }
-  set x [expr {$x + $engine_width + $channel}]
+  set x [expr {$x + $engine_width + $gap * $channel}]
 }
 
 # notch
