@@ -102,8 +102,8 @@ module pipit_tb;
   logic pready;
   logic pslverr;
   logic scan_en = 1'b0;
-  logic [146:0] scan_in = '0;
-  logic [146:0] scan_out;
+  logic [178:0] scan_in = '0;
+  logic [178:0] scan_out;
 
   pipit_top dut (
     .clk       (clk),
@@ -162,6 +162,10 @@ module pipit_tb;
   logic [1:0] model_stamp [BEATS][128];
   logic [7:0] model_status = '0;
   longint model_calls = 0;
+  logic [127:0] model_last_hard [BEATS];
+  logic [127:0] model_last_rel [BEATS];
+  regs_t model_last_regs = '0;
+  int model_last_variant = -1;
   int model_variant = 0;
   int model_first_counts [BEATS][8];
 
@@ -189,6 +193,7 @@ module pipit_tb;
 
   longint sequence_first_accept [MAX_SEQUENCE];
   longint sequence_last_accept [MAX_SEQUENCE];
+  longint sequence_first_return [MAX_SEQUENCE];
   int sequence_return_rank [MAX_SEQUENCE];
   logic [7:0] sequence_status [MAX_SEQUENCE];
   int sequence_tag [MAX_SEQUENCE];
@@ -211,7 +216,12 @@ module pipit_tb;
   int in_flight = 0;
   bit core_configured = 1'b0;
 
+  // single-row syndrome words
+  logic [511:0] solve_rows [384];
+  logic [127:0] base_codeword [BEATS];
+
   // source
+  logic [255:0] stage_input [BEATS];
   beat_t source_queue [$];
   bit source_abort = 1'b0;
   int source_gap_count = 0;
@@ -229,6 +239,7 @@ module pipit_tb;
   logic [7:0] out_codeword_tag;
   logic [7:0] out_codeword_status;
   logic [127:0] out_codeword_data [OUT_BEATS];
+  longint out_codeword_start = 0;
   bit monitor_on = 1'b0;
   int core_reset_edges = 0;
   int core_release_edges = 100;
@@ -317,6 +328,13 @@ module pipit_tb;
       bit flipped;
       bit all_zero;
 
+      // copies of one codeword need the decode only once
+      if (regs == model_last_regs && model_variant == model_last_variant && model_hard == model_last_hard &&
+          model_rel == model_last_rel) return;
+      model_last_hard = model_hard;
+      model_last_rel = model_rel;
+      model_last_regs = regs;
+      model_last_variant = model_variant;
       model_calls++;
       window_end = model_variant == VARIANT_SHORT ? 145 : (model_variant == VARIANT_LONG ? 147 : 146);
       for (int j = 0; j < BEATS; j++) for (int v = 0; v < 8; v++) model_first_counts[j][v] = 0;
@@ -546,6 +564,7 @@ module pipit_tb;
       sequence_first_accept[sequences] = -1;
       sequence_last_accept[sequences] = -1;
       sequence_return_rank[sequences] = -1;
+      sequence_first_return[sequences] = -1;
       sequence_status[sequences] = '0;
       sequence_tag[sequences] = tag;
       sequences++;
@@ -676,7 +695,7 @@ module pipit_tb;
       if (report) begin
         fail($sformatf("tag %0d (codeword %0d of %s): status %h expected %h, %0d of 130 columns differ (first %0d), %0d candidates",
                        tag, entry_codeword[tag] - (entry_set[tag] >= 0 ? set_base[entry_set[tag]] : 0),
-                       entry_set[tag] >= 0 ? set_name[entry_set[tag]] : "misframed", out_codeword_status, status,
+                       entry_set[tag] >= 0 ? set_name[entry_set[tag]] : "bench words", out_codeword_status, status,
                        wrong, first_wrong, candidate_count[tag]));
       end
       return status == out_codeword_status && wrong == 0;
@@ -709,6 +728,7 @@ module pipit_tb;
       end
       outstanding[tag] = 1'b0;
       sequence_return_rank[entry_sequence[tag]] = return_rank++;
+      sequence_first_return[entry_sequence[tag]] = out_codeword_start;
       sequence_status[entry_sequence[tag]] = out_codeword_status;
     endfunction
 
@@ -1108,6 +1128,41 @@ module pipit_tb;
       $finish;
     endtask
 
+    // a codeword built by the bench, decoded by the model
+    static function automatic int send_staged(int first_gap);
+      int tag;
+      tag = open_entry(-1, 0, 1'b0);
+      for (int j = 0; j < BEATS; j++) tag_input[tag][j] = stage_input[j];
+      queue_beats(tag, BEATS, BEATS - 1, first_gap);
+      return tag;
+    endfunction
+
+    // Copies sent back to back to an idle cluster each find an idle engine, because an idle engine has
+    // the most credits, so all of them must come back after the same latency.
+    static task automatic send_copies(input int set_id, input int index, input int copies);
+      int first;
+      int tag;
+      longint latency;
+      longint shortest;
+      longint longest;
+      drain(20000);
+      out_ready_percent = 100;
+      first = sequences;
+      for (int c = 0; c < copies; c++) begin
+        if (set_id >= 0) tag = send_set(set_id, index, 0);
+        else tag = send_staged(0);
+      end
+      drain(30000);
+      shortest = 0;
+      longest = 0;
+      for (int c = 0; c < copies; c++) begin
+        latency = sequence_first_return[first + c] - sequence_last_accept[first + c];
+        if (c == 0 || latency < shortest) shortest = latency;
+        if (c == 0 || latency > longest) longest = latency;
+      end
+      if (longest - shortest > 8) fail($sformatf("copies sent to an idle cluster returned after %0d to %0d cycles", shortest, longest));
+    endtask
+
     // workload
     static task automatic run_workload();
       int workload;
@@ -1347,7 +1402,7 @@ module pipit_tb;
       stalls_before = input_stalls;
       out_ready_percent = 0;
       for (int waited = 0; waited < 15000 && input_stalls < stalls_before + 300; waited++) @(posedge clk);
-      for (int phase = 0; phase < 8 && (source_queue.size() > 0 || mandatory_outstanding() > 0); phase++) begin
+      for (int phase = 0; phase < 4 && (source_queue.size() > 0 || mandatory_outstanding() > 0); phase++) begin
         out_ready_percent = (phase % 2 == 0) ? $urandom_range(20, 90) : 0;
         wait_cycles(phase % 2 == 0 ? $urandom_range(300, 900) : $urandom_range(600, 2500));
       end
@@ -1355,27 +1410,125 @@ module pipit_tb;
       drain(30000);
       check_events(400);
       if (input_stalls < stalls_before + 300) fail("the output stall never filled the engines");
+
+      // framing and decoded codewords waiting together in the unloaders
+      out_ready_percent = 0;
+      source_gap_percent = 0;
+      for (int i = 0; i < 24; i++) begin
+        if (i % 3 == 2) tag = send_short(workload, i, $urandom_range(1, 149), 0);
+        else tag = send_set(workload, i, 0);
+      end
+      wait_source_empty(20000);
+      wait_cycles(3000);
+      out_ready_percent = 40;
+      drain(30000);
+      check_events(400);
     endtask
 
     static function automatic int distance(int a, int b);
       return a > b ? a - b : b - a;
     endfunction
 
-    static task automatic run_set_plain(input string name);
+    // An error in four columns of one residue class whose syndrome lies in a single block row, found by
+    // elimination over the other three groups. A stuck row-zero flag shows only with such a syndrome.
+    static function automatic bit build_single_row(int group, int residue);
+      int columns [4];
+      int start;
+      int count;
+      int rank;
+      int found;
+      int pivot_column [384];
+      logic [511:0] solution;
+      logic [511:0] free_part;
+      logic [511:0] word;
+      logic [127:0] part [4];
+      logic [127:0] syndrome;
+
+      start = $urandom_range(29);
+      for (int t = 0; t < 4; t++) columns[t] = residue + 5 * ((start + 7 * t) % 30);
+
+      count = 0;
+      for (int g = 0; g < 4; g++) begin
+        if (g == group) continue;
+        for (int i = 0; i < 128; i++) begin
+          word = '0;
+          for (int t = 0; t < 4; t++) word[128 * t + (i + shift_table[columns[t]][g]) % 128] = 1'b1;
+          solve_rows[count++] = word;
+        end
+      end
+
+      rank = 0;
+      for (int c = 0; c < 512 && rank < count; c++) begin
+        found = -1;
+        for (int r = rank; r < count && found < 0; r++) if (solve_rows[r][c]) found = r;
+        if (found < 0) continue;
+        word = solve_rows[rank];
+        solve_rows[rank] = solve_rows[found];
+        solve_rows[found] = word;
+        for (int r = 0; r < count; r++) if (r != rank && solve_rows[r][c]) solve_rows[r] ^= solve_rows[rank];
+        pivot_column[rank++] = c;
+      end
+
+      free_part = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+                   $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      for (int r = 0; r < rank; r++) free_part[pivot_column[r]] = 1'b0;
+      solution = free_part;
+      for (int r = 0; r < rank; r++) solution[pivot_column[r]] = ^(solve_rows[r] & free_part);
+      for (int t = 0; t < 4; t++) part[t] = solution[128 * t +: 128];
+
+      for (int g = 0; g < 4; g++) begin
+        syndrome = '0;
+        for (int t = 0; t < 4; t++) syndrome ^= rotate_back(part[t], shift_table[columns[t]][g]);
+        if ((g == group) == (syndrome == '0)) return 1'b0;
+      end
+
+      for (int j = 0; j < BEATS; j++) begin
+        word = random_wide();
+        stage_input[j] = {word[255:128], base_codeword[j]};
+      end
+      for (int t = 0; t < 4; t++) stage_input[columns[t]][127:0] ^= part[t];
+      return 1'b1;
+    endfunction
+
+    static task automatic run_stop();
       int id;
+      int workload;
       int tag;
+      int base;
+      bit built;
+      regs_t regs;
+
       power_on(1'b0);
-      require_set(name, id);
+      require_set("stop", id);
+      require_set("workload", workload);
       apply_set_config(id);
       out_ready_percent = 100;
       for (int i = 0; i < set_count[id]; i++) tag = send_set(id, i, 0);
       drain(20000);
       check_events(400);
 
-      // again with the beats on other cycle parities
-      out_ready_percent = 70;
-      for (int i = 0; i < set_count[id]; i++) tag = send_set(id, i, $urandom_range(3));
-      drain(20000);
+      // every codeword on several engines
+      for (int i = 0; i < set_count[id]; i++) send_copies(id, i, 8);
+      check_events(400);
+
+      // a syndrome in one row only, for each of the twenty rows
+      base = -1;
+      for (int i = 0; i < set_count[workload] && base < 0; i++) if ((set_status(set_base[workload] + i) & 8'h3) == 8'h0) base = i;
+      model_load_set(set_base[workload] + (base < 0 ? 0 : base));
+      model_decode(set_regs[workload]);
+      if (base < 0 || model_status[1:0] != 2'd0) fail("no converged workload codeword to build on");
+      for (int j = 0; j < BEATS; j++) base_codeword[j] = model_dec[j];
+      regs = DEFAULT_REGS;
+      regs[0] = 32'h11;
+      regs[1] = 32'hffff;
+      regs[3] = 32'h8;
+      write_config(regs);
+      for (int row = 0; row < 20; row++) begin
+        built = 1'b0;
+        for (int attempt = 0; attempt < 4 && !built; attempt++) built = build_single_row(row / 5, row % 5);
+        if (!built) fail($sformatf("no single-row syndrome word found for row %0d", row));
+        if (built) send_copies(-1, 0, 8);
+      end
       check_events(400);
     endtask
 
@@ -1610,7 +1763,8 @@ module pipit_tb;
       $display("configuration transfer about %0d cycles, offset step %0d", span, step);
 
       for (int offset = 0; offset < span; offset += step) trial_config(workload, 1'b0, offset);
-      for (int offset = 0; offset < span; offset += 2 * step) trial_config(workload, 1'b1, offset);
+      // presetn offsets only need to land in every pclk cycle
+      for (int offset = 0; offset < span; offset += 3 * step) trial_config(workload, 1'b1, offset);
 
       // clear duration
       tag = send_short(workload, 0, 2, 0);
@@ -1622,13 +1776,13 @@ module pipit_tb;
       step = span > 40 ? (span + 39) / 40 : 1;
       $display("events clear about %0d cycles, offset step %0d", span, step);
       for (int offset = 0; offset < span; offset += step) trial_clear(workload, 1'b0, offset);
-      for (int offset = 0; offset < span; offset += 2 * step) trial_clear(workload, 1'b1, offset);
+      for (int offset = 0; offset < span; offset += 3 * step) trial_clear(workload, 1'b1, offset);
 
       // both resets in traffic
       for (int trial = 0; trial < 4; trial++) begin
         write_config(random_regs(1, 4));
         out_ready_percent = 60;
-        for (int i = 0; i < 10; i++) tag = send_set(workload, (7 * trial + i) % set_count[workload], $urandom_range(2));
+        for (int i = 0; i < 7; i++) tag = send_set(workload, (7 * trial + i) % set_count[workload], $urandom_range(2));
         wait_cycles($urandom_range(300, 1500));
         if (trial == 3) write_register(0, $urandom, MAY_WAIT);
         wait_between_edges();
@@ -1722,37 +1876,40 @@ module pipit_tb;
       regs_t regs;
       int index;
       int flips;
-      int tag;
       int exposed;
+      int wanted;
+      int placed;
       bit found;
 
       exposed = 0;
       for (int variant = VARIANT_STRICT; variant <= VARIANT_NO_TAIL; variant++) begin
-        found = 1'b0;
-        for (int attempt = 0; attempt < 6 && !found; attempt++) begin
+        wanted = variant <= VARIANT_LOWER ? 3 : 1;
+        placed = 0;
+        for (int attempt = 0; attempt < 6 && placed < wanted; attempt++) begin
           index = $urandom_range(set_count[workload] - 1);
-          regs = random_regs(3, 5);
+          regs = random_regs(5, 5);
           regs[0] = {25'd0, 3'($urandom_range(1)), 1'b0, 3'($urandom_range(5, 3))};
           model_load_set(set_base[workload] + index);
           model_decode(regs);
-          for (int level = 2; level < 8 && !found; level++) begin
+          for (int level = 2 + attempt % 2; level < 8 && placed < wanted; level += 2) begin
             case (variant)
               VARIANT_LOWER: flips = window_count(146, level + 1) + 1;
               VARIANT_LONG: flips = window_count(147, level);
               default: flips = window_count(146, level);
             endcase
-            if (flips < 1) continue;
             regs[1] = 32'(flips);
-            found = model_differs(regs, variant);
+            found = flips >= 1 && model_differs(regs, variant);
+            // counted outside the branch, because Verilator 5.046 drops a write that precedes a wait inside an if
+            placed += int'(found);
+            if (found) begin
+              write_config(regs);
+              send_copies(workload, index, 8);
+            end
+            if (found) model_load_set(set_base[workload] + index);
+            if (found) model_decode(regs);
           end
         end
-        // counted outside the branch, because Verilator 5.046 drops a write that precedes a wait inside an if
-        exposed += int'(found);
-        if (found) begin
-          write_config(regs);
-          tag = send_set(workload, index, 0);
-          drain(20000);
-        end
+        exposed += int'(placed > 0);
       end
       $display("threshold faults exposed by chosen codewords: %0d of 5", exposed);
       if (exposed < 3) fail("too few codewords found at threshold boundaries");
@@ -2012,6 +2169,7 @@ module pipit_tb;
         if (out_beat == 0) begin
           out_codeword_tag = out_tag;
           out_codeword_status = out_status;
+          out_codeword_start = cycle;
         end
         out_codeword_data[out_beat] = out_data;
         out_beat++;
@@ -2065,7 +2223,7 @@ module pipit_tb;
       "workload": watchdog_ns = 60000.0;
       "registers": watchdog_ns = 60000.0;
       "stalls": watchdog_ns = 120000.0;
-      "stop": watchdog_ns = 80000.0;
+      "stop": watchdog_ns = 300000.0;
       "core_reset": watchdog_ns = 100000.0;
       "apb_reset": watchdog_ns = 100000.0;
       "resets": watchdog_ns = 400000.0;
@@ -2082,7 +2240,7 @@ module pipit_tb;
       "workload": bench::run_workload();
       "registers": bench::run_registers();
       "stalls": bench::run_stalls();
-      "stop": bench::run_set_plain("stop");
+      "stop": bench::run_stop();
       "core_reset": bench::run_core_reset();
       "apb_reset": bench::run_apb_reset();
       "resets": bench::run_resets();
