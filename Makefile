@@ -1,7 +1,7 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all girth vectors shift-table model-check
+.PHONY: all girth vectors shift-table model-check check-floorplan-engine early-top-synth ci ci-function-top ci-function-engine ci-flow
 
 all: girth
 
@@ -18,4 +18,41 @@ model-check:
 vectors:
 	$(PYTHON) model/gen_vectors.py
 
--include flow/flow.mk
+# ci: function checks of both levels beside the engine's flow through placement
+CI_CHECKS = lock,design,bench,mutants
+
+ci: girth model-check
+	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-engine ci-flow
+
+ci-function-top:
+	$(SIGNOFF) run signoff/pipit_top.toml --only $(CI_CHECKS) -j 4 --out build/signoff/pipit_top.ci
+
+ci-function-engine:
+	$(SIGNOFF) run signoff/pipit_engine.toml --only $(CI_CHECKS) -j 3 --out build/signoff/pipit_engine.ci
+
+ci-flow:
+	$(MAKE) --no-print-directory engine-place
+	$(MAKE) --no-print-directory check-floorplan-engine early-engine
+	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory early-top-synth
+
+ENGINE_BASE = build/flow/pipit_engine/results/asap7/pipit_engine/base
+TOP_BASE = build/flow/pipit_top/results/asap7/pipit_top/base
+
+# the engine's floorplan, and its spoiled cases, which must fail
+check-floorplan-engine:
+	LEVEL=pipit_engine RESULTS_DIR=$(CURDIR)/$(ENGINE_BASE) openroad -no_init -exit scripts/check_floorplan.tcl
+	for case in tests/cases/floorplan_rotated_macro tests/cases/floorplan_wide_core; do \
+		log=build/$$(basename $$case).log; \
+		if LEVEL=pipit_engine RESULTS_DIR=$(CURDIR)/$(ENGINE_BASE) CHECK_CASE=$$case/case.tcl \
+			openroad -no_init -exit scripts/check_floorplan.tcl > $$log 2>&1 \
+			|| ! grep -q "floorplan checks failed" $$log; then \
+			echo "$$case: not rejected"; exit 1; \
+		fi; \
+		echo "$$case: rejected"; \
+	done
+
+early-top-synth:
+	$(SIGNOFF) run signoff/pipit_top.toml --early $(TOP_BASE)/1_2_yosys.v -j 4 --out build/signoff/pipit_top.early
+
+include flow/flow.mk

@@ -37,8 +37,8 @@ prdata          out   32     pclk    APB read data
 pready          out   1      pclk    APB ready
 pslverr         out   1      pclk    APB error
 scan_en         in    1      both    scan shift enable
-scan_in         in    147    both    scan chain inputs
-scan_out        out   147    both    scan chain outputs
+scan_in         in    179    both    scan chain inputs
+scan_out        out   179    both    scan chain outputs
 =============== ===== ====== ======= ==========================================
 
 Both streams follow the usual valid/ready rules. A transfer takes place in a
@@ -47,8 +47,8 @@ it and all the payload signals unchanged until the transfer. Ready may rise
 and fall at any time, and the cluster never waits for ``rd_valid`` before it
 raises ``rd_ready``.
 
-The scan chains are 17 for each engine and 11 for the top's own flops. Chain
-``c`` of engine ``e`` is scan bit ``11 + 17*e + c``. Chains 0 to 9 hold
+The scan chains are 21 for each engine and 11 for the top's own flops. Chain
+``c`` of engine ``e`` is scan bit ``11 + 21*e + c``. Chains 0 to 9 hold
 ``clk`` flops and chain 10 holds ``pclk`` flops. In ``func`` mode ``scan_en``
 is low and ``scan_in`` is not read.
 
@@ -211,8 +211,8 @@ ul_status       out   8      status byte
 ul_last         out   1      last of 130 beats
 ul_done         out   1      one-cycle pulse, a codeword finished decoding
 scan_en         in    1      scan shift enable
-scan_in         in    17     scan chain inputs
-scan_out        out   17     scan chain outputs
+scan_in         in    21     scan chain inputs
+scan_out        out   21     scan chain outputs
 =============== ===== ====== =================================================
 
 The top sends a codeword to an engine only with a credit for it. The engine

@@ -398,7 +398,7 @@ item                engine                       top
 =================== ============================ ==============================
 cells               28,000 (estimate)            10,000 own, 234,000 in all
 macros              18                           144 inside the engines
-scan chains         17, at most 300 flops each   11 own, ``pclk`` flops apart
+scan chains         21, at most 300 flops each   11 own, ``pclk`` flops apart
 SLVT cells          at most 32%                  at most 32%
 spares              3% of cell area, every cell  the same, with spare flops on
                     within 20 um                 ``clk`` and ``pclk``

@@ -8,7 +8,7 @@ package pipit_pkg;
   localparam int CHANNEL_SLOTS = 3;
   localparam int DECISION_SLOTS = 2;
   localparam int WORDS_PER_SLOT = 75;
-  localparam int ENGINE_SCAN_CHAINS = 17;
+  localparam int ENGINE_SCAN_CHAINS = 21;
   localparam int TOP_SCAN_CHAINS = 11;
 
   // status outcomes

@@ -481,7 +481,7 @@ if {$level eq "pipit_engine"} {
   }
 
   set chains {}
-  for {set chain 0} {$chain < 17} {incr chain} {
+  for {set chain 0} {$chain < 21} {incr chain} {
     lappend chains $chain clk
   }
   check_scan $block $chains

@@ -2,7 +2,7 @@ include = "signoff/pipit_engine.limits.toml"
 design = "designs/pipit_engine.json"
 
 [files]
-synth = "build/flow/pipit_engine/results/asap7/pipit_engine/base/1_synth.v"
+synth = "build/flow/pipit_engine/results/asap7/pipit_engine/base/1_2_yosys.v"
 odb = "build/flow/pipit_engine/results/asap7/pipit_engine/base/6_final.odb"
 gds = "build/flow/pipit_engine/results/asap7/pipit_engine/base/6_final.gds"
 

@@ -2,7 +2,7 @@ include = "signoff/pipit_top.limits.toml"
 design = "designs/pipit_top.json"
 
 [files]
-synth = "build/flow/pipit_top/results/asap7/pipit_top/base/1_synth.v"
+synth = "build/flow/pipit_top/results/asap7/pipit_top/base/1_2_yosys.v"
 odb = "build/flow/pipit_top/results/asap7/pipit_top/base/6_final.odb"
 gds = "build/flow/pipit_top/results/asap7/pipit_top/base/6_final.gds"
 

@@ -1,0 +1,34 @@
+Trial synthesis and the engine count
+====================================
+
+The first synthesis of each level was run with the flow's Yosys script at the
+WC corner, with ``DFFHQx4`` excluded, before scan insertion. The counts come
+from ``synth_stat.txt`` of ``make engine-synth`` and ``make top-synth``.
+
+============== ========= ============== =========== ==================
+level          cells     cell area um2  flops       locked ``cells``
+============== ========= ============== =========== ==================
+pipit_engine   36,057    4,999          5,849       56,000
+pipit_top      7,036     1,201          2,858       20,000
+============== ========= ============== =========== ==================
+
+The engine's count includes 577 tie cells, 512 of them on the regfile write
+masks. The RTL's own synthesis with the default ABC script gave 30,714 cells
+after the rotator levels were rebuilt as single AND-OR gates, so the flow's
+figure is expected to fall when it is rerun on the current RTL.
+
+The plan keeps eight engines unless six come nearer the 234,000 cells of the
+statement of work. With 36,057 cells per engine, eight engines and the top
+make 295,500 cells and six make 223,400, so the plan's rule points to six.
+``NUM_ENGINES`` stays at eight for this trial for two reasons. The locked
+limits plan 56,000 cells for each engine, against which eight engines are
+well inside their budget. Six engines cannot fill the L outline, and a new
+outline would need another review before placement. The estimate is still
+missed, so the item is open: one shift-difference rotator for each row group,
+with each row stored in the rotation of its last column, would remove about
+7,000 cells from the engine and bring eight engines to about 234,000 cells.
+That change alters the column pipeline and needs a review before it is made.
+
+The engine's 5,849 flops did not fit 17 scan chains of 300 flops, which the
+floorplan check showed as chains of 345 flops. The engine now has 21 chains
+and the top 179 scan ports.
