@@ -9,7 +9,9 @@ module pipit_finish_queue #(
   output logic [NUM_ENGINES-1:0] head_select_next
 );
 
-  localparam int DEPTH = 2 * NUM_ENGINES;
+  // an engine can hold three finished codewords, one unloading and two queued,
+  // because a framing codeword needs no decision slot
+  localparam int DEPTH = 3 * NUM_ENGINES;
   localparam int INDEX_BITS = $clog2(NUM_ENGINES);
   localparam int POINTER_BITS = $clog2(DEPTH);
 
