@@ -1,0 +1,66 @@
+# Pipit-LDPC
+
+Pipit-LDPC is the LDPC decoder cluster of an SSD controller's read path,
+implemented in ASAP7 at 800 MHz. It decodes quasi-cyclic codewords of 19,200
+bits (128-bit circulants, 20 block rows by 150 block columns) with a tabu
+bit-flipping algorithm. The cluster top `pipit_top` takes codewords on a
+256-bit valid/ready stream, dispatches each to one of eight hardened engines
+`pipit_engine`, and returns the corrected 16,640 data bits with tag and status
+on a 128-bit stream. A 32-bit APB3 port sets the decoding parameters.
+
+![placed engine](doc/images/pipit_engine_place.png)
+
+The placed engine (`make engine-place engine-image`), with the even and odd
+bank macros along the north and south edges and the syndrome macros in the
+west strip.
+
+## Status
+
+This is the trial netlist. Both levels are synthesized at full size, the
+engine is placed on its designed floorplan, and the top's placement is being
+brought up. Nothing is routed and nothing is signed off. Open items stand in
+`signoff/pending` and `tb/pending`.
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| engine placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +39.8 ps | engine placement, flow commit 73b6629 |
+| engine starting utilization | 46% | 47.1% | same |
+| engine SLVT share | <= 32% | 8.4% of cells | same |
+| engine scan chains | <= 300 flops | 345 at 17 chains; now 21 chains, not re-run | floorplan check at 73b6629 |
+| cycles per codeword, sustained workload | <= 150 | 150 | `signoff run --only bench`, commit of this README |
+| mean iterations of the workload | >= 4.0 | 4.31 | same |
+| mutants caught | 85% / 70% | passed | `--only mutants` on pipit_top |
+| cells, engine (synthesis) | 56,000 planned, 84,000 allowed | 36,057 | runs/trial_synthesis.rst |
+| cells, top own logic (synthesis) | 20,000 planned, 30,000 allowed | 7,036 | same |
+| top placement, clocks, routing, IR drop, DRC, LVS, spares | as locked | not run | |
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| `doc/` | specification, interface, integration notes, design review |
+| `rtl/` | SystemVerilog of the engine (`rtl/engine`), the top (`rtl/top`) and the shared wrappers |
+| `macros/` | the behavioural model of the syndrome register file |
+| `model/` | reference model, codeword source, shift table and girth check |
+| `tb/` | the self-checking testbench of `pipit_top` |
+| `tests/cases/` | vector sets and spoiled inputs for the project's checks |
+| `constraints/` | SDC of each level by mode |
+| `flow/` | the Tcl flow library and make targets of each level |
+| `signoff/` | sign-off configuration and locked limits |
+| `runs/` | run records |
+
+## Tools
+
+The flow uses the machine's OpenROAD, OpenROAD-flow-scripts, Yosys with
+`read_slang`, Verilator, KLayout and Python 3 with NumPy. Sign-off is the
+installed `signoff` command. Only its SIGNOFF PASS counts as signed off.
+
+## Test command
+
+    make ci
+
+This runs the girth check (with a planted 4-cycle that must fail), the model's
+cross-check, `signoff run --only lock,design,bench,mutants` at both levels,
+the engine's flow through placement, the floorplan check on the placed engine
+(with spoiled cases that must fail), and `signoff run --early` on the placed
+engine and on the synthesized top.
