@@ -196,7 +196,6 @@ module pipit_tb;
   longint sequence_first_return [MAX_SEQUENCE];
   int sequence_return_rank [MAX_SEQUENCE];
   logic [7:0] sequence_status [MAX_SEQUENCE];
-  int sequence_tag [MAX_SEQUENCE];
   int sequences = 0;
   int next_tag = 0;
   int returned_total = 0;
@@ -566,7 +565,6 @@ module pipit_tb;
       sequence_return_rank[sequences] = -1;
       sequence_first_return[sequences] = -1;
       sequence_status[sequences] = '0;
-      sequence_tag[sequences] = tag;
       sequences++;
       if (framing) begin
         add_candidate(tag, KIND_FRAMING, '0);
@@ -1163,6 +1161,25 @@ module pipit_tb;
       if (longest - shortest > 8) fail($sformatf("copies sent to an idle cluster returned after %0d to %0d cycles", shortest, longest));
     endtask
 
+    // Fillers that decode for a long time hold some engines, so the copies behind them reach the others.
+    static task automatic send_behind_fillers(input int set_id, input int index, input int filler_set, input int fillers);
+      regs_t regs;
+      int tag;
+      drain(20000);
+      out_ready_percent = 100;
+      regs = DEFAULT_REGS;
+      regs[0] = 32'h11;
+      regs[1] = 32'hffff;
+      regs[3] = 32'd12;
+      write_config(regs);
+      for (int f = 0; f < fillers; f++) tag = send_set(filler_set, (index + 5 * f) % set_count[filler_set], 0);
+      wait_source_empty(5000);
+      wait_cycles(20);
+      write_config(set_regs[set_id]);
+      for (int c = fillers; c < 8; c++) tag = send_set(set_id, index, 0);
+      drain(30000);
+    endtask
+
     // workload
     static task automatic run_workload();
       int workload;
@@ -1507,9 +1524,11 @@ module pipit_tb;
       drain(20000);
       check_events(400);
 
-      // every codeword on several engines
-      for (int i = 0; i < set_count[id]; i++) send_copies(id, i, 8);
-      check_events(400);
+      // every codeword on every engine
+      for (int i = 0; i < set_count[id]; i++) begin
+        send_copies(id, i, 8);
+        send_behind_fillers(id, i, workload, 4);
+      end
 
       // a syndrome in one row only, for each of the twenty rows
       base = -1;
@@ -1523,6 +1542,7 @@ module pipit_tb;
       regs[1] = 32'hffff;
       regs[3] = 32'h8;
       write_config(regs);
+      check_events(400);
       for (int row = 0; row < 20; row++) begin
         built = 1'b0;
         for (int attempt = 0; attempt < 4 && !built; attempt++) built = build_single_row(row / 5, row % 5);
