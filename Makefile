@@ -30,11 +30,12 @@ ci-function-top:
 ci-function-engine:
 	$(SIGNOFF) run signoff/pipit_engine.toml --only $(CI_CHECKS) -j 3 --out build/signoff/pipit_engine.ci
 
+# the flow's make leaves some side outputs without rules, so it runs serially
 ci-flow:
-	$(MAKE) --no-print-directory engine-place
-	$(MAKE) --no-print-directory check-floorplan-engine early-engine
-	$(MAKE) --no-print-directory top-synth
-	$(MAKE) --no-print-directory early-top-synth
+	$(MAKE) --no-print-directory -j1 engine-place
+	$(MAKE) --no-print-directory -j1 check-floorplan-engine early-engine
+	$(MAKE) --no-print-directory -j1 top-synth
+	$(MAKE) --no-print-directory -j1 early-top-synth
 
 ENGINE_BASE = build/flow/pipit_engine/results/asap7/pipit_engine/base
 TOP_BASE = build/flow/pipit_top/results/asap7/pipit_top/base
