@@ -13,6 +13,12 @@ set inputs [get_ports -filter "direction == input" {rst_n ld_* cfg_* ul_* scan_*
 set outputs [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
 
+# Sign-off times the clock pin behind its driver. The flow leaves it off, so
+# the abstract's arcs start at the pin and the top does not count it twice.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+}
+
 # port budgets
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -6,6 +6,29 @@ synth = "build/flow/pipit_engine/results/asap7/pipit_engine/base/1_2_yosys.v"
 odb = "build/flow/pipit_engine/results/asap7/pipit_engine/base/6_final.odb"
 gds = "build/flow/pipit_engine/results/asap7/pipit_engine/base/6_final.gds"
 
+# port budgets: half a period on each side of the engine's pin edge
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pipit_engine.func.sdc"]
