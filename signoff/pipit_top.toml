@@ -6,6 +6,22 @@ synth = "build/flow/pipit_top/results/asap7/pipit_top/base/1_2_yosys.v"
 odb = "build/flow/pipit_top/results/asap7/pipit_top/base/6_final.odb"
 gds = "build/flow/pipit_top/results/asap7/pipit_top/base/6_final.gds"
 
+# scan ports in the functional mode, where scan_en is held low
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pipit_top.func.sdc"]
@@ -26,3 +42,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[macro]]
+name = "pipit_engine"
+lef = "build/flow/pipit_engine/results/asap7/pipit_engine/base/pipit_engine.lef"
