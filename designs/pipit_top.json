@@ -61,7 +61,8 @@
   "model": "model/pipit_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "pipit_engine"
   ],
   "platform": "asap7",
   "flow": {
