@@ -1,0 +1,26 @@
+Runs
+====
+
+Every run is at the slow corner (SS, 0.63 V, 100 C) with scan flops, the
+RTL's clock gates, 5% derates, 10% on the memory macros and the locked
+uncertainty. Timing is with ideal clocks and placement parasitics. Overflow
+is from a global route of the placed database (flow/common/congestion.tcl);
+no run has reached detailed routing, so there is no DRC count. Area is the
+cell area with taps, without macros.
+
+===== ====== ============ ======= ======= ======= ========= ====== ======== ======== ====================
+run   level  stage        WNS ps  TNS ps  hold ps overflow  DRC    cells    area um2 record
+===== ====== ============ ======= ======= ======= ========= ====== ======== ======== ====================
+E1    engine placed       +69.9   0       -16.5   --        --     43,904   5,967    engine_placement.rst
+E2    engine placed       -3.7    -7      -16.9   --        --     37,600   5,820    engine_placement.rst
+E3    engine placed       +39.8   0       -15.9   363,886   --     37,947   5,902    engine_placement.rst
+E4    engine placed       +10.5   0       -15.6   87,059    --     37,538   5,804    engine_placement.rst
+C1    engine placed       +115.6  0       -16.5   --        --     37,439   5,788    make ci at 9d64b14
+T1    top    global place --      --      --      --        --     --       --       not written yet
+T2    top    placed       -3,100  -529 ns --      --        --     16,730   3,196    not written yet
+T3    top    global place --      --      --      --        --     --       --       not written yet
+===== ====== ============ ======= ======= ======= ========= ====== ======== ======== ====================
+
+E3's overflow is from 50 rip-up rounds with the clock nets routed as signals,
+E4's from ten rounds without nets of more than 500 pins, so the two are not
+comparable. The engine's SLVT share is 8.4% from E2 on (12.7% in E1).

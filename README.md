@@ -17,19 +17,23 @@ west strip.
 ## Status
 
 This is the trial netlist. Both levels are synthesized at full size, the
-engine is placed on its designed floorplan, and the top's placement is being
-brought up. Nothing is routed and nothing is signed off. Open items stand in
+engine is placed on its designed floorplan, and the top's placement has not
+finished yet. Nothing is routed and nothing is signed off. The engine's
+placement overflows global routing over the bank macros, so the engine needs
+rework before it can route (runs/engine_placement.rst), and the engine count
+is open (runs/trial_synthesis.rst). Open items stand in
 `signoff/pending` and `tb/pending`.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| engine placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +39.8 ps | engine placement, flow commit 73b6629 |
-| engine starting utilization | 46% | 47.1% | same |
+| engine placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +115.6 ps | run C1 (`make ci` at 9d64b14) |
+| engine utilization, start / placed | 46% | 44.7% / 46.2% | same |
 | engine SLVT share | <= 32% | 8.4% of cells | same |
-| engine scan chains | <= 300 flops | 345 at 17 chains; now 21 chains, not re-run | floorplan check at 73b6629 |
-| cycles per codeword, sustained workload | <= 150 | 150 | `signoff run --only bench`, commit of this README |
+| engine scan chains | <= 300 flops | 21 chains, all 5,849 flops stitched, floorplan check passed | same |
+| engine global route overflow | none | 87% of M2-M6 used, heavy overflow over the banks | run E3, runs/engine_placement.rst |
+| cycles per codeword, sustained workload | <= 150 | 150 | `signoff run --only bench`, run C1 |
 | mean iterations of the workload | >= 4.0 | 4.31 | same |
-| mutants caught | 85% / 70% | passed | `--only mutants` on pipit_top |
+| mutants caught | 85% / 70% | top draw passed; engine draw 80% (open) | run C1 |
 | cells, engine (synthesis) | 56,000 planned, 84,000 allowed | 36,057 | runs/trial_synthesis.rst |
 | cells, top own logic (synthesis) | 20,000 planned, 30,000 allowed | 7,036 | same |
 | top placement, clocks, routing, IR drop, DRC, LVS, spares | as locked | not run | |
