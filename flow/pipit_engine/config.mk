@@ -8,6 +8,7 @@ ENGINE_FILES ?= rtl/engine/files.f
 # synthesis
 export VERILOG_FILES = $(addprefix $(PIPIT_ROOT)/,$(shell sed -e 's@//.*@@' -e 's@#.*@@' $(PIPIT_ROOT)/$(ENGINE_FILES)))
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PIPIT_ROOT)/flow/common/synth.tcl
 export SDC_FILE = $(PIPIT_ROOT)/constraints/pipit_engine.func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export CORNER = WC

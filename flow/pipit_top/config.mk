@@ -12,6 +12,7 @@ ENGINE_VIEWS = $(PIPIT_ROOT)/build/flow/pipit_engine/results/asap7/pipit_engine/
 export VERILOG_FILES = $(addprefix $(PIPIT_ROOT)/,$(shell sed -e 's@//.*@@' -e 's@#.*@@' \
   $(PIPIT_ROOT)/rtl/top/files.f $(PIPIT_ROOT)/rtl/engine/files.f | awk 'NF && !seen[$$0]++'))
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PIPIT_ROOT)/flow/common/synth.tcl
 export SYNTH_BLACKBOXES = pipit_engine
 export SDC_FILE = $(PIPIT_ROOT)/constraints/pipit_top.func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
@@ -48,9 +49,21 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
-# The routability passes inflate the channel cells until the placer
-# diverges (GPL-0305). The channels' congestion is judged by global route.
+# The top's own cells fill about a tenth of the channels. Fillers up to 0.6
+# scattered them over every channel, hundreds of um from their neighbours, so
+# the density is taken from that lower bound plus a small margin instead.
+export PLACE_DENSITY_LB_ADDON = 0.10
+# The routability passes, and the buffers that the timing passes keep,
+# inflate the channel cells until the placer diverges (GPL-0305). Timing is
+# repaired after placement, and congestion is judged by global route.
 export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 0
+# The placer stops at 10% overflow by default, which left a tenth of the
+# cells in the notch and over the engines, tens of um from any row.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.02
+# Buffers that repair puts on long wires over an engine must travel to the
+# nearest channel row with room, which can be more than the default 27 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 50}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(BLOCK_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(PIPIT_ROOT)/flow/common/report_place.tcl
