@@ -168,6 +168,8 @@ module pipit_tb;
   int model_last_variant = -1;
   int model_variant = 0;
   int model_first_counts [BEATS][8];
+  int model_window [4][8];
+  int model_thresholds [4];
 
   // vector sets
   string set_name [MAX_SETS];
@@ -337,6 +339,10 @@ module pipit_tb;
       model_calls++;
       window_end = model_variant == VARIANT_SHORT ? 145 : (model_variant == VARIANT_LONG ? 147 : 146);
       for (int j = 0; j < BEATS; j++) for (int v = 0; v < 8; v++) model_first_counts[j][v] = 0;
+      for (int m = 0; m < 4; m++) begin
+        model_thresholds[m] = -1;
+        for (int v = 0; v < 8; v++) model_window[m][v] = 0;
+      end
       t_init = int'(regs[0][2:0]);
       t_min = int'(regs[0][6:4]);
       flips = int'(regs[1][15:0]);
@@ -392,6 +398,10 @@ module pipit_tb;
             endcase
           end
           threshold = histogram_threshold > t_min ? histogram_threshold : t_min;
+          if (n < 4) begin
+            for (int v = 0; v < 8; v++) model_window[n][v] = window_tail[v] + head[v];
+            model_thresholds[n] = threshold;
+          end
         end
         for (int v = 0; v < 8; v++) begin
           window_tail[v] = tail[v];
@@ -1162,7 +1172,8 @@ module pipit_tb;
     endtask
 
     // Fillers that decode for a long time hold some engines, so the copies behind them reach the others.
-    static task automatic send_behind_fillers(input int set_id, input int index, input int filler_set, input int fillers);
+    static task automatic send_behind_fillers(input int set_id, input int index, input regs_t test_regs, input int filler_set,
+                                              input int fillers);
       regs_t regs;
       int tag;
       drain(20000);
@@ -1175,7 +1186,7 @@ module pipit_tb;
       for (int f = 0; f < fillers; f++) tag = send_set(filler_set, (index + 5 * f) % set_count[filler_set], 0);
       wait_source_empty(5000);
       wait_cycles(20);
-      write_config(set_regs[set_id]);
+      write_config(test_regs);
       for (int c = fillers; c < 8; c++) tag = send_set(set_id, index, 0);
       drain(30000);
     endtask
@@ -1527,7 +1538,7 @@ module pipit_tb;
       // every codeword on every engine
       for (int i = 0; i < set_count[id]; i++) begin
         send_copies(id, i, 8);
-        send_behind_fillers(id, i, workload, 4);
+        send_behind_fillers(id, i, set_regs[id], workload, 4);
       end
 
       // a syndrome in one row only, for each of the twenty rows
@@ -1892,46 +1903,70 @@ module pipit_tb;
       return total;
     endfunction
 
-    static task automatic run_boundaries(input int workload);
+    static task automatic run_boundaries(input int workload, input int noisy);
       regs_t regs;
       int index;
       int flips;
       int exposed;
-      int wanted;
+      int levels;
       int placed;
+      int placed_high;
       bit found;
 
       exposed = 0;
+      placed_high = 0;
       for (int variant = VARIANT_STRICT; variant <= VARIANT_NO_TAIL; variant++) begin
-        wanted = variant <= VARIANT_LOWER ? 3 : 1;
+        levels = variant <= VARIANT_LOWER ? 6 : 1;
         placed = 0;
-        for (int attempt = 0; attempt < 6 && placed < wanted; attempt++) begin
-          index = $urandom_range(set_count[workload] - 1);
-          regs = random_regs(5, 5);
-          regs[0] = {25'd0, 3'($urandom_range(1)), 1'b0, 3'($urandom_range(5, 3))};
-          model_load_set(set_base[workload] + index);
-          model_decode(regs);
-          for (int level = 2 + attempt % 2; level < 8 && placed < wanted; level += 2) begin
+        for (int level = 1; level <= levels; level++) begin
+          found = 1'b0;
+          for (int attempt = 0; attempt < 4 && !found; attempt++) begin
+            index = $urandom_range(set_count[workload] - 1);
+            regs = random_regs(5, 5);
+            regs[0] = {25'd0, 3'd0, 1'b0, 3'($urandom_range(5, 3))};
+            model_load_set(set_base[workload] + index);
+            model_decode(regs);
             case (variant)
               VARIANT_LOWER: flips = window_count(146, level + 1) + 1;
-              VARIANT_LONG: flips = window_count(147, level);
-              default: flips = window_count(146, level);
+              VARIANT_LONG: flips = window_count(147, 2 + attempt);
+              VARIANT_STRICT: flips = window_count(146, level);
+              default: flips = window_count(146, 2 + attempt);
             endcase
             regs[1] = 32'(flips);
             found = flips >= 1 && model_differs(regs, variant);
-            // counted outside the branch, because Verilator 5.046 drops a write that precedes a wait inside an if
-            placed += int'(found);
-            if (found) begin
-              write_config(regs);
-              send_copies(workload, index, 8);
-            end
-            if (found) model_load_set(set_base[workload] + index);
-            if (found) model_decode(regs);
+          end
+          // counted outside the branch, because Verilator 5.046 drops a write that precedes a wait inside an if
+          placed += int'(found);
+          if (found) begin
+            write_config(regs);
+            send_copies(workload, index, 4);
+            send_behind_fillers(workload, index, regs, workload, 4);
           end
         end
         exposed += int'(placed > 0);
       end
-      $display("threshold faults exposed by chosen codewords: %0d of 5", exposed);
+
+      // Energies above 4 need a mismatch and are rare, so a miscount at the upper levels shows only with a
+      // small F, where a few extra counts raise the threshold.
+      for (int few = 1; few <= 4; few += 3) begin
+        found = 1'b0;
+        for (int attempt = 0; attempt < 6 && !found; attempt++) begin
+          index = $urandom_range(set_count[noisy] - 1);
+          regs = random_regs(5, 5);
+          regs[0] = {25'd0, 3'd0, 1'b0, 3'($urandom_range(5, 3))};
+          regs[1] = 32'(few);
+          model_load_set(set_base[noisy] + index);
+          model_decode(regs);
+          found = model_status[7:2] >= 6'd2;
+        end
+        placed_high += int'(found);
+        if (found) begin
+          write_config(regs);
+          send_copies(noisy, index, 4);
+          send_behind_fillers(noisy, index, regs, workload, 4);
+        end
+      end
+      $display("threshold faults exposed by chosen codewords: %0d of 5, small F codewords %0d", exposed, placed_high);
       if (exposed < 3) fail("too few codewords found at threshold boundaries");
     endtask
 
@@ -1980,6 +2015,7 @@ module pipit_tb;
     static task automatic run_extremes();
       string name;
       int id;
+      int noisy;
       int tag;
       int found;
 
@@ -1998,7 +2034,8 @@ module pipit_tb;
       end
       if (found == 0) fail("no extremes set found");
       require_set("workload", id);
-      run_boundaries(id);
+      require_set("stuck", noisy);
+      run_boundaries(id, noisy);
     endtask
 
     // configuration changes under traffic
