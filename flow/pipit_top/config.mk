@@ -44,6 +44,7 @@ export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export POST_PDN_TCL = $(BLOCK_DIR)/supply_pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -58,13 +59,11 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 # repaired after placement, and congestion is judged by global route.
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
-# The placer stops at 10% overflow by default, which left a tenth of the
-# cells in the notch and over the engines, tens of um from any row.
-export GLOBAL_PLACEMENT_ARGS = -overflow 0.02
 # Buffers that repair puts on long wires over an engine must travel to the
 # nearest channel row with room, which can be more than the default 27 um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 50}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(BLOCK_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(PIPIT_ROOT)/flow/common/report_place.tcl
 export TNS_END_PERCENT = 100
