@@ -21,6 +21,12 @@ T2    top    placed       -3,100  -529 ns --      --        --     16,730   3,19
 T3    top    global place --      --      --      --        --     --       --       not written yet
 ===== ====== ============ ======= ======= ======= ========= ====== ======== ======== ====================
 
+T1 and T3 diverged in global placement, T4 stalled at 20% overflow and was
+stopped. T5's figures are the repair's after global placement (its cell
+count includes the taps and end caps); its legalization had run for over an
+hour when this table was written, without a result. T2's hold is unbounded
+because its crossing exceptions had lost their endpoints.
+
 E3's overflow is from 50 rip-up rounds with the clock nets routed as signals,
 E4's from ten rounds without nets of more than 500 pins, so the two are not
 comparable. The engine's SLVT share is 8.4% from E2 on (12.7% in E1).

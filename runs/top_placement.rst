@@ -21,7 +21,12 @@ inflated the channel cells. Without the routability pass, T2 placed but
 spread each logic cone over every channel: fillers up to the 0.6 target
 density fill the whole free area at 4% utilization. T3 took the density from
 the lower bound and diverged again in the timing pass. T4 and T5 run without
-the timing and routability passes.
+the timing and routability passes. T4 also asked the placer for 2%
+overflow, but it stalled at 20% and was stopped.
+
+The layout picture (doc/images/pipit_top_global_place.png) is T5 after
+global placement and repair, before legalization: the notch is pink, and the
+repair's buffers lie in it and, hidden under the engines, over them.
 
 The placer leaves a tenth of the cells in the notch and over the engines,
 where the blocked area gives its density no slope. The legalizer then has to
