@@ -23,8 +23,8 @@ T3    top    global place --      --      --      --        --     --       --  
 
 T1 and T3 diverged in global placement, T4 stalled at 20% overflow and was
 stopped. T5's figures are the repair's after global placement (its cell
-count includes the taps and end caps); its legalization had run for over an
-hour when this table was written, without a result. T2's hold is unbounded
+count includes the taps and end caps); its legalization was stopped after 90
+minutes without a result. T2's hold is unbounded
 because its crossing exceptions had lost their endpoints.
 
 E3's overflow is from 50 rip-up rounds with the clock nets routed as signals,

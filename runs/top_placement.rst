@@ -74,7 +74,8 @@ Not checked
 
 The floorplan check passes the box, notch proportions, columns, channels,
 pin edges, pin sides and the 11 chains (277 clk flops at most, 119 on pclk),
-and fails two items on T5 before legalization: 3,049 cells in the notch, and
+and fails two items on T5 before legalization, whose run was stopped after
+90 minutes in the legalizer: 3,049 cells in the notch, and
 supply pins on M1, M2, M6 and M8 beside M9, which pdngen adds where rails
 and straps end on the die edge. A POST_PDN hook now takes those shapes off
 the pins (tried on the floorplan database, not yet in a run). The top's
