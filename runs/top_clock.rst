@@ -96,3 +96,109 @@ are ten single-fanout buffers that pad the branches to the latest gated
 tree, and the last 225 ps are the branch to the leaf. The top's tree must
 therefore start its trunk at the pin and keep the gated banks' branches
 equal by placement rather than by padding.
+
+T24a: the committed trunk on T23's placement
+--------------------------------------------
+
+The engine views under ``/var/cache/pipit/engine_views_e4``, like those in the
+engine's build folder, were written from the placed engine before its tree.
+Their ``clk`` pin has 816 fF and clock tree paths of 0 ps (min) and 3,626 ps
+(max) at the slow corner, 1,731 ps at the fast one. No tree at the top can
+follow 3.6 ns in a 1.25 ns period, so these runs used the views written from
+E10's tree database instead, copied to
+``/var/cache/pipit/cts_work/engine_views_e10``:
+
+.. code-block:: text
+
+   corner   min_clock_tree_path   max_clock_tree_path   clk capacitance
+   slow     133.6 ps              421.8 ps              21.2 fF
+   fast      91.7 ps              286.6 ps              22.1 fF
+
+Both values belong to one corner, so the engine's own flops span 134 to 422
+ps at the slow corner. Its interface flops sit near the late end: the
+clock-to-output arcs start at 483 ps (slow) and 294 ps (fast), and input hold
+constraints reach 288 ps. The top's flops should therefore be balanced
+against the engine's pin arrival plus ``max_clock_tree_path``.
+
+With these views, the committed ``clock_pins.tcl`` and ``cts.tcl`` on T23's
+``3_place.odb`` gave a wider skew than T21 and stopped in hold repair:
+
+.. code-block:: text
+
+   Clock clk
+    1052.4 source latency u_distribution.pair_valid[0][0]$_SDFF_PN0_/CLK ^
+    -185.0 target latency gen_engine[0].u_engine/clk ^
+      40.0 clock uncertainty
+       0.0 CRPR
+   --------------
+     907.4 setup skew
+
+       final |       8 |     402 |       67 |      0 |    37 |    +0.0% | -167.557 |  -306262.7 |    -1640.3 |     26 | u_distribution.gen_pair\[1\].u_beat.u_icg.u_icg/ENA
+   [INFO RSZ-0046] Found 3509 endpoints with hold violations.
+       final |       0 |    6869 |            0 |    +0.3% | -157.198 | -79472.312 | gen_engine[7].u_engine/ld_data[120]
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The register tree was then built alone from the same placement, with the
+engines' pins taken off, to see how far the builder's settings move it. The
+table gives the clock arrival at the 5,923 register clock pins on ``clk``
+after detailed placement. The fast column is the early arrival over both
+corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register tree
+     - slow min / median / max (ps)
+     - slow 5% to 95% (ps)
+     - fast min / median / max (ps)
+     - setup skew (ps)
+   * - stock arguments
+     - 826 / 912 / 1,103
+     - 855 to 990
+     - 480 / 521 / 683
+     - 492.0
+   * - BUFx12f to BUFx24, root BUFx24, clusters of 20 within 40 um,
+       balanced levels, obstruction aware
+     - 826 / 913 / 1,072
+     - 852 to 993
+     - 480 / 521 / 656
+     - 479.8
+
+The builder's settings trim only the latest branches. Both trees start at
+826 ps, which is the repeaters from the west-edge pin to a root in the middle
+of the sinks plus the padding among the 29 gated branches that T21 found. The
+engines' pins lie at most 700 um from the pin, and a buffered trunk reached
+engine 0 at 185 ps here, so the plan stands: a trunk from the pin that reaches each engine early,
+delayed per engine to the register tree's median less the engine's
+``max_clock_tree_path`` as read from the loaded Liberty, and a register tree
+whose root sits at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - engine views
+     - setup skew, slow (ps)
+     - setup WNS / TNS after setup repair (ps)
+     - hold
+   * - T21
+     - E10
+     - 780.1
+     - -381.0 / -5,782 (before repair)
+     - -244.7 ps before repair
+   * - T24a (T23's placement)
+     - E10
+     - 907.4
+     - -167.6 / -1,640
+     - 3,509 endpoints, RSZ-0060 after 6,869 buffers
+
+The work tree of these runs is ``/var/cache/pipit/cts_base`` (the flow's cts
+stage, 4 min 42 s on two threads) and ``/var/cache/pipit/cts_work`` (the
+register-tree experiments). In this OpenROAD, the Tcl body of
+``report_clock_skew`` reads an unset variable when given ``-clocks``, so the
+skew lines above come from the command without that option.
+
+Not done: the engine trunk's balancing, the register root's move to the pin,
+hold repair to completion, fast-corner slack, and global routing. Nothing in
+``flow/`` has changed, and the flow's default engine views still carry the
+placed engine's 3.6 ns.
