@@ -520,3 +520,53 @@ row channel, so the change moves those buses into the upper channels.
 Whether the engine can take the ``ul_`` pins at its north end, where the
 north row's west bank stands 2.35 um from the core edge, is for the engine's
 next floorplan.
+
+Collector slices
+----------------
+
+In T22 the placer had spread the output queue 70 um down channel B (entries
+from y = 152 um) and left the merge register there too, so the queue took
+the tracks that the pair buses of channel B need. T23 lays the collector's
+data path out as bit slices in the strip between the east engines and the
+notch, next to the ``out_`` pins (flow/pipit_top/collector_slices.tcl). Each
+beat bit has one slice of 13 flops, the three channel registers, the merge
+register, the eight queue entries and the output register, stacked in one
+column. The slices stand in four bands from the strip's west end (x = 449.2
+to 597.1 um) and are held through global placement, so that the gates
+between them follow, and released before legalization. The channel
+registers no longer sit at the heads of the lower channels, so a lower
+pair's unload bus may reach them up its channel or along the south channel
+at the same length.
+
+===== ================================================ ========== ======== ===========
+run   change                                           WNS ps     cells    overflow
+===== ================================================ ========== ======== ===========
+T22   queue and channel registers left to the placer   -61.6      23,158   182,096
+T23   collector slices in the strip                    +5.7       23,811   131,460
+T24   T23, with pair registers kept in the channel     --         --       230,982
+      they face, channel load registers at its foot
+===== ================================================ ========== ======== ===========
+
+T23 also closes the ``out_ready`` path that T22 missed, since the queue now
+lies next to the ``out_`` pins. Its overflow per region (``make
+top-channels``) lies over the engines beside the lower halves of channels A
+and B, where the router detours what the channels cannot hold:
+
+.. code-block:: text
+
+   over engines                                 horizontal     8585      10270      6
+   over engines                                 vertical       8190      10142      6
+   south channel                                horizontal      732       1958      7
+   channel A (engines 0 1 | 2 3)                vertical        456       1265      6
+   channel B (engines 4 5 | 6)                  vertical       1035       1816      6
+   FAIL log: final total overflow 131460 (horizontal layers 45773, vertical 85687)
+
+The picture of T23 shows two streams beyond that. Half of engine 7's pair
+load registers stood in channel B and sent their bus across engine 6, and
+each channel's load register stood beside the read port, so that its bus
+ran diagonally over engine 2 towards channel A's pair registers. T24 kept
+every pair register inside the channel that its engine pins face and put
+each channel load register at the foot of its channel. Its global route
+overflowed by 230,982, far worse, and was not kept. Why a change that
+shortens those buses doubled the overflow was not found in this run. T23's
+placement is the top's current one.

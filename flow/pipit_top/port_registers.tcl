@@ -139,57 +139,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 940 "Put $placed engine port registers and $pulled cells of their paths beside their pins."
 
-# unload channel registers
-#
-# Each channel's unload register merges its pairs' buses and belongs at the
-# head of the lower channel, in the row channel or the strip. Left to the
-# placer, channel C's stood in channel B, and its bus crossed engine 6.
-proc unload_sources {register} {
-  set sources {}
-  set frontier [list [[$register findITerm D] getNet]]
-  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      set driver [net_driver $net]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      if {[string match {u_collector.gen_pair*} [$driver getName]] && [string match SDFH* [[$driver getMaster] getName]]} {
-        lappend sources $driver
-      } elseif {![[$driver getMaster] isBlock] && ![string match SDFH* [[$driver getMaster] getName]]} {
-        lappend next {*}[signal_inputs $driver]
-      }
-    }
-    set frontier $next
-  }
-  return $sources
-}
-
-set row_middle 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set top [[$inst getBBox] yMax]
-    if {$row_middle == 0 || $top < $row_middle} {
-      set row_middle $top
-    }
-  }
-}
-set row_middle [expr {$row_middle + [ord::microns_to_dbu 5.4]}]
-set headed 0
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]
-      || ![regexp {^u_collector\.gen_channel\\\[[0-9]+\\\]\.u_beat\.} [$inst getName]]} {
-    continue
-  }
-  set xs [lmap source [unload_sources $inst] {lindex [$source getLocation] 0}]
-  if {![llength $xs]} {
-    continue
-  }
-  $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] $row_middle
-  incr headed
-}
-utl::info FLW 942 "Put $headed unload channel registers at the heads of their channels."
-
 # channel and read registers
 #
 # The read register and each channel's load register belong in the south

@@ -2,6 +2,8 @@
 # without pins. Run it here to give the spare groups the cells' whereabouts.
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 
+source $::env(PIPIT_ROOT)/flow/pipit_top/collector_slices.tcl
+
 # spares
 #
 # Repair, the tree and hold buffers add about half to the cell area after
