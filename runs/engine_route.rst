@@ -276,3 +276,44 @@ views in the results folder are still the ones written from a placement.
 What is left is the traffic between the gap and the upper row's channels
 and over that row's east macro. Setup after global routing, the antenna
 check and the slack at both corners after routing are not known.
+
+E17: global route of E14 with the flow's own repair
+---------------------------------------------------
+
+E17 ran the flow's route stage on E14's clock tree database, with the
+global route allowed to finish with overflow so that the detailed router
+could take the last gcells. The first pass showed why the earlier routes
+had run so long. The tree builder gives its nets a double-spacing rule, and
+while any overflow is left the router drops the rule from one net and
+repeats all thirty rounds, about seven minutes a pass:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_loader.beat_clk
+   [INFO GRT-0102] Start extra iteration 1/30
+
+Five such passes went by in 35 minutes, with 42 ruled nets in the tree, and
+the run was stopped. A hook before global routing now drops the rule from
+every clock net (flow/pipit_engine/global_route.tcl). The global route then
+took one pass of 12 minutes and left 81 of 2,195,848 tracks over, none by
+more than two tracks in a gcell:
+
+.. code-block:: text
+
+   M5              500861        151605           30.27%             0 /  1 / 39
+   M6              485366        123456           25.44%             2 /  0 / 20
+   Total          2195848        877759           39.97%             4 /  2 / 81
+
+The flow's repair after global routing then added 442 buffers on 188 nets
+of slew and capacitance misses in 403 seconds, and its incremental route,
+which is not given the allowance, stopped the run after 110 minutes:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+No detailed route was started. The next route either skips the flow's
+repair after global routing (SKIP_INCREMENTAL_REPAIR), whose slew and
+capacitance misses the route then has to meet, or brings the overflow to
+zero first. Clock nets without the spacing rule are a crosstalk risk that
+sign-off timing does not model, and are listed as a weakness.

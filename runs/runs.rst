@@ -33,6 +33,7 @@ E15   engine placed       +31.5   0       -4.2    --        --     38,357   5,89
 E15   engine clock tree   +0.8    0       +4.5    --        --     43,208   6,602    engine_route.rst
 E16   engine placed       +52.5   0       -4.4    --        --     38,398   5,867    engine_route.rst
 E16   engine clock tree   +1.5    0       +9.7    2,424     --     42,412   6,495    engine_route.rst
+E17   engine global route --      --      --      81        --     --       --       engine_route.rst
 C1    engine placed       +115.6  0       -16.5   --        --     37,439   5,788    make ci at 9d64b14
 C2    engine placed       -9.8    -41     -4.1    --        --     36,945   5,693    make ci at e500821
 T1    top    global place --      --      --      --        --     --       --       not written yet
@@ -55,6 +56,8 @@ T19   top    placed       -92.7   -93     -2.1    178,766   --     22,701   4,37
 T20   top    placed       -222.2  -1,007  -1.6    --        --     22,763   4,384    top_placement.rst
 T21   top    clock tree   -381.0  -5,782  -244.7  --        --     --       --       top_clock.rst
 T22   top    placed       -61.6   -62     -1.6    182,096   --     23,158   4,436    top_placement.rst
+T23   top    placed       +5.7    0       -0.2    131,460   --     23,811   4,630    top_placement.rst
+T24   top    placed       --      --      --      230,982   --     --       --       top_placement.rst
 U1    top    placed       +5.9    0       -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0       -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ======= ======= ========= ====== ======== ======== ====================

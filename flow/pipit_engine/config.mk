@@ -67,3 +67,11 @@ export HOLD_SLACK_MARGIN = 10
 # reference pin, where the stage reports' report_checks -from can run
 # without end.
 export SKIP_REPORT_METRICS = 1
+
+# routing
+#
+# The global route keeps its last few gcells over (81 tracks in E17, none by
+# more than two) and leaves them to the detailed router, which sees the real
+# tracks.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
