@@ -34,7 +34,7 @@ ci-function-engine:
 ci-flow:
 	$(MAKE) --no-print-directory -j1 engine-place
 	$(MAKE) --no-print-directory -j1 check-floorplan-engine early-engine scan-sim-engine
-	$(MAKE) --no-print-directory -j1 top-synth
+	$(MAKE) --no-print-directory -j1 top-synth ENGINE_VIEW_SOURCE=3_place
 	$(MAKE) --no-print-directory -j1 early-top-synth
 
 ENGINE_BASE = build/flow/pipit_engine/results/asap7/pipit_engine/base
@@ -59,3 +59,36 @@ early-top-synth:
 include flow/flow.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+
+# sign-off: both levels rebuilt to GDS, the command on each, then the own checks
+#
+# Every step runs even when an earlier one fails, and the target fails if any
+# did. The own checks read the routed databases (6_final).
+SIGNOFF_STEPS = signoff-engine signoff-top own-checks-final
+
+.PHONY: signoff signoff-engine signoff-top own-checks-final
+
+signoff:
+	status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory -j1 $$step || { echo "signoff step $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-engine:
+	$(MAKE) --no-print-directory -j1 engine-final
+	$(SIGNOFF) run signoff/pipit_engine.toml -j $(FLOW_THREADS)
+
+signoff-top:
+	$(MAKE) --no-print-directory -j1 engine-views
+	$(MAKE) --no-print-directory -j1 top-final
+	$(SIGNOFF) run signoff/pipit_top.toml -j $(FLOW_THREADS)
+
+own-checks-final:
+	status=0; \
+	for check in xcheck scan-sim-engine scan-sim-top check-floorplan check-spares top-channels flat-timing eco-rehearsal; do \
+		$(MAKE) --no-print-directory -j1 $$check SPARES_STAGE=6_final \
+			ECO_ENGINE_DB=$(ENGINE_BASE)/6_final.odb ECO_TOP_DB=$(TOP_BASE)/6_final.odb \
+			|| { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -51,11 +51,20 @@ engine-final:
 	$(ENGINE_FLOW) finish
 
 # abstract and timing views for the top, one corner a session
+#
+# The views come from the routed engine with its parasitics. CI builds only
+# the placed engine and passes ENGINE_VIEW_SOURCE=3_place, whose views serve
+# the top's synthesis.
+ENGINE_VIEW_SOURCE ?= 6_final
+
 engine-views: $(ENGINE_RESULTS)/pipit_engine_fast.lib
 
-$(ENGINE_RESULTS)/pipit_engine_fast.lib: $(ENGINE_RESULTS)/3_place.odb
-	$(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+$(ENGINE_RESULTS)/pipit_engine_fast.lib: $(ENGINE_RESULTS)/$(ENGINE_VIEW_SOURCE).odb
+	$(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=slow
+	$(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=fast
+
+$(ENGINE_RESULTS)/6_final.odb:
+	$(ENGINE_FLOW) finish
 
 top-synth: engine-views
 	$(TOP_FLOW) synth
