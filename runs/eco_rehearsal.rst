@@ -201,3 +201,20 @@ Not checked
   spare group beside each register is needed rather than one per site.
 * ``signoff run --only frozen`` and the equivalence of an ECO netlist with the
   patched RTL were not run, because no ECO netlist was made.
+
+On T23
+------
+
+With the collector's slices in the strip, ``make eco-rehearsal-top`` passes
+on T23's placement. The collector site's cells (``u_collector.returned*``)
+now have ten INVx2 within 20 um against the eight that the change needs,
+where T22 had six:
+
+.. code-block:: text
+
+   site collector of top_late_convergence: 3 cells of u_collector.returned*, centre (342.2, 224.3) um, farthest 42.6 um from it
+     INVx2          8      10      0
+   eco rehearsal passed
+
+The rehearsal is still on a placement, not on a routed base, and still takes
+any spare flop whatever its clock.

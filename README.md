@@ -10,30 +10,34 @@ on a 128-bit stream. A 32-bit APB3 port sets the decoding parameters.
 
 ![placed top](doc/images/pipit_top_place.png)
 
-The placed top of run T17 (`make top-place top-congestion top-image`): eight
+The placed top of run T23 (`make top-place top-congestion top-image`): eight
 engines in five columns with a row channel between the lower and upper rows,
 the notch in pink, the top's own cells in the south, row and vertical
-channels and the collector strip, and the global route's overflow in
-magenta.
+channels and the collector's slices in the strip, and the global route's
+overflow in magenta.
 
 ## Status
 
 Both levels are placed at full size with spares, and nothing is signed off.
-The engine's clock tree meets setup within 1 ps with half the earlier hold
-buffers, but its global route keeps 53 gcells over beside the upper syndrome
-row (E14), so neither level has been routed in detail and there is no GDS. The
-top now has a 10.8 um row channel between its engine rows, which doubled
-its vertical channels to 11.232 um, and its port registers are placed beside
-the engine pins they serve; its global route still overflows by about
-160,000 to 180,000 (T17 to T22), in the lower halves of channels A and B
-(runs/top_placement.rst). Trials with the engine's `ul_` pins at the north
-end of its pin edge halved that, so the engine's pin order is the next
-floorplan step. The top's first clock tree (T18) showed that the stock tree
-cannot balance the engines' 422 ps of insertion, and with the engines on a
-trunk of their own (T21) the top's register tree alone still reached 928 ps
-(runs/top_clock.rst). The top's own tree is still to be designed, and the
-top is not routed. Open items stand
-in `signoff/pending`.
+Neither level has been routed in detail, so there is no GDS. The engine's
+clock tree meets setup within 1 ps (E14). Its global route, with the clock
+nets routed without the tree's spacing rule, leaves 81 tracks over in one
+pass, but the flow's incremental route after its repair stops on that
+overflow (E17, runs/engine_route.rst). The top's collector now stands as
+bit slices in the strip next to the `out_` pins, which met setup at
+placement and cut the global route's overflow from 182,096 to 131,460 (T23,
+runs/top_placement.rst). What is left overflows beside the lower halves of
+channels A and B, where the upper pairs' load buses and the lower pairs'
+unload buses share about 520 tracks. Trials with the engine's `ul_` pins at
+the north end of its pin edge halved the overflow, so the engine's pin
+order is the next floorplan step. The top's register tree alone reaches 826
+to 1,103 ps, and its own tree design is still open (runs/top_clock.rst).
+The engine views that the top reads by default are written from the placed
+engine, whose clock pin carries 3.6 ns of clock tree path before the tree,
+so the top's clock work must use views of an engine with its tree.
+`make signoff` rebuilds both levels to GDS and runs the command and the own
+checks, and has not yet been run to its end. Open items stand in
+`signoff/pending`.
 
 The RTL is frozen at 9b4990a, the last commit that changed `rtl/`. Coverage
 joined the checks that CI runs at the freeze. A later RTL change needs a
@@ -48,10 +52,10 @@ Figures come from main at the commits of the runs named; the run records in
 | --- | --- | --- | --- |
 | engine placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +7.3 ps, TNS 0 | E14, runs/engine_route.rst |
 | engine setup slack after its clock tree | 0 at sign-off | -0.6 ps (TNS -1 ps), hold +8.0 ps, 3,679 hold buffers | E14, runs/engine_route.rst |
-| engine global route overflow | none | 53 gcells over after 30 rounds, beside the upper syndrome row | E14, runs/engine_route.rst |
-| top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | -61.6 ps on one endpoint (out_ready to the queue), TNS -62 ps | T22, runs/top_placement.rst |
-| top global route overflow | none | 160,274 (T17) to 182,096 (T22); 78,218 with the engine's `ul_` pins moved north (trial U1) | `make top-channels` |
-| top channels | at most 12 um | 11.232 um vertical, 10.8 um row and south; strip 22.14 um, read as a logic region (pending) | T17, floorplan check passed |
+| engine global route overflow | none | 81 tracks over after one pass, clock nets without the spacing rule; the flow's incremental route after repair stops (GRT-0232) | E17, runs/engine_route.rst |
+| top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +5.7 ps, TNS 0 | T23, runs/top_placement.rst |
+| top global route overflow | none | 131,460 with the collector in the strip (T23), 182,096 before (T22); 78,218 on T17's flow with the engine's `ul_` pins moved north (trial U1) | `make top-channels` |
+| top channels | at most 12 um | 11.232 um vertical, 10.8 um row and south; strip 22.14 um, read as a logic region (pending) | T23, floorplan check passed |
 | engine scan chains | <= 300 flops | 20 of 279 and one of 269, all 5,849 shifted in simulation | `make scan-sim-engine` |
 | top scan chains | <= 300 flops | 22 of at most 268 on clk, 123 on pclk, spares included; all 191 shifted in simulation | T19, `make scan-sim-top` |
 | control outputs after reset, four-state RTL | no X | none in 3,057 clk and 378 pclk samples | `make xcheck` |
@@ -60,12 +64,12 @@ Figures come from main at the commits of the runs named; the run records in
 | mutants caught | 85% | engine 27 of 30 (90%), top 30 of 30 | `signoff run --only mutants` |
 | coverage, lines and branches | >= 90% | 100% at both levels | `signoff run --only coverage` |
 | engine SLVT share | <= 32% | 8.2% of cells at placement, floorplan check | E14 |
-| top SLVT share | <= 32% | 4.2% of cells, floorplan check | T17 |
+| top SLVT share | <= 32% | 4.7% of cells, floorplan check | T23 |
 | cells, engine (synthesis) | 56,000 planned, 84,000 allowed | 36,057 | runs/trial_synthesis.rst |
 | cells, top (synthesis) | 20,000 planned, 30,000 allowed | 15,807 | same |
 | top clock tree | balanced against the engines' insertion | stock tree: engines at 574 ps, own flops 969 to 1,267 ps, setup -388.6 ps, hold -218.4 ps | T18, runs/top_clock.rst |
 | engine spares | 3% of cell area, every cell within 20 um | 3.87% at placement (3.45% after the tree), every cell within 17.41 um, 160 spare flops stitched | E14, `make check-spares` |
-| top spares | 3% of cell area, every cell within 20 um | 5.89%, 184 clk and 4 pclk spare flops, every cell within 18.26 um; the ECO rehearsal finds two INVx2 short at the collector | T22, `make check-spares`, `make eco-rehearsal-top` |
+| top spares | 3% of cell area, every cell within 20 um | 5.56%, 182 clk and 4 pclk spare flops, every cell within 18.47 um; the ECO rehearsal passes, ten INVx2 near the collector site against eight needed (T23) | `make check-spares`, `make eco-rehearsal-top` |
 | top routing, IR drop, DRC, LVS | as locked | not run | |
 
 ## Layout of the repository
