@@ -317,3 +317,19 @@ repair after global routing (SKIP_INCREMENTAL_REPAIR), whose slew and
 capacitance misses the route then has to meet, or brings the overflow to
 zero first. Clock nets without the spacing rule are a crosstalk risk that
 sign-off timing does not model, and are listed as a weakness.
+
+E18 ran E17's global route again with the flow's repair after it skipped
+(SKIP_INCREMENTAL_REPAIR = 1, given on make's command line only). The same
+81 tracks were left after 12 minutes, and the incremental route that
+follows the flow's power recovery, again without the allowance, stopped
+the run three minutes later:
+
+.. code-block:: text
+
+   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Every incremental route of the stage therefore needs the overflow at zero.
+The 81 tracks lie on M5 (39) and M6 (20) for the most part. No cell pin is
+on those layers, so the 25% reserve that the platform takes from every
+layer can be smaller there, which is the next step to try.

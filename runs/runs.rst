@@ -34,6 +34,7 @@ E15   engine clock tree   +0.8    0       +4.5    --        --     43,208   6,60
 E16   engine placed       +52.5   0       -4.4    --        --     38,398   5,867    engine_route.rst
 E16   engine clock tree   +1.5    0       +9.7    2,424     --     42,412   6,495    engine_route.rst
 E17   engine global route --      --      --      81        --     --       --       engine_route.rst
+E18   engine global route --      --      --      81        --     --       --       engine_route.rst
 C1    engine placed       +115.6  0       -16.5   --        --     37,439   5,788    make ci at 9d64b14
 C2    engine placed       -9.8    -41     -4.1    --        --     36,945   5,693    make ci at e500821
 T1    top    global place --      --      --      --        --     --       --       not written yet
