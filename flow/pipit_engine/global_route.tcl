@@ -12,3 +12,15 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 960 "Routing $ruled clock nets without their spacing rule."
+
+# routing reserve
+#
+# The platform keeps a quarter of every layer's tracks in reserve. E17 and
+# E18 left 81 tracks over, 59 of them on M5 and M6, which carry no cell pins
+# and were 30% and 25% used. Every incremental route of the stage (after
+# repair and power recovery) needs zero overflow, so the upper layers keep
+# less in reserve; M2 and M3, where the pins are, keep the platform's.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5-M6 0.10
+utl::info FLW 961 "Routing reserve: M2-M3 0.25, M4 0.15, M5-M6 0.10."

@@ -78,3 +78,15 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/clock_pins.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# routing
+#
+# The placement still overflows (131,460 at T23), so the global route keeps
+# its overflow and the detailed route stops after a few rounds, to show how
+# far the channels are short.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+export DETAILED_ROUTE_END_ITERATION = 5
+
+# reports
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report.tcl

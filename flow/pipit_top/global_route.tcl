@@ -1,0 +1,34 @@
+# clock wiring rules
+#
+# As in the engine, the router repeats its rounds for each ruled clock net
+# it gives up while overflow is left, so the rule is dropped beforehand.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+utl::info FLW 970 "Routing $ruled clock nets without their spacing rule."
+
+# routing reserve
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5-M7 0.10
+
+# incremental routes with overflow
+#
+# The top's placement still overflows its channels, and the flow's
+# incremental routes after repair and power recovery stop on any overflow
+# left by the first route (GRT-0116, seen in the engine's E18). They get the
+# same allowance as the first route, so that detailed routing can show where
+# the channels are short.
+if {[info commands ::pipit_global_route] eq ""} {
+  rename ::global_route ::pipit_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::pipit_global_route {*}$args
+  }
+}
