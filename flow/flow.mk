@@ -61,6 +61,7 @@ engine-views: $(ENGINE_RESULTS)/pipit_engine_fast.lib
 
 $(ENGINE_RESULTS)/pipit_engine_fast.lib: $(ENGINE_RESULTS)/$(ENGINE_VIEW_SOURCE).odb
 	$(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=slow
+	$(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=typical
 	$(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=fast
 
 $(ENGINE_RESULTS)/6_final.odb:

@@ -46,3 +46,5 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 [[macro]]
 name = "pipit_engine"
 lef = "build/flow/pipit_engine/results/asap7/pipit_engine/base/pipit_engine.lef"
+gds = "build/flow/pipit_engine/results/asap7/pipit_engine/base/6_final.gds"
+lib = { slow = "build/flow/pipit_engine/results/asap7/pipit_engine/base/pipit_engine_slow.lib", typical = "build/flow/pipit_engine/results/asap7/pipit_engine/base/pipit_engine_typical.lib", fast = "build/flow/pipit_engine/results/asap7/pipit_engine/base/pipit_engine_fast.lib" }

@@ -30,6 +30,8 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# views only: the top is signed off at the typical corner too
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(PIPIT_ROOT)/flow/common/rc.tcl
 
 # floorplan
