@@ -333,3 +333,59 @@ Every incremental route of the stage therefore needs the overflow at zero.
 The 81 tracks lie on M5 (39) and M6 (20) for the most part. No cell pin is
 on those layers, so the 25% reserve that the platform takes from every
 layer can be smaller there, which is the next step to try.
+
+E19: less reserve on the upper layers, and the first detailed route
+-------------------------------------------------------------------
+
+E19 ran the route stages on E14's clock tree database with a smaller
+routing reserve on the layers that carry no cell pins, set in the hook
+before global routing (flow/pipit_engine/global_route.tcl): 0.15 on M4 and
+0.10 on M5 and M6, against the platform's 0.25, which M2 and M3 keep. The
+global route reached zero overflow:
+
+.. code-block:: text
+
+   M3              477130        269363           56.45%             0 /  0 /  0
+   M5              577109        164649           28.53%             0 /  0 /  0
+   Total          2458612        809541           32.93%             0 /  0 /  0
+
+The flow's repair after it then added 80 buffers for 40 slew misses,
+brought setup from -20.6 ps to +0.1 ps and repaired hold on 1,698
+endpoints (worst -71.3 ps on a scan input, 20 minutes). Both incremental
+routes passed, and the stage took 28 minutes on 10 threads. Its closing
+slack, with global-route parasitics, was -17.1 ps. Detailed routing on 11
+threads took 29 minutes and 18.5 GB, and ended clean in its fifth round,
+with no antenna violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16635.
+   [INFO DRT-0199]   Number of violations = 2246.
+   [INFO DRT-0199]   Number of violations = 1584.
+   [INFO DRT-0199]   Number of violations = 105.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The finish stage wrote the GDS in 3 minutes. The views for the top were
+then written from 6_final, one corner a session. Their clock insertion is
+higher than E10's:
+
+.. code-block:: text
+
+   corner    min_clock_tree_path   max_clock_tree_path
+   slow      126.3 ps              464.9 ps
+   typical   102.0 ps              378.1 ps
+   fast       87.8 ps              329.4 ps
+
+===================== ============ ============
+figure                E18          E19
+===================== ============ ============
+global route overflow 81           0
+detailed route        not started  0 violations
+GDS                   --           6_final.gds
+===================== ============ ============
+
+The sign-off run of E19 is summarized in runs/signoff.rst. On the routed
+database the ECO rehearsal passes (``make eco-rehearsal-engine`` with
+ECO_ENGINE_DB at 6_final, 1,605 spare cells, no type short at either site).
+The clock nets still route without the tree's spacing rule, a crosstalk
+risk that sign-off timing does not model.

@@ -4,9 +4,10 @@ Runs
 Every run is at the slow corner (SS, 0.63 V, 100 C) with scan flops, the
 RTL's clock gates, 5% derates, 10% on the memory macros and the locked
 uncertainty. Timing is with ideal clocks and placement parasitics. Overflow
-is from a global route of the placed database (flow/common/congestion.tcl);
-no run has reached detailed routing, so there is no DRC count. Area is the
-cell area with taps, without macros.
+is from a global route of the placed database (flow/common/congestion.tcl).
+Area is the cell area with taps, without macros. Routed rows are the
+sign-off command's figures from the extracted layout: setup at SS, hold at
+the worst corner (FF), and the DRC count of its deck.
 
 ===== ====== ============ ======= ======= ======= ========= ====== ======== ======== ====================
 run   level  stage        WNS ps  TNS ps  hold ps overflow  DRC    cells    area um2 record
@@ -35,6 +36,8 @@ E16   engine placed       +52.5   0       -4.4    --        --     38,398   5,86
 E16   engine clock tree   +1.5    0       +9.7    2,424     --     42,412   6,495    engine_route.rst
 E17   engine global route --      --      --      81        --     --       --       engine_route.rst
 E18   engine global route --      --      --      81        --     --       --       engine_route.rst
+E19   engine global route -17.1   --      --      0         --     --       --       engine_route.rst
+E19   engine routed       -23.4   -146    -20.3   0         0      47,354   6,719    signoff.rst
 C1    engine placed       +115.6  0       -16.5   --        --     37,439   5,788    make ci at 9d64b14
 C2    engine placed       -9.8    -41     -4.1    --        --     36,945   5,693    make ci at e500821
 T1    top    global place --      --      --      --        --     --       --       not written yet

@@ -49,3 +49,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_thresh[3]"]
+reason = "THRESH holds T_INIT in bits 2:0 and T_MIN in bits 6:4, so bit 3 of the engine's copy has no reader"

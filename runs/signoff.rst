@@ -1,0 +1,66 @@
+Sign-off runs
+=============
+
+Each level is judged by ``signoff run`` on its routed database and GDS, in
+both modes and at the SS, TT and FF corners. The figures of the last whole
+run of each level are in runs/signoff.csv (written with ``--record``).
+
+Engine, E19
+-----------
+
+E19 is the engine routed from E14's tree (runs/engine_route.rst). Its whole
+run took 18 minutes on 8 threads and ended open, with 21 checks passed and
+none failed outside the pending list:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pipit_engine (not signed off): 21 passed; open: gatesim,
+   equiv, ir, slack, clocks, electrical; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - E19
+   * - placed cells
+     - 47,354
+   * - cell area
+     - 6,719 um2 (80.2% of the core with the memories)
+   * - wire length
+     - 472,687 um, DRC 0 in the deck's windows
+   * - setup slack, SS
+     - -23.4 ps (12 endpoints, TNS -145.5 ps)
+   * - hold slack, FF
+     - -20.3 ps (53 endpoints)
+   * - clock latency, skew, port skew (SS)
+     - 468.1 ps, 138.4 ps, 69.3 ps
+   * - power
+     - 99.1 mW, 84.9 mW of it in the memories
+   * - static drop
+     - VDD within 1.0%, VSS 1.02%
+
+The open items, and their causes as far as they were read:
+
+* gatesim and equiv. Synthesis gives every flop its scan twin and left SE
+  and SI unconnected until the floorplan wired them. The synthesis netlist
+  therefore simulates with X at every scan mux, and all twelve of its gate
+  runs lose codewords, while the twelve runs of the final netlist pass.
+  The equivalence found 5,849 of 5,928 registers different for the same
+  reason. With SE and SI tied low in a copy of the synthesis netlist, the
+  equivalence passed in a separate ``--only equiv`` run. The final netlist
+  matches the RTL register by register (rtl passes).
+* slack. The setup misses run from ``scan_en`` (500 ps input budget in the
+  functional mode) to the SE pins of 12 clock gates. The hold misses are the
+  ``ld_data`` inputs at FF, where the input budget's minimum of zero meets
+  the input flops' clock at up to 351 ps.
+* clocks. 287 of 6,009 port registers stand more than 62.5 ps from the mean
+  arrival at SS, the earliest a spare flop at 398.8 ps. Ten flops of
+  ``u_pipeline.tag1`` see a clock slew of 105.6 ps at TT.
+* electrical. 22 pins exceed the 0.32 ns slew at SS, the worst an input
+  buffer's pin at 0.39 ns.
+* ir. VSS drops 1.02% at a clock buffer in the middle band, with the supply
+  fed at the 38 M6 pin shapes of each net.
+
+The run did not judge antenna rules (the kit has none) and read its DRC deck
+on 63 of the die's 315 windows.
