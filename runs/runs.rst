@@ -62,6 +62,7 @@ T21   top    clock tree   -381.0  -5,782  -244.7  --        --     --       --  
 T22   top    placed       -61.6   -62     -1.6    182,096   --     23,158   4,436    top_placement.rst
 T23   top    placed       +5.7    0       -0.2    131,460   --     23,811   4,630    top_placement.rst
 T24   top    placed       --      --      --      230,982   --     --       --       top_placement.rst
+T25   top    clock tree   -172.3  -4,589  -1.3    --        --     32,788   5,594    top_clock.rst
 U1    top    placed       +5.9    0       -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0       -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ======= ======= ========= ====== ======== ======== ====================

@@ -202,3 +202,196 @@ Not done: the engine trunk's balancing, the register root's move to the pin,
 hold repair to completion, fast-corner slack, and global routing. Nothing in
 ``flow/`` has changed, and the flow's default engine views still carry the
 placed engine's 3.6 ns.
+
+T25: a placed trunk, delayed engines and hold repair in rounds
+--------------------------------------------------------------
+
+Measured again on T23's placement, the committed trunk reached the engines'
+pins from 217 ps (engine 0) to 758 ps (engine 7) at the slow corner. The
+185 ps of T24a was engine 0 alone. ``repair_clock_nets`` had chained the
+eight pins along one Steiner tree with repeaters from BUFx6f to BUFx24, and
+its stages over 100 um took up to 123 ps each.
+
+``flow/pipit_top/cts.tcl`` now places the trunk by hand. Fifteen BUFx24
+stand about 100 um apart, from the ``clk`` pin east along the south channel
+and up the three vertical channels (x 148.5, 445 and 600 um), and each
+engine gets a BUFx12f at its pin. The engine's insertion is read from the
+``max_clock_tree_path`` of its ``clk`` pin in the loaded Liberty, and each
+pin is then delayed until its arrival plus that insertion meets the median
+arrival at the top's registers. HB delay cells go in ahead of the engine's
+last buffer, the largest first, and a cell that overshoots by more than
+10 ps is swapped for the next smaller one. The flow's log of T25:
+
+.. code-block:: text
+
+   [INFO FLW-0952] Register median 921.3 ps, engine insertion 421.8 ps, engine pin target 499.5 ps.
+   [INFO FLW-0953] Engine 0: 3 delay cells, pin at 506.1 ps.
+   [INFO FLW-0953] Engine 1: 1 delay cells, pin at 496.1 ps.
+   [INFO FLW-0953] Engine 2: 3 delay cells, pin at 504.1 ps.
+   [INFO FLW-0953] Engine 3: 1 delay cells, pin at 494.0 ps.
+   [INFO FLW-0953] Engine 4: 1 delay cells, pin at 497.4 ps.
+   [INFO FLW-0953] Engine 5: 0 delay cells, pin at 583.1 ps.
+   [INFO FLW-0953] Engine 6: 1 delay cells, pin at 495.5 ps.
+   [INFO FLW-0953] Engine 7: 0 delay cells, pin at 548.4 ps.
+
+Engines 5 and 7 lie 766 and 700 um from the pin along the channels, and the
+trunk alone reaches them 83 and 49 ps after the target. Its stages are wire
+bound, 55 ps at the slow corner and 45 ps at the fast one for 100 um of M5.
+The fast corner is not balanced. There the engines' pins come 10 to 110 ps
+after the register median (524.3 ps) less the fast view's 286.6 ps, the
+most at engines 5 and 7.
+
+Before any repair, the tree left setup at -583.1 ps (TNS -13,289 ps, 129
+endpoints) and hold at -273.7 ps (TNS -58,215 ps, 2,707 endpoints). The
+hold limit is raised to 40% of the instances. The first hold pass still
+stopped early, below the limit:
+
+.. code-block:: text
+
+       final |       0 |     246 |            0 |    +0.2% | -192.718 | -12838.135 | u_read_port.beat_valid[2]$_SDFF_PN0_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 246 hold buffers.
+
+The pass ends once a round inserts nothing, while a fresh call on the same
+database carries on. ``cts.tcl`` therefore runs up to three more hold passes
+while hold is negative. In T25 the second pass reached -1.5 ps and the
+third stopped at -1.3 ps on four input-port endpoints:
+
+.. code-block:: text
+
+       final |       0 |     523 |            0 |    +0.1% |  -1.480 |  -5.629 | u_read_port.codeword_tag[7]$_DFFE_PP_/D
+       final |       0 |       2 |            0 |    +0.0% |  -1.265 |  -3.543 | u_read_port.codeword_tag[4]$_DFFE_PP_/D
+
+The tool's count of inserted buffers restarts in the middle of the first
+pass, so the hold buffers below are counted in the database (instances
+named ``hold`` and a number).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T24a
+     - T25
+   * - register tree, slow, min / median / max (ps)
+     - 826 / 912 / 1,103
+     - 835 / 921 / 1,111
+   * - register tree, fast early, min / median / max (ps)
+     - 480 / 521 / 683
+     - 484 / 524 / 686
+   * - engine pins, slow (ps)
+     - 185 (engine 0)
+     - 495 to 512, engine 7 548, engine 5 583
+   * - engine pins, fast early (ps)
+     - not measured
+     - 248 to 283, engine 7 323, engine 5 348
+   * - setup skew, slow (ps)
+     - 907.4
+     - 716.9
+   * - setup WNS / TNS at the end of setup repair (ps)
+     - -167.6 / -1,640
+     - -171.6 / -1,595
+   * - setup WNS / TNS, slow, after hold repair (ps)
+     - not measured
+     - -172.3 / -4,589 (67 endpoints)
+   * - setup WNS, fast (ps)
+     - not measured
+     - +1,086.9
+   * - hold WNS / TNS at the end of repair (ps)
+     - -157.2 / -79,472, RSZ-0060
+     - -1.3 / -3.5, RSZ-0064
+   * - hold WNS / TNS, slow (ps)
+     - not measured
+     - +11.4 / 0
+   * - hold WNS / TNS, fast (ps)
+     - not measured
+     - -1.3 / -3.5 (4 endpoints)
+   * - hold buffers
+     - 6,869
+     - 7,763
+   * - cells / area with taps (um2)
+     - not measured
+     - 32,788 / 5,594
+   * - cts stage, wall time, 4 threads
+     - 4 min 42 s (2 threads)
+     - 6 min 54 s, 5 min 40 s of it in ``cts.tcl``
+
+The register figures are the arrivals at the 5,923 register clock pins on
+``clk`` after repair, the slow column late and the fast one early. Slack is
+from a separate session on the written database, with the constraints read
+again after the tree and the paths of each corner listed apart. The setup
+skew line comes from ``report_clock_skew`` without internal latency:
+
+.. code-block:: text
+
+   Clock clk
+    1111.3 source latency u_distribution.pair_valid[2][6]$_SDFF_PN0_/CLK ^
+    -434.4 target latency gen_engine[6].u_engine/clk ^
+      40.0 clock uncertainty
+       0.0 CRPR
+   --------------
+     716.9 setup skew
+
+Setup is not near zero. The 67 endpoints left fall into two groups. The
+clock gates' enables come from ``u_resets.u_clk_rst_sync.sync_rst_n``
+through the reset buffer tree, and the register tree reaches that flop at
+1,042 ps on one of its latest leaves, while the gate of ``gen_pair[0]`` is
+clocked at 583 ps:
+
+.. code-block:: text
+
+   u_collector.gen_pair[0].u_beat.u_icg.u_icg/ENA (ICGx1_ASAP7_75t_R) 1704.30 1876.63 -172.33 (VIOLATED)
+   u_distribution.gen_pair[1].u_beat.u_icg.u_icg/ENA (ICGx1_ASAP7_75t_R) 1771.64 1938.54 -166.90 (VIOLATED)
+
+The other group runs from ``rd_valid``, ``rd_last`` and ``out_ready`` into
+ungated registers of the read port, the dispatcher and the collector. These
+registers sit on leaves with long wires and are clocked about 65 ps after
+the median at the slow corner and 77 ps after it at the fast one. The input
+hold check at the fast corner then needs buffers (four BUFx2 on
+``beat_count[7]``) that the setup check at the slow corner cannot carry.
+The same endpoints hold the last -1.3 ps of hold. Sign-off's clock check
+wants registers on port paths near the mean at every corner, so these
+registers need a tap of their own.
+
+Tried and not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - T25a
+     - clock gates moved onto the register nearest the middle of their banks
+       in ``clock_pins.tcl``
+     - no change, the cts stage already moves each gate among its registers
+       (that of ``gen_pair[1]`` from y 23.8 to 256.8 um)
+   * - T25b
+     - reset synchronizer's flop moved onto an ungated net of the gates'
+       tree, clocked at 778.4 ps
+     - setup -100.3 / -1,777 ps (39 endpoints), hold at the fast corner
+       -67.1 / -160 ps (9 endpoints)
+   * - T25c
+     - T25b, and 58 of 569 port registers moved onto the nearby ungated net
+       nearest both medians
+     - setup -100.2 / -1,598 ps, hold -67.4 ps slow and -61.1 ps fast, the
+       latest register at 1,191.7 ps
+   * - T25d
+     - a last hold pass on T25b with ``-allow_setup_violations``
+     - hold 0 after 19 buffers, setup -321.1 / -5,241 ps
+   * - tree only
+     - clusters of 6 within 25 um
+     - register tree 826 / 915 / 1,075 ps at the slow corner, against
+       826 / 912 / 1,103 ps stock
+   * - tree only
+     - ``repair_clock_nets`` at 100 and 60 um after the tree
+     - register tree 846 / 918 / 1,112 and 910 / 992 / 1,282 ps
+
+T25b traded 72 ps of setup for 66 ps of hold on the input-port registers,
+so the committed flow keeps the synchronizer on its leaf. Its 1,042 ps and
+the port registers' leaves are the next work, together with the register
+root at the pin, which was not tried. The HB cells are on the flow's
+dont-use list and are placed by name. Global and detailed routing, the
+sign-off command and the clock slew at the typical corner were not run on
+T25. The scan enable's net has no buffers in T23's placement either, with
+328 ns of slew at the SE pins there and 333 ns in T25. T25's database is
+``/var/cache/pipit/cts_t25/t25/results/asap7/pipit_top/base/4_cts.odb``.

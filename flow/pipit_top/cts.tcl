@@ -1,31 +1,153 @@
 # engine trunk
 #
 # The engines' clock pins, which clock_pins.tcl took off the clock net, hang
-# on a net of their own from a root buffer beside the clk pin, buffered along
-# its length. The register tree is balanced without them.
+# on a trunk of their own from a root buffer beside the clk pin. Its buffers
+# are placed by hand along the south channel and up the three vertical
+# channels, about 100 um apart. Buffered by repair_clock_nets instead, the
+# trunk chained the pins and reached them from 217 to 758 ps on T23's
+# placement.
 set block [ord::get_db_block]
 set port_net [[$block findBTerm clk] getNet]
-set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] engine_clock_root]
-set trunk [odb::dbNet_create $block engine_clock]
-$trunk setSigType CLOCK
-[$root findITerm A] connect $port_net
-[$root findITerm Y] connect $trunk
+
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+set trunk {
+  {root     2     1     {}}
+  {south_1  75    5     root}
+  {south_2  148.5 5     south_1}
+  {west_1   148.5 101.6 south_2}
+  {west_2   148.5 215   west_1}
+  {west_3   148.5 321.9 west_2}
+  {south_3  250   5     south_2}
+  {south_4  350   5     south_3}
+  {south_5  445   5     south_4}
+  {middle_1 445   101.6 south_5}
+  {middle_2 445   215   middle_1}
+  {middle_3 444   321.9 middle_2}
+  {south_6  525   5     south_5}
+  {east_1   600   5     south_6}
+  {east_2   600   101.6 east_1}
+}
+foreach node $trunk {
+  lassign $node name x y parent
+  set input [expr {$parent eq "" ? $port_net : $node_net($parent)}]
+  set node_net($name) [clock_buffer engine_clock_$name BUFx24_ASAP7_75t_L $x $y $input]
+}
+
+set engine_tap {0 west_1 1 west_3 2 west_1 3 west_3 4 middle_1 5 middle_3 6 middle_1 7 east_2}
 foreach pin $::engine_clock_pins {
   lassign $pin name terminal
-  [[$block findInst $name] findITerm $terminal] connect $trunk
+  regexp {(\d+)} $name -> index
+  set iterm [[$block findInst $name] findITerm $terminal]
+  lassign [$iterm getAvgXY] found x y
+  set net [clock_buffer engine_clock_$index BUFx12f_ASAP7_75t_L [ord::dbu_to_microns $x] \
+    [ord::dbu_to_microns $y] $node_net([dict get $engine_tap $index])]
+  $iterm connect $net
 }
-set box [[$block findBTerm clk] getBBox]
-$root setLocation [expr {[$box xMax] + [ord::microns_to_dbu 2.0]}] [$box yMin]
-$root setPlacementStatus PLACED
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 160
-detailed_placement
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+
+# engine delays
+#
+# Each engine's pin is delayed until the pin's arrival plus the engine's own
+# insertion (max_clock_tree_path of its clk pin, the latest of the loaded
+# views) meets the median arrival at the top's registers, at the slow corner.
+# Delay cells go in ahead of the engine's last buffer, the largest first,
+# and one that overshoots by more than the tolerance is swapped for the next
+# smaller. The HB cells are on the flow's dont-use list and are placed here
+# by name.
+proc clock_tree_path {library_file pin_name} {
+  set stream [open $library_file]
+  set text [read $stream]
+  close $stream
+  set start [string first "pin(\"$pin_name\")" $text]
+  set start [string first "max_clock_tree_path" $text $start]
+  regexp -start $start {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value
+  return $value
+}
+
+set insertion 0.0
+foreach library [get_libs pipit_engine] {
+  set insertion [expr {max($insertion, [clock_tree_path [get_property $library filename] clk])}]
+}
+
+set engine_pins [get_pins -of_objects [get_cells -filter "ref_name == pipit_engine" *] -filter "name == clk"]
+set arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "pipit_engine"} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set arrivals [lsort -real $arrivals]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set target [expr {$median - $insertion}]
+utl::info FLW 952 [format "Register median %.1f ps, engine insertion %.1f ps, engine pin target %.1f ps." \
+  $median $insertion $target]
+
+set delay_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R \
+  BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}
+set tolerance 10.0
+foreach pin $engine_pins {
+  regexp {(\d+)} [get_full_name $pin] -> index
+  set last [$block findInst engine_clock_$index]
+  lassign [$last getLocation] x y
+  set count 0
+  while {$target - [get_property $pin arrival_max_rise] > $tolerance} {
+    set name engine_clock_delay_${index}_$count
+    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins engine_clock_$index/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name ${name}_out
+    set inst [[[[$last findITerm A] getNet] getFirstOutput] getInst]
+    foreach cell [lrange $delay_cells 1 end] {
+      estimate_parasitics -placement
+      if {[get_property $pin arrival_max_rise] - $target <= $tolerance} {
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+    }
+    estimate_parasitics -placement
+    incr count
+  }
+  utl::info FLW 953 [format "Engine %d: %d delay cells, pin at %.1f ps." $index $count \
+    [get_property $pin arrival_max_rise]]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# timing repair
+#
 # The port budgets count from the mean clock arrival, which exists only once
 # the tree is built. Read the constraints again before the repair.
 set ::clock_tree_built 1
 read_sdc $::env(PIPIT_ROOT)/constraints/pipit_top.func.sdc
 estimate_parasitics -placement
 report_clock_skew -digits 1
-repair_timing_helper
+
+# The stock limit of 20% of the instances stopped hold repair at 6,869
+# buffers in T24a (RSZ-0060) with -157 ps left, so it is doubled.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
+estimate_parasitics -placement
+
+# The first hold pass gives up with endpoints left (RSZ-0064) once it makes
+# no progress, while a fresh one carries on from there. Up to three more
+# hold passes are run.
+for {set round 0} {$round < 3 && [worst_slack -min] < 0} {incr round} {
+  repair_timing_helper -hold -max_buffer_percent 40
+  detailed_placement
+  estimate_parasitics -placement
+}
