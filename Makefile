@@ -77,6 +77,7 @@ signoff:
 
 signoff-engine:
 	$(MAKE) --no-print-directory -j1 engine-final
+	$(MAKE) --no-print-directory -j1 engine-eco
 	$(SIGNOFF) run signoff/pipit_engine.toml -j $(FLOW_THREADS)
 
 signoff-top:

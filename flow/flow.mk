@@ -24,7 +24,7 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/pipit_top/base
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(PIPIT_ROOT)/flow/pipit_top/config.mk WORK_HOME=$(TOP_WORK)
 
 .PHONY: engine-synth engine-floorplan engine-place engine-views engine-congestion engine-image
-.PHONY: engine-cts engine-grt engine-route engine-final
+.PHONY: engine-cts engine-grt engine-route engine-final engine-eco
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-congestion top-image
 .PHONY: check-floorplan check-floorplan-cases early early-engine early-top
 
@@ -50,6 +50,24 @@ engine-route:
 engine-final:
 	$(ENGINE_FLOW) finish
 
+# closing ECO on the routed engine, once for each route
+#
+# eco.tcl mends slew, setup and hold on 6_final with its extracted
+# parasitics and writes 6_1_fill again, from which the final report, the
+# GDS and the views follow. Its new nets have no extracted parasitics until
+# the next report, so E20's single round left the hold buffers' long nets
+# over the slew limit, and a second round mends them.
+engine-eco: $(ENGINE_RESULTS)/6_eco.done
+
+$(ENGINE_RESULTS)/6_eco.done: $(ENGINE_RESULTS)/5_route.odb
+	$(ENGINE_FLOW) finish
+	for round in 1 2; do \
+		$(ENGINE_FLOW) run RUN_SCRIPT=$(PIPIT_ROOT)/flow/pipit_engine/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$round && \
+		$(ENGINE_FLOW) do-6_report || exit 1; \
+	done
+	$(ENGINE_FLOW) do-gds
+	touch $@
+
 # abstract and timing views for the top, one corner a session
 #
 # The views come from the routed engine with its parasitics. CI builds only
@@ -59,10 +77,13 @@ ENGINE_VIEW_SOURCE ?= 6_final
 
 engine-views: $(ENGINE_RESULTS)/pipit_engine_fast.lib
 
-$(ENGINE_RESULTS)/pipit_engine_fast.lib: $(ENGINE_RESULTS)/$(ENGINE_VIEW_SOURCE).odb
+$(ENGINE_RESULTS)/pipit_engine_fast.lib: $(ENGINE_RESULTS)/$(ENGINE_VIEW_SOURCE).odb $(if $(filter 6_final,$(ENGINE_VIEW_SOURCE)),$(ENGINE_RESULTS)/6_eco.done)
 	$(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=slow
 	$(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=typical
 	$(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=fast
+
+$(ENGINE_RESULTS)/5_route.odb:
+	$(ENGINE_FLOW) route
 
 $(ENGINE_RESULTS)/6_final.odb:
 	$(ENGINE_FLOW) finish

@@ -389,3 +389,28 @@ database the ECO rehearsal passes (``make eco-rehearsal-engine`` with
 ECO_ENGINE_DB at 6_final, 1,605 spare cells, no type short at either site).
 The clock nets still route without the tree's spacing rule, a crosstalk
 risk that sign-off timing does not model.
+
+Closing ECO
+-----------
+
+The misses of E19's sign-off run are small, so they are mended by a scripted
+ECO on the routed database (flow/pipit_engine/eco.tcl, ``make engine-eco``).
+It reads 6_final with the flow's extracted parasitics at both corners,
+repairs slew, setup (5 ps margin) and hold (15 ps margin, since the flow's
+extraction read E19's worst FF hold 9.5 ps better than sign-off's),
+legalizes only the new and resized cells, and routes again. The flow's final
+report and GDS then follow from the 6_1_fill that it writes.
+
+The first trial on E19 rerouted only the 3,022 nets whose pins had changed
+or moved, after 28 slew buffers and 1,476 hold buffers. Its detailed route
+ran at the speed of a full one, 14 minutes a round on 4 threads, and stopped
+in its third round on a net that the ECO had not touched:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 3721.
+   [INFO DRT-0199]   Number of violations = 205.
+   [ERROR DRT-1231] Pin u_pipeline.syndrome3\[499\]$_SDFF_PP0_/SI does not have access point
+
+The ECO therefore takes up every signal wire, keeps the guides, and routes
+the whole block again.

@@ -395,3 +395,31 @@ sign-off command and the clock slew at the typical corner were not run on
 T25. The scan enable's net has no buffers in T23's placement either, with
 328 ns of slew at the SE pins there and 333 ns in T25. T25's database is
 ``/var/cache/pipit/cts_t25/t25/results/asap7/pipit_top/base/4_cts.odb``.
+
+T26: the same tree on a new placement with E19's views
+-------------------------------------------------------
+
+T26 is the top synthesized again with the scan pins tied low, placed again
+on the routed engine's LEF (E19, whose obstructions reach 1.5 um further
+towards the engine's north and south edges than the placed engine's), and
+given T25's tree with E19's views. Its placement is like T23's (setup +7.7
+ps with ideal clocks, 23,012 cells, global route overflow 99,985 in ``make
+top-channels``). The tree took 4 minutes 23 seconds on 4 threads:
+
+.. code-block:: text
+
+   [INFO FLW-0952] Register median 842.1 ps, engine insertion 464.9 ps, engine pin target 377.2 ps.
+   [INFO FLW-0953] Engine 0: 1 delay cells, pin at 375.4 ps.
+   [INFO FLW-0953] Engine 5: 0 delay cells, pin at 583.8 ps.
+   [INFO FLW-0953] Engine 7: 0 delay cells, pin at 548.2 ps.
+    719.9 setup skew
+
+E19's larger insertion lowers the engines' target to 377.2 ps, which the
+trunk cannot reach at engines 4 to 7 (462.3, 583.8, 461.4 and 548.2 ps). The
+functional constraints hold ``scan_en`` low, so no repair had buffered its
+net of 6,089 pins (about 330 ns of slew at the SE pins in T25). cts.tcl now
+lifts that case while repair_design runs, which put 676 buffers on 46 nets.
+Setup repair ended at -20.9 ps on a clock gate's enable in the collector, and
+four hold passes stopped at -3.7 ps on eight endpoints (RSZ-0064).
+The engines beyond channel A still need an earlier trunk, or the top's
+registers next to them a later one.

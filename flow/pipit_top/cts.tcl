@@ -137,6 +137,17 @@ read_sdc $::env(PIPIT_ROOT)/constraints/pipit_top.func.sdc
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
+# scan enable tree
+#
+# The functional constraints hold scan_en low, so the resizer leaves its
+# net of 6,089 pins unbuffered (about 330 ns of slew at the SE pins in T25).
+# The case is lifted while the net is buffered.
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+estimate_parasitics -placement
+
 # The stock limit of 20% of the instances stopped hold repair at 6,869
 # buffers in T24a (RSZ-0060) with -157 ps left, so it is doubled.
 repair_timing_helper -max_buffer_percent 40
