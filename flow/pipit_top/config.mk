@@ -84,7 +84,18 @@ export HOLD_SLACK_MARGIN = 10
 # The placement still overflows (131,460 at T23), so the global route keeps
 # its overflow and the detailed route stops after a few rounds, to show how
 # far the channels are short.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+#
+# Past ten rounds the rounds of T26 took three to five minutes each, and the
+# overflow stays in the tens of thousands whatever their number. The detours
+# of an overflowed route make its parasitics unfit for repair, so timing is
+# repaired after the tree and again after detailed routing, not here.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# The platform has no diode cell and its rules no antenna ratios. With the
+# route overflowed, the repair's own rerouting dropped the global routes, and
+# the stage stopped at its next step (EST-0005, T26).
+export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 5
 
