@@ -109,15 +109,3 @@ foreach {clock chains} $scan_chains {
   }
 }
 
-# Synthesis ties SE and SI low. Drop the tie cells that lost every load.
-foreach inst [$block getInsts] {
-  if {[string match TIELO* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm L] getNet]
-    if {$net eq "NULL" || ([$net getITermCount] <= 1 && [$net getBTermCount] == 0)} {
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
-    }
-  }
-}
