@@ -414,3 +414,72 @@ in its third round on a net that the ECO had not touched:
 
 The ECO therefore takes up every signal wire, keeps the guides, and routes
 the whole block again.
+
+E20: synthesis with tied scan pins, and the ECO
+-----------------------------------------------
+
+E20 is E19's flow from a synthesis netlist whose scan flops have SE and SI
+tied low (flow/common/synth.tcl). It was built at 3d77c77, when the tie cells
+that the floorplan gives each scan pin were removed at stitching. Since
+ccd9043 they go in the floorplan hook, so a rebuild places a few thousand
+fewer cells in global placement and will differ slightly from E20. It ran from synthesis to GDS in 61 minutes
+on 8 threads. The global route again ended with no overflow (743 hold
+endpoints repaired, slack -1.3 ps with global-route parasitics), and the
+detailed route was clean in its sixth round. Sign-off then passed
+equivalence and all gate-level runs, which E19 had failed.
+
+The first ECO round on E20 saw setup at -1.3 ps and hold at -3.0 ps on the
+flow's extraction, added 22 slew buffers and 1,584 hold buffers, and routed
+all 44,608 signal nets again (42 minutes with the final report and GDS, on 8
+threads). Its detailed route ended clean:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 26.
+   [INFO DRT-0199]   Number of violations = 25.
+   [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - E19
+     - E20, one ECO round
+   * - setup slack, SS
+     - -23.4 ps (12 endpoints)
+     - -11.9 ps (6 endpoints, ``scan_en`` to clock gate enables)
+   * - hold slack, worst corner
+     - -20.3 ps (53 endpoints)
+     - +7.4 ps
+   * - signal slew over 0.32 ns, SS
+     - 22 pins, worst 0.39 ns
+     - 6 pins, worst 0.52 ns, and one output over its capacitance
+   * - clock port skew, SS
+     - 69.3 ps (287 registers)
+     - 75.5 ps (70 registers)
+   * - clock slew, TT
+     - 105.6 ps (10 pins)
+     - 143.0 ps (20 pins)
+   * - static drop, VDD / VSS
+     - within 1.0% / 1.02%
+     - 1.06% / 1.22%
+   * - equivalence, gate-level runs
+     - fail (open scan pins)
+     - pass
+   * - placed cells, cell area
+     - 47,354, 6,719 um2
+     - 45,963, 6,677 um2
+
+The new slew misses are on nets of the ECO's own hold buffers, whose
+parasitics the round could only estimate, so the ECO now runs two rounds.
+The second round, on the first one's extraction, added 4 slew buffers and
+74 hold buffers and routed the block again in 60 minutes on 6 threads
+(clean in its last round). It cleared the capacitance miss and half the
+slew misses, but the three left (worst 0.44 ns at
+``u_pipeline.hard2[108]``) read within the limit on the flow's extraction,
+and setup fell to -17.2 ps on 8 endpoints, the worst from ``ld_data[6]``
+through hold buffers. Its figures are in runs/signoff.rst.
+The drop rose with the hold buffers beside the clock buffers in the middle
+band (worst at 76.2, 140.9 um), and the clock slew and port skew are the
+tree's, which an ECO does not rebuild. Both need the next build's grid and
+tree.

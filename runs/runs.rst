@@ -38,6 +38,7 @@ E17   engine global route --      --      --      81        --     --       --  
 E18   engine global route --      --      --      81        --     --       --       engine_route.rst
 E19   engine global route -17.1   --      --      0         --     --       --       engine_route.rst
 E19   engine routed       -23.4   -146    -20.3   0         0      47,354   6,719    signoff.rst
+E20   engine routed       -17.2   -76     +8.3    0         0      46,041   6,685    signoff.rst
 C1    engine placed       +115.6  0       -16.5   --        --     37,439   5,788    make ci at 9d64b14
 C2    engine placed       -9.8    -41     -4.1    --        --     36,945   5,693    make ci at e500821
 T1    top    global place --      --      --      --        --     --       --       not written yet
@@ -63,6 +64,9 @@ T22   top    placed       -61.6   -62     -1.6    182,096   --     23,158   4,43
 T23   top    placed       +5.7    0       -0.2    131,460   --     23,811   4,630    top_placement.rst
 T24   top    placed       --      --      --      230,982   --     --       --       top_placement.rst
 T25   top    clock tree   -172.3  -4,589  -1.3    --        --     32,788   5,594    top_clock.rst
+T26   top    clock tree   -20.9   --      -3.7    --        --     --       --       top_clock.rst
+T26   top    global route --      --      --      76,800    --     --       --       top_route.rst
+T27   top    global route --      --      -37.9   75,386    --     23,007   4,497    top_route.rst
 U1    top    placed       +5.9    0       -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0       -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ======= ======= ========= ====== ======== ======== ====================

@@ -64,3 +64,58 @@ The open items, and their causes as far as they were read:
 
 The run did not judge antenna rules (the kit has none) and read its DRC deck
 on 63 of the die's 315 windows.
+
+Engine, E20
+-----------
+
+E20 is the engine from a synthesis netlist with tied scan pins, after two
+rounds of the closing ECO (runs/engine_route.rst). Its whole run took 19
+minutes on 6 threads and ended open, with equivalence and all 24 gate-level
+runs now passing:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pipit_engine (not signed off): 23 passed; open: ir, slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+   goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - E19
+     - E20
+   * - placed cells, cell area
+     - 47,354, 6,719 um2
+     - 46,041, 6,685 um2
+   * - setup slack, SS
+     - -23.4 ps (12 endpoints)
+     - -17.2 ps (8 endpoints, TNS -76.0 ps)
+   * - hold slack, worst corner
+     - -20.3 ps (53 endpoints)
+     - +8.3 ps
+   * - signal slew over 0.32 ns, SS
+     - 22 pins
+     - 3 pins, worst 0.44 ns
+   * - clock latency, skew, port skew (SS)
+     - 468.1, 138.4, 69.3 ps
+     - 472.4, 141.2, 77.6 ps
+   * - clock slew, TT
+     - 105.6 ps (10 pins)
+     - 137.0 ps (22 pins)
+   * - static drop, VDD / VSS
+     - within 1.0% / 1.02%
+     - 1.07% / 1.22%
+   * - power
+     - 99.1 mW
+     - 98.9 mW
+   * - DRC, LVS, equivalence, gate runs
+     - pass, pass, fail, fail
+     - pass, pass, pass, pass
+
+The clock port skew and slew belong to the tree, which the ECO does not
+rebuild: the flops of ``u_pipeline.reliability2`` are clocked 78 ps after
+the mean, and a leaf of ``u_pipeline.tag1`` drives 22 flops with 137 ps of
+slew at TT. The drop rose with the hold buffers beside the clock buffers of
+the middle band. Both need the next build's tree and grid. runs/signoff.csv
+holds this run's figures.

@@ -16,28 +16,32 @@ the notch in pink, the top's own cells in the south, row and vertical
 channels and the collector's slices in the strip, and the global route's
 overflow in magenta.
 
+![routed engine](doc/images/pipit_engine_route.png)
+
+The routed engine of run E20 after its second ECO round, as the flow's final
+report draws it (`make engine-eco` writes it to the engine's reports folder):
+the two macro banks north and south, the syndrome macros in the west strip
+and the pins on the west edge.
+
 ## Status
 
-Both levels are placed at full size with spares, and nothing is signed off.
-Neither level has been routed in detail, so there is no GDS. The engine's
-clock tree meets setup within 1 ps (E14). Its global route, with the clock
-nets routed without the tree's spacing rule, leaves 81 tracks over in one
-pass, but the flow's incremental route after its repair stops on that
-overflow (E17, runs/engine_route.rst). The top's collector now stands as
-bit slices in the strip next to the `out_` pins, which met setup at
-placement and cut the global route's overflow from 182,096 to 131,460 (T23,
-runs/top_placement.rst). What is left overflows beside the lower halves of
+Both levels are built at full size, and neither is signed off. The engine
+is routed clean with its GDS, and its whole `signoff run` ends open (E20,
+runs/signoff.rst): gate-level simulation, equivalence, RTL comparison, DRC,
+LVS and the grid pass, while setup, clock port skew and slew, signal slew
+and static drop are still just over their limits. Its closing ECO
+(`make engine-eco`) repairs slew, setup and hold on the routed database and
+routes it again. The top's collector stands as bit slices in the strip next
+to the `out_` pins, and its clock tree delays each engine's trunk to the
+register tree's median less the engine's insertion (T26,
+runs/top_clock.rst), but the engines beyond channel A are still clocked
+late. Its global route leaves 76,800 tracks over, beside the lower halves of
 channels A and B, where the upper pairs' load buses and the lower pairs'
-unload buses share about 520 tracks. Trials with the engine's `ul_` pins at
-the north end of its pin edge halved the overflow, so the engine's pin
-order is the next floorplan step. The top's register tree alone reaches 826
-to 1,103 ps, and its own tree design is still open (runs/top_clock.rst).
-The engine views that the top reads by default are written from the placed
-engine, whose clock pin carries 3.6 ns of clock tree path before the tree,
-so the top's clock work must use views of an engine with its tree.
+unload buses share about 520 tracks, so its detailed route is a first, dirty
+pass. Trials with the engine's `ul_` pins at the north end of its pin edge
+halved the overflow, so the engine's pin order is the next floorplan step.
 `make signoff` rebuilds both levels to GDS and runs the command and the own
-checks, and has not yet been run to its end. Open items stand in
-`signoff/pending`.
+checks. Open items stand in `signoff/pending`.
 
 The RTL is frozen at 9b4990a, the last commit that changed `rtl/`. Coverage
 joined the checks that CI runs at the freeze. A later RTL change needs a
@@ -51,10 +55,10 @@ Figures come from main at the commits of the runs named; the run records in
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | engine placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +7.3 ps, TNS 0 | E14, runs/engine_route.rst |
-| engine setup slack after its clock tree | 0 at sign-off | -0.6 ps (TNS -1 ps), hold +8.0 ps, 3,679 hold buffers | E14, runs/engine_route.rst |
-| engine global route overflow | none | 81 tracks over after one pass, clock nets without the spacing rule; the flow's incremental route after repair stops (GRT-0232) | E17, runs/engine_route.rst |
+| engine slack, routed and extracted | 0 at sign-off | setup -17.2 ps at SS (8 endpoints), hold +8.3 ps, after two rounds of the closing ECO | E20, runs/signoff.rst |
+| engine routing | no overflow, clean detailed route | 0 tracks over, 0 router and deck violations, GDS built | E20, runs/engine_route.rst |
 | top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +5.7 ps, TNS 0 | T23, runs/top_placement.rst |
-| top global route overflow | none | 131,460 with the collector in the strip (T23), 182,096 before (T22); 78,218 on T17's flow with the engine's `ul_` pins moved north (trial U1) | `make top-channels` |
+| top global route overflow | none | 75,386 in the flow's ten-round route (T27), 99,985 in the placed estimate (T26); 78,218 on T17's flow with the engine's `ul_` pins moved north (trial U1) | runs/top_route.rst |
 | top channels | at most 12 um | 11.232 um vertical, 10.8 um row and south; strip 22.14 um, read as a logic region (pending) | T23, floorplan check passed |
 | engine scan chains | <= 300 flops | 20 of 279 and one of 269, all 5,849 shifted in simulation | `make scan-sim-engine` |
 | top scan chains | <= 300 flops | 22 of at most 268 on clk, 123 on pclk, spares included; all 191 shifted in simulation | T19, `make scan-sim-top` |
@@ -67,10 +71,11 @@ Figures come from main at the commits of the runs named; the run records in
 | top SLVT share | <= 32% | 4.7% of cells, floorplan check | T23 |
 | cells, engine (synthesis) | 56,000 planned, 84,000 allowed | 36,057 | runs/trial_synthesis.rst |
 | cells, top (synthesis) | 20,000 planned, 30,000 allowed | 15,807 | same |
-| top clock tree | balanced against the engines' insertion | stock tree: engines at 574 ps, own flops 969 to 1,267 ps, setup -388.6 ps, hold -218.4 ps | T18, runs/top_clock.rst |
+| top clock tree | balanced against the engines' insertion | engines 0 to 3 at 358 to 407 ps against a 365 ps target, engines 4 to 7 at 462 to 585 ps; hold -37.9 ps after repair | T27, runs/top_clock.rst and runs/top_route.rst |
 | engine spares | 3% of cell area, every cell within 20 um | 3.87% at placement (3.45% after the tree), every cell within 17.41 um, 160 spare flops stitched | E14, `make check-spares` |
 | top spares | 3% of cell area, every cell within 20 um | 5.56%, 182 clk and 4 pclk spare flops, every cell within 18.47 um; the ECO rehearsal passes, ten INVx2 near the collector site against eight needed (T23) | `make check-spares`, `make eco-rehearsal-top` |
-| top routing, IR drop, DRC, LVS | as locked | not run | |
+| engine sign-off | SIGNOFF PASS | open: setup, clock port skew (77.6 ps) and slew, signal slew on 3 pins, static drop 1.07% VDD and 1.22% VSS against 1.0%; 23 checks pass, DRC, LVS, equivalence and gate runs among them | E20, runs/signoff.rst |
+| top routing, IR drop, DRC, LVS | as locked | detailed route not finished, no GDS | T27, runs/top_route.rst |
 
 ## Layout of the repository
 
