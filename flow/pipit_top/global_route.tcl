@@ -1,15 +1,4 @@
-# clock wiring rules
-#
-# As in the engine, the router repeats its rounds for each ruled clock net
-# it gives up while overflow is left, so the rule is dropped beforehand.
-set ruled 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ruled
-  }
-}
-utl::info FLW 970 "Routing $ruled clock nets without their spacing rule."
+source $::env(PIPIT_ROOT)/flow/common/clock_rules.tcl
 
 # routing reserve
 set_global_routing_layer_adjustment M2-M3 0.25
