@@ -52,16 +52,19 @@ tracks over:
 Detailed route
 --------------
 
-T27's detailed route ran on 7 threads. Its first round passed
-100,000 violations at 60% of the die:
+T27's detailed route ran on 7 threads and ended its first round with
+185,898 violations:
 
 .. code-block:: text
 
-       Completing 60% with 104375 violations.
+       Completing 100% with 173541 violations.
+   [INFO DRT-0199]   Number of violations = 185898.
 
-The run was left going when this record was written, and its result, the
-top's GDS, its sign-off run, flat timing and the ECO rehearsal on a routed
-top are still to come.
+It was stopped in its second round. The top therefore has no routed
+database and no GDS yet, and its sign-off run, flat timing and the ECO
+rehearsal on a routed top were not run. With this overflow, five rounds
+will not give a routed database worth signing off: the channels need the
+engine's pin order changed first.
 
 ===== ======================================== =========== =============
 run   change                                   overflow    stage reached
