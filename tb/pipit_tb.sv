@@ -1464,6 +1464,8 @@ module pipit_tb;
       check_events(400);
 
       unload_beside_pass(workload, longest);
+      finish_beside_unload(workload, 0, 40);
+      finish_beside_unload(workload, 1, 40);
     endtask
 
     // Sixteen long decodes, two to an engine, so that an unload runs beside the syndrome pass of the codeword
@@ -1493,6 +1495,77 @@ module pipit_tb;
       end
       $display("unloads beside a syndrome pass took at most %0d cycles for 130 beats", longest + 1);
       if (longest + 1 > UNLOAD_CYCLES) fail($sformatf("an unload beside a syndrome pass took %0d cycles", longest + 1));
+    endtask
+
+    static task automatic wait_returned(input int number, input int timeout_cycles);
+      int waited;
+      waited = 0;
+      while (sequence_last_return[number] < 0 && waited < timeout_cycles) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (sequence_last_return[number] < 0) fail($sformatf("codeword %0d of the run did not return", number));
+    endtask
+
+    static task automatic wait_until(input longint due);
+      while (cycle < due) @(posedge clk);
+    endtask
+
+    // Single-beat framing codewords on one engine unload back to back at a steady period, with the next
+    // one always waiting in the unloader's queue. Each new codeword is sent one cycle earlier in the period
+    // than the one before, so its finish sweeps across the cycle in which the engine hands over the last
+    // beat ahead of it and the waiting codeword moves to the head. Every engine below the target holds a
+    // long decode, so the dispatcher sends all of them to the target.
+    static task automatic finish_beside_unload(input int set_id, input int engine, input int steps);
+      regs_t regs;
+      int filler;
+      int first;
+      int tag;
+      int steady;
+      longint period;
+      longint due;
+
+      drain(20000);
+      out_ready_percent = 100;
+      regs = DEFAULT_REGS;
+      regs[0] = 32'h11;
+      regs[1] = 32'hffff;
+      regs[3] = 32'd63;
+      filler = -1;
+      for (int i = 0; i < set_count[set_id] && filler < 0 && engine > 0; i++) begin
+        model_load_set(set_base[set_id] + i);
+        model_decode(regs);
+        if (model_status == {6'd63, 2'd2}) filler = i;
+      end
+      if (engine > 0 && filler < 0) fail("no codeword runs to the iteration limit of 63");
+      write_config(regs);
+      for (int e = 0; e < engine; e++) tag = send_set(set_id, filler < 0 ? 0 : filler, 0);
+      wait_source_empty(2000);
+
+      // a backlog ahead of the sweep, so the period is measured first
+      first = sequences;
+      for (int i = 0; i < 4; i++) begin
+        tag = send_short(set_id, i, 1, 0);
+        wait_cycles(40);
+      end
+      wait_returned(first + 1, 2000);
+      period = sequence_last_return[first + 1] - sequence_last_return[first];
+
+      for (int k = 2; k < steps + 2; k++) begin
+        wait_returned(first + k - 1, 2000);
+        due = sequence_last_return[first + k - 1] + period - longint'(k - 2);
+        wait_until(due);
+        tag = send_short(set_id, (k + 2) % set_count[set_id], 1, 0);
+      end
+      drain(20000);
+
+      steady = 0;
+      for (int k = 1; k < steps + 4; k++) begin
+        steady += int'(sequence_last_return[first + k] - sequence_last_return[first + k - 1] == period);
+      end
+      $display("framing codewords on engine %0d unloaded every %0d cycles, %0d of %0d steady", engine, period, steady,
+               steps + 3);
+      if (steady < steps + 3) fail($sformatf("unloads on engine %0d lost their period, so the sweep missed its cycles", engine));
     endtask
 
     static function automatic int distance(int a, int b);
@@ -1686,6 +1759,55 @@ module pipit_tb;
       apb_read(ADDR_STATUS, rdata);
       wait_status(CFG_ACTIVE | CORE_READY, 400);
       for (int i = 0; i < 4; i++) tag = send_set(workload, i, 0);
+      drain(20000);
+      check_events(400);
+
+      reset_during_unload(workload, 7);
+      reset_during_unload(workload, 4);
+    endtask
+
+    // Long decodes put one copy on each engine in engine order, and the copies come back in that order. A
+    // core reset in the middle of one copy's output catches its engine's beats in the return path, and the
+    // codewords sent after the reset, which go to the engines of channel A first, must come back clean.
+    static task automatic reset_during_unload(input int set_id, input int engine);
+      regs_t regs;
+      int index;
+      int tag;
+      int victim;
+      int waited;
+
+      drain(20000);
+      out_ready_percent = 100;
+      regs = DEFAULT_REGS;
+      regs[0] = 32'h11;
+      regs[1] = 32'hffff;
+      regs[3] = 32'd12;
+      index = -1;
+      for (int i = 0; i < set_count[set_id] && index < 0; i++) begin
+        model_load_set(set_base[set_id] + i);
+        model_decode(regs);
+        if (model_status[7:2] >= 6'd9) index = i;
+      end
+      if (index < 0) fail("no codeword decodes for nine iterations or more");
+      write_config(regs);
+      victim = 0;
+      for (int c = 0; c < 8; c++) begin
+        tag = send_set(set_id, index < 0 ? 0 : index, 0);
+        if (c == engine) victim = tag;
+      end
+
+      waited = 0;
+      while (!(out_valid === 1'b1 && out_tag === 8'(victim) && out_beat == OUT_BEATS / 2) && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited == 20000) fail($sformatf("the copy on engine %0d never reached the output", engine));
+      wait_between_edges();
+      pulse_core_reset();
+      wait_status(CFG_ACTIVE | CORE_READY, 400);
+
+      write_config(set_regs[set_id]);
+      for (int i = 0; i < 6; i++) tag = send_set(set_id, i, 0);
       drain(20000);
       check_events(400);
     endtask
