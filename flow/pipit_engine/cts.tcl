@@ -105,6 +105,56 @@ foreach leaf $leafs {
 }
 utl::info FLW 923 "Split $split leaf clock nets and moved $relocated more leaf buffers onto their flops."
 
+# flops on branch nets
+#
+# The tree builder sometimes hangs a flop far from its cluster straight on a
+# branch. E21's u_loader.hold_word[3] sat 117.5 um from its branch buffer,
+# one level early and on a long wire: 78.1 ps before the mean arrival at SS
+# and 90.4 ps of slew at TT, the only misses of either kind. Such a flop gets
+# a leaf buffer of its own beside it.
+set branch_limit [ord::microns_to_dbu 30.0]
+set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set hung 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver "NULL"
+  set branch 0
+  set flops {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $inst
+    } elseif {[string match clkbuf_* [$inst getName]]} {
+      set branch 1
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend flops $iterm
+    }
+  }
+  if {$driver eq "NULL" || !$branch} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm $flops {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $branch_limit} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_hung_$hung]
+    set leaf [odb::dbNet_create $block clknet_hung_$hung]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    $iterm disconnect
+    $iterm connect $leaf
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr hung
+  }
+}
+utl::info FLW 925 "Gave $hung flops hung far out on branch nets a leaf buffer of their own."
+
 # big clock buffers beside the memories
 #
 # E20's VSS drop peaked at 1.22% where two BUFx24 of the tree sat stacked on
