@@ -237,3 +237,93 @@ configuration, resets and the registers' local wiring come on top.
      - Channel C lies between the fourth and fifth columns, and engine 7 is
        placed R0 facing it.
      - floorplan check
+
+Engine pin plan and top register placement
+------------------------------------------
+
+T28's cut counts (runs/top_route.rst) led to a change of the engine's pin
+edge: the ``ul_`` group at the north end, the ``ld_`` group at the south
+end, and the top's stage registers placed before global placement. The
+change, the requirements and the specification's floorplan were reviewed by
+working cases through them with T28's placed top and E21's routed engine,
+before the engine was routed with the new pins. Rows P2 and P3 compare the
+planned buses with the free tracks of T28's cut table, and P4 counts the
+engine's tracks over the decision bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - With channel A's unload register in the strip, pair 1's unload
+       register at the north end of upper A was 485 to 643 um from it, more
+       than the 505 um that R1 rated serious.
+     - serious
+     - Channel A's unload register stands at the head of lower A in the row
+       channel, 197 um from pair 1 and 24 um from pair 0.
+     - placement T29b, ``make top-cuts``
+   * - P2
+     - The lower channels are relieved only in their middle. Pair 1's and
+       pair 3's load buses (302 nets with configuration) pass the foot and
+       the head of lower A and B under any pin order, with 494 and 462
+       planned nets against 569 free tracks at 50 and 215 um.
+     - serious
+     - The lower pairs' unload registers and merge gates stand at their pins
+       at the head, the read register at channel A's foot, the APB and
+       configuration under engine 0. The counts are measured on each
+       placement and the global route is judged before detailed routing.
+     - ``make top-cuts``, global route T29c
+   * - P3
+     - Upper channel B (8.986 um) beside the ``out_`` pins carries pair 3's
+       load bus, its unload bus and the ``out_`` wires, about 650 nets
+       against 447 tracks at 250 um. The count is the same before the
+       change.
+     - serious
+     - Open. Measured on each placement and global route.
+     - ``make top-cuts``, global route T29c
+   * - P4
+     - The new ``ul_`` pins face the decision plane's west bank, which
+       obstructs M1 to M4 and stands 2.59 um inside the core, so no cell can
+       stand at the pins. The 148 nets must rise to M5 and M6 within 4.75 um
+       of the edge (about 284 free M5 and 323 free M6 tracks over the bank).
+     - minor
+     - The engine was placed and routed globally with the new pins before
+       the top used them.
+     - global route E22 (0 overflow)
+   * - P5
+     - Moved up to follow the ``ld_`` group, the control group would have
+       put ``clk`` 28.4 um lower, away from the top's trunk taps.
+     - minor
+     - The control group keeps its height (``clk`` at 90.8 um in E21 and
+       E22).
+     - engine abstract E22
+   * - P6
+     - With the core registers under engine 0, the top respin's new flag
+       would run 450 to 580 um from the collector, and the spare groups
+       placed for those registers would be 250 to 330 um away.
+     - serious
+     - The core events, counters, clear mask and outcome stand in the row
+       channel beside the collector's outcome, the APB side and the
+       configuration under engine 0. The registers are placed before the
+       spare groups, which follow them.
+     - ``make eco-rehearsal`` on the next routed top
+   * - P7
+     - The engine respin's sequencer site lies where the ``ul_`` bus now
+       lands in the decision channel.
+     - minor
+     - The ECO rehearsal is run again on the routed engine.
+     - ``make eco-rehearsal`` on E22
+   * - P8
+     - The specification said that the ``ld_`` and ``ul_`` pins lie at the
+       south end of the pin edge, gave one place per pair for the stage
+       registers, and R5 said the change was not adopted.
+     - minor
+     - The specification's floorplan and top pipeline sections give the new
+       pin groups and the place of every stage register. R5 is superseded
+       by this review.
+     - this document

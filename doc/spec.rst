@@ -315,18 +315,18 @@ pins, which is more than one cycle of wire at the slow corner. The top
 therefore registers every stream where the engines of a pair meet and once
 for each pin channel. The load stream's channel register stands at the foot
 of the channel, in the south channel, and the unload stream's at its head, in
-the row channel or the collector strip, so that neither stream runs the
-length of a channel twice. The pairs and channels follow the floorplan.
+the row channel for A and in the collector strip for B and C, so that neither
+stream runs the length of a channel twice. The pairs and channels follow the floorplan.
 
-======= ============== ==================== ================================
-pair    engines        place                channel
-======= ============== ==================== ================================
-0       0, 2           south end of A       A
-1       1, 3           row boundary in A    A
-2       4, 6           south end of B       B
-3       5              row boundary in B    B
-4       7              south end of C       C
-======= ============== ==================== ================================
+======= ============== ======================== ========================== =======
+pair    engines        load registers           unload registers           channel
+======= ============== ======================== ========================== =======
+0       0, 2           south end of A           head of lower A            A
+1       1, 3           row boundary in A        north end of upper A       A
+2       4, 6           south end of B           head of lower B            B
+3       5              row boundary in B        north end of upper B       B
+4       7              south end of C           head of C                  C
+======= ============== ======================== ========================== =======
 
 A load beat and the configuration take the read port's register, the
 channel register and the pair register, and reach every engine in the same
@@ -408,7 +408,12 @@ writes, form the south row east of the west strip. The syndrome macros stand
 in the west strip in two rows, each of two facing pairs, with a gap between
 the rows for the rotators. The lanes sit in the band and the pin channels.
 Macros keep R0 or MY, because their pins must stay on vertical edges. The
-``ld_`` and ``ul_`` pins are grouped at the south end of the pin edge.
+``ld_`` pins are grouped at the south end of the pin edge, beside the planes
+that the loader writes, and the control pins (configuration, clock, reset,
+scan) above them at the height they had when both stream groups lay below
+them. The ``ul_`` pins end 2 um below the north edge of the core, beside the
+decision plane that the unloader reads, so that a lower engine's unload bus
+leaves at the head of its channel in the top.
 
 Signals use M1 to M6. The grid ends on M6 straps, which are the engine's
 supply pins.
@@ -446,22 +451,43 @@ With the engines of a column abutting, as first planned, the height was
 where four engines' ports meet, and run T12's global route overflowed by
 654,296 (runs/top_placement.rst). The row channel raises the height, and so
 the width, by enough to double the vertical channels. It also gives the
-upper engines' port groups, which sit at the south end of their pin edges
-just above it, an east-west path to the collector strip that does not pass
-the south channel.
+lower engines' unload groups, which end at the north end of their pin edges
+just below it, and the upper engines' load and control groups, which sit at
+the south end of their pin edges just above it, an east-west path that does
+not pass the south channel.
 
-The read stream enters on the south edge under the middle of the west part,
-and the output leaves on the notch's west edge. The clocks, resets, APB and
+The read stream enters on the south edge just east of the lower engines'
+chain pins at the foot of channel A, so that channel A's copy of each beat
+stays at the foot and only channel B's runs along the south channel. The
+output leaves on the notch's west edge. The clocks, resets, APB and
 ``scan_en`` enter on the west edge within the south channel, because the west
 edge above it faces engine 0. The lower engines' chains enter and leave on
 the south edge at the foot of the channel their pins face, and the upper
 engines' chains on the north edge at its head, so that no chain runs the
 length of a lower channel. The top's own chains sit east of the read stream.
 
-Each engine pair's load and unload registers stand at the height of the
-engine pins that they drive or read, and the channel and read registers in
-the south channel (flow/pipit_top/port_registers.tcl, after global
-placement).
+The registers of the stages are placed before global placement and held
+there, so that the logic between them follows
+(flow/pipit_top/port_registers.tcl and collector_slices.tcl):
+
+=========================== ==================================================
+registers                   place
+=========================== ==================================================
+pair load                   inside the channel, at the mean height of the
+                            engine pins they drive (configuration, valid and
+                            engine reset flops alike)
+pair unload                 inside the channel, at the mean height of the
+                            engine pins they read
+read                        south channel, above the ``rd_`` pins
+channel load                south channel, at the foot of each channel
+channel A unload            row channel, at the head of channel A
+collector                   strip, one bit slice per beat bit for channel B's
+                            and C's unload registers, the merge register, the
+                            queue and the output register
+APB and configuration       south channel under engine 0, beside their pins,
+                            with the reset synchronizers
+core events and counters    row channel, beside the collector's outcome
+=========================== ==================================================
 
 A top wire can cross an engine only from north to south on M7, so every
 east-west wire uses the south channel, the row channel or the collector strip.

@@ -25,7 +25,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(PIPIT_ROOT)/flow/pipit_top/config.mk WORK_HOM
 
 .PHONY: engine-synth engine-floorplan engine-place engine-views engine-congestion engine-image
 .PHONY: engine-cts engine-grt engine-route engine-final engine-eco
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-congestion top-image
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-congestion top-cuts top-image
 .PHONY: check-floorplan check-floorplan-cases early early-engine early-top
 
 engine-synth:
@@ -50,21 +50,28 @@ engine-route:
 engine-final:
 	$(ENGINE_FLOW) finish
 
-# closing ECO on the routed engine, once for each route
+# closing ECO on the routed engine, at most three rounds
 #
-# eco.tcl mends slew, setup and hold on 6_final with its extracted
-# parasitics and writes 6_1_fill again, from which the final report, the
-# GDS and the views follow. Its new nets have no extracted parasitics until
-# the next report, so E20's single round left the hold buffers' long nets
-# over the slew limit, and a second round mends them.
+# eco.tcl times 6_final on its extracted parasitics against the source
+# constraints and stops, writing 6_eco_clean, once nothing is left to mend.
+# Otherwise it mends slew, setup and hold, routes again and writes
+# 6_1_fill, from which the final report extracts the next round's
+# parasitics. A last run only reports the extracted result of the last
+# round (6_eco_check.log).
+ECO_ROUNDS ?= 3
 engine-eco: $(ENGINE_RESULTS)/6_eco.done
 
-$(ENGINE_RESULTS)/6_eco.done: $(ENGINE_RESULTS)/5_route.odb
+$(ENGINE_RESULTS)/6_eco.done: $(ENGINE_RESULTS)/5_route.odb $(PIPIT_ROOT)/flow/pipit_engine/eco.tcl
 	$(ENGINE_FLOW) finish
-	for round in 1 2; do \
-		$(ENGINE_FLOW) run RUN_SCRIPT=$(PIPIT_ROOT)/flow/pipit_engine/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$round && \
+	rm -f $(ENGINE_RESULTS)/6_eco_clean
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		$(ENGINE_FLOW) run RUN_SCRIPT=$(PIPIT_ROOT)/flow/pipit_engine/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$round || exit 1; \
+		if [ -e $(ENGINE_RESULTS)/6_eco_clean ]; then break; fi; \
 		$(ENGINE_FLOW) do-6_report || exit 1; \
 	done
+	if [ ! -e $(ENGINE_RESULTS)/6_eco_clean ]; then \
+		$(ENGINE_FLOW) run RUN_SCRIPT=$(PIPIT_ROOT)/flow/pipit_engine/eco.tcl RUN_LOG_NAME_STEM=6_eco_check ECO_CHECK_ONLY=1; \
+	fi
 	$(ENGINE_FLOW) do-gds
 	touch $@
 
@@ -122,6 +129,11 @@ top-congestion:
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 	$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) flow/common/congestion.tcl \
 		> $(TOP_REPORTS)/3_congestion.log 2>&1
+
+# routing demand against supply at the placed top's cuts (runs/top_route.rst)
+top-cuts:
+	CUTS_DB=$(TOP_RESULTS)/3_place.odb CUTS_REPORT=$(TOP_REPORTS)/3_cuts.txt \
+	$(OPENROAD) -no_init -exit scripts/route_cuts.tcl > $(TOP_REPORTS)/3_cuts.log 2>&1
 
 # layout pictures of the placed levels
 engine-image:

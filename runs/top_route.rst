@@ -72,7 +72,7 @@ run   change                                   overflow    stage reached
 T26   30 rounds, repair after global routing   --          stopped
 T26   10 rounds, no repair, antenna repair     76,800      EST-0005
 T26   10 rounds, no repair, no antenna repair  76,800      global route
-T27   rebuilt by make with E20's views        75,386      detailed route
+T27   rebuilt by make with E20's views         75,386      detailed route
 ===== ======================================== =========== =============
 
 T28: the first routed top
@@ -186,3 +186,126 @@ The flow's own drop analysis in the final report reads 1.13% on VSS and
 1,464% on VDD, with a worst node at -8.59 V, which no grid can give: that
 solve failed, and sign-off's own analysis stands in for it. Why it failed
 was not looked into.
+
+Demand against supply
+---------------------
+
+Before the next top run, scripts/route_cuts.tcl (``make top-cuts``) counted
+on each placed top the nets that must cross each cut against the tracks
+that can carry them. A cut is a straight line across the die. Every net with
+pins on both sides of it crosses it at least once, and only where the line
+meets a passage: a horizontal line through the engines can be crossed in the
+vertical channels on M3, M5 and M7 and over the engines on M7 alone, a
+vertical line only in the south channel, the row channel or the strip, on
+M2, M4 and M6. The supply is the count of a layer's tracks in the passage
+that no supply wire or obstruction covers at the cut, less the global
+router's reserve (25% on M2 and M3, 15% on M4, 10% above). Each crossing net
+is given to the part of a horizontal line (west, middle, east: channels A,
+B, C) that holds the median x of its pins, and to the passage of a vertical
+line nearest the median y of its pins. For a net that leaves and enters at
+pins in a channel, M7 over the engines is no use unless its turns lie in the
+south or row channel, so the ratio against the channel's own tracks (open)
+is the one that counts.
+
+T28's placement (open tracks in a vertical channel: M3 233, M5 196, M7 140
+after straps and reserve; 502 horizontal tracks in the south and the row
+channel):
+
+========================== ========= ====== =============================
+cut                        nets      open   largest groups
+========================== ========= ====== =============================
+channel A, y 11.8 (foot)   685       1.20   channel A to pair 0 and 1 load
+channel A, y 50.8          807       1.42   pair 1 load 344, pair 0 unload
+                                            175, resets, chains
+channel A, y 130.8         568       1.00   pair 1 load 284, pair 0 unload
+                                            121
+channel B, y 219.3 (head)  711       1.25
+south channel, x 225.7     611       1.22   read register to A and B
+strip, x 522.9             618       0.60
+========================== ========= ====== =============================
+
+The counts read three causes. The register banks stood far from where the
+plan puts them, because the flow corrected only their height after global
+placement: pair 0's unload register lay over x 144 to 338 um, much of it in
+the south channel under engine 2, with its merge gates at the pins 80 um
+above, so that every unload bit ran down and up again; the channel load
+registers lay along 235 um of the south channel; the APB and core registers
+stood up channel A to y 200. In the final global route 19,000 of the 25,000
+listed overflow gcells lay inside engine outlines, where the router pushes a
+net that finds no channel. Second, the lower pairs' unload buses climbed the
+lower channels beside the upper pairs' load buses, as the engine's ``ul_``
+pins stood just above its ``ld_`` pins. Third, the read register under the
+middle of the west part sent channel A's copy of the beat west and channel
+B's east along the same stretch of the south channel.
+
+The fixes, reviewed before the engine was rebuilt (doc/design review,
+section Engine pin plan and top register placement):
+
+* the engine's ``ul_`` group at the north end of its pin edge, the control
+  group at its old height (E22);
+* the stage registers placed before global placement and held through it
+  (flow/pipit_top/port_registers.tcl): the pair registers inside their
+  channel at their pins' height, with the gates between them and the pins
+  on them, the channel load stages (register, configuration and valid) at
+  their channel's foot, channel A's unload register at the head of channel
+  A, the core events and counters beside the collector in the row channel,
+  and the APB side, configuration and synchronizers under engine 0;
+* the ``rd_`` pins beside channel A's foot, east of its chain pins.
+
+Each step was judged on a placed top with the same global route of the
+placed database that gave T28's 94,563 (flow/common/congestion.tcl, ten
+rounds), on views from E22's placement for the trials after T29a:
+
+===== ======================================================= =========
+run   change                                                  overflow
+===== ======================================================= =========
+T28   as routed (E21's pins)                                  94,563
+T29b  E22's pins, channel A's unload register at its head,    158,982
+      core counters beside the collector, ``rd_`` at A's foot
+T29d  as T29b, the gates between a register and its pins      58,242
+      held on the register
+T29e  as T29d, channels A's and B's load registers in their   108,252
+      channels between the load and control pins
+T29g  as T29d, each channel's configuration and valid flops   52,481
+      held with its load register at the foot
+===== ======================================================= =========
+
+T29b's cut counts fell almost everywhere (south channel 611 to 376 nets at
+x 225.7, channel A 568 to 434 at y 130.8), but its overflow rose: the merge
+gates of the lower pairs, left where the first placement had put them, stood
+in the row channel above their registers, and 978 nets crossed the head of
+channel A (1.72 of its tracks). Holding those gates on their registers (T29d)
+brought the head to 1.09 and the overflow to 58,242. Moving channels A's and
+B's load registers up beside the pins (T29e) made the foot no better and
+the cut beside the pins worse (1.07 to 1.30), since the lower pair's load
+pins span the whole band below and every bit then crossed it in both
+directions; it was taken out again.
+
+T29a, the first trial, held the registers on E21's pins and was read only
+by its cuts. In T29d channel C's configuration stood in channel B beside
+its source, and its repeaters crossed engine 6 to reach pair 4; T29g holds
+each channel's configuration and valid flops with its load register, which
+brought the overflow to 52,481, 45% below T28's on the same measure. Its
+cuts against the channels' own tracks:
+
+========================== ========= ====== =========
+cut                        T28       T29g   T29g nets
+========================== ========= ====== =========
+channel A, y 11.8 (foot)   1.20      0.90   510
+channel B, y 11.8 (foot)   1.17      1.34   763
+channel A, y 50.8          1.42      1.14   647
+channel A, y 130.8         1.00      0.71   405
+channel A, y 219.3 (head)  0.95      1.02   583
+channel B, y 219.3 (head)  1.25      0.96   549
+south channel, x 225.7     1.22      0.67   334
+strip, x 522.9             0.60      0.57   583
+========================== ========= ====== =========
+
+What overflows now lies mostly in gcells over engines 0 and 2 on both sides
+of channel A, and over engine 6: buffered nets of the top's control logic
+(credits, tokens, status and valid flags) between the row channel at x 230
+to 335 um and the south channel at x 230 to 300 um, which the router took
+across the engines where channel A and the south channel were full. Those
+nets have no place in the plan yet. The top has not been routed on the
+views of the routed E22; its detailed route waits for a global route
+without overflow.

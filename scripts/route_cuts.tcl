@@ -291,8 +291,9 @@ out "Parts: W x [format %.3f [lindex $boundaries 0]]-[format %.3f [lindex $bound
  M [format %.3f [lindex $boundaries 1]]-[format %.3f [lindex $boundaries 2]] (channel B),\
  E [format %.3f [lindex $boundaries 2]]-[format %.3f [lindex $boundaries 3]] (channel C)."
 out "Open tracks are outside the engines, M7 over engines is M7 inside their outlines."
+out "The ratio counts both, the open ratio the open tracks alone."
 out ""
-out [format "%-28s %8s %-2s %6s  %-29s %5s %5s %5s %7s %6s" cut y part demand "  ld   ul  cfg scan othr  top" M3 M5 M7 "M7 over" ratio]
+out [format "%-28s %8s %-2s %6s  %-29s %5s %5s %5s %7s %6s %6s" cut y part demand "  ld   ul  cfg scan othr  top" M3 M5 M7 "M7 over" ratio open]
 foreach {label at} $horizontal_cuts {
   set counts {}
   set line_demand 0
@@ -366,7 +367,9 @@ foreach {label at} $horizontal_cuts {
     set total [expr {$m3 + $m5 + $m7 + $m7_over}]
     incr line_supply $total
     set ratio [expr {$total > 0 ? [format "%.2f" [expr {double($sum) / $total}]] : "-"}]
-    out [format "%-28s %8.2f %-2s %6d  %-29s %5d %5d %5d %7d %6s" $label $at $part $sum $text $m3 $m5 $m7 $m7_over $ratio]
+    set open_tracks [expr {$m3 + $m5 + $m7}]
+    set open_ratio [expr {$open_tracks > 0 ? [format "%.2f" [expr {double($sum) / $open_tracks}]] : "-"}]
+    out [format "%-28s %8.2f %-2s %6d  %-29s %5d %5d %5d %7d %6s %6s" $label $at $part $sum $text $m3 $m5 $m7 $m7_over $ratio $open_ratio]
   }
   out [format "%-28s %8.2f %-2s %6d  %-29s %25s %6s" $label $at all $line_demand "" "supply $line_supply" \
     [format "%.2f" [expr {double($line_demand) / $line_supply}]]]

@@ -48,8 +48,11 @@ set site_width [$site getWidth]
 set row_height [$site getHeight]
 
 # stage order inside a slice, foot to head
+#
+# Channel 0's unload register is not in the slices: it stands at the head
+# of channel A (port_registers.tcl).
 set stages {}
-for {set channel 0} {$channel < 3} {incr channel} {
+for {set channel 1} {$channel < 3} {incr channel} {
   lappend stages "gen_channel\\\[$channel\\\].u_beat"
 }
 lappend stages u_merge

@@ -143,7 +143,70 @@ report_clock_skew -digits 1
 #
 # The functional constraints hold scan_en low, so the resizer leaves its
 # net of 6,089 pins unbuffered (about 330 ns of slew at the SE pins in T25).
-# The case is lifted while the net is buffered.
+# Buffered by the resizer alone, the net became a chain 92 buffers deep
+# (T28). It gets a tree instead: a leaf buffer for every 40 um square's
+# enables, at most 32 each, a branch buffer for every 160 um square's
+# leaves, and a root beside the pin. The resizer then repeats the long
+# branch wires, with the case lifted.
+proc enable_groups {iterms size limit} {
+  set groups {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set key [list [expr {int($x / $size)}] [expr {int($y / $size)}]]
+    dict lappend groups $key $iterm
+  }
+  set split {}
+  dict for {key members} $groups {
+    set members [lsort -command {apply {{a b} {
+      expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $members]
+    for {set first 0} {$first < [llength $members]} {incr first $limit} {
+      lappend split [lrange $members $first [expr {$first + $limit - 1}]]
+    }
+  }
+  return $split
+}
+
+proc enable_buffer {name master members input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $inst setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  $inst setPlacementStatus PLACED
+  return [$inst findITerm A]
+}
+
+set enable_net [[$block findBTerm scan_en] getNet]
+set enables [$enable_net getITerms]
+set leaves {}
+set index 0
+foreach members [enable_groups $enables [ord::microns_to_dbu 40.0] 32] {
+  lappend leaves [enable_buffer scan_enable_leaf_$index BUFx4f_ASAP7_75t_R $members $enable_net]
+  incr index
+}
+set branches {}
+set index 0
+foreach members [enable_groups $leaves [ord::microns_to_dbu 160.0] 24] {
+  lappend branches [enable_buffer scan_enable_branch_$index BUFx12f_ASAP7_75t_R $members $enable_net]
+  incr index
+}
+set root [enable_buffer scan_enable_root BUFx16f_ASAP7_75t_R $branches $enable_net]
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+[$root getInst] setLocation [expr {[$pin_box xMax] + [ord::microns_to_dbu 2.0]}] [$pin_box yMin]
+utl::info FLW 955 "Scan enable tree: [llength $enables] enables, [llength $leaves] leaves, [llength $branches] branches."
+detailed_placement
+estimate_parasitics -placement
+
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]

@@ -1,12 +1,12 @@
-# The collector's slices were held through global placement
-# (collector_slices.tcl); legalization may move them now.
+# The collector's slices and the stage registers were held through global
+# placement (collector_slices.tcl, port_registers.tcl); legalization may
+# move them now. The spare groups stay where they were put.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match u_collector.* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+  if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]
+      && [$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
   }
 }
-
-source $::env(PIPIT_ROOT)/flow/pipit_top/port_registers.tcl
 
 # chains 0 to 21 on clk, chain 22 on pclk
 #

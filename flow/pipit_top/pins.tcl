@@ -6,9 +6,20 @@ set width [ord::dbu_to_microns [[$block getDieArea] dx]]
 lassign [notch_box $block] notch_x notch_y
 set pitch 0.192
 
-# read stream on the south edge, under the middle of the west part
+# read stream on the south edge, just east of the chain pins at channel
+# A's foot
+#
+# Under the middle of the west part (T28, x 199 to 250 um), the read
+# register sent channel A's copy of every beat bit west and channel B's
+# east past the same cut of the south channel, 744 nets against 502 free
+# tracks in T29a (runs/top_route.rst). Beside channel A's foot, A's copy
+# stays local and only B's crosses the south channel.
+set engine [[ord::get_db] findMaster pipit_engine]
+set engine_width [ord::dbu_to_microns [$engine getWidth]]
+set channel [expr {($width - 5 * $engine_width) / 3}]
+set channel_a [expr {$engine_width + $channel / 2}]
 set pins [sorted_ports {rd_valid rd_ready rd_last rd_tag* rd_data*}]
-set x [expr {0.012 + 0.048 * round((0.3 * $width - [llength $pins] * $pitch / 2) / 0.048)}]
+set x [expr {0.012 + 0.048 * ceil(($channel_a + 2 * 2 * 21 * $pitch / 2 + 1.0) / 0.048)}]
 foreach pin $pins {
   place_pin -pin_name $pin -layer M5 -location [list $x 0] -force_to_die_boundary
   set x [expr {$x + $pitch}]
@@ -35,9 +46,6 @@ foreach pin $pins {
 # channel their pins face, and the upper engines' chains on the north edge at
 # its head, so that no chain wire runs the length of a lower channel. A head
 # is only as wide as its channel, so those pins go two M5 tracks apart.
-set engine [[ord::get_db] findMaster pipit_engine]
-set engine_width [ord::dbu_to_microns [$engine getWidth]]
-set channel [expr {($width - 5 * $engine_width) / 3}]
 set height [ord::dbu_to_microns [[$block getDieArea] dy]]
 set channel_a [expr {$engine_width + $channel / 2}]
 set channel_b [expr {3 * $engine_width + 1.5 * $channel}]

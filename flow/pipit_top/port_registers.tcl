@@ -1,18 +1,31 @@
-# engine port registers
+# stage registers, held through global placement
 #
-# The stage registers of an engine pair lie on a straight path between the
-# pair's pins and the next stage, where the placer is indifferent to their
-# height and spreads them along the channel. An unload register far from the
-# pins draws both engines' buses up the channel instead of the merged one,
-# and a load register away from the pins draws its bus past them twice. Each
-# such register is put at the height of the engine pins it drives or reads,
-# with the gates between it and the pins. The placer's spread across the
-# channel is kept, since a column of registers in its middle crowded M2 and
-# M3 (T15).
-set block [ord::get_db_block]
+# Left to the placer after a y-only correction, T28's registers stood far
+# from their places: the pair 0 unload register over x 144 to 338 um, much
+# of it in the south channel under engine 2, the channel load registers
+# along 235 um of the south channel, and the APB and core registers up
+# channel A, which took the tracks of the buses there (runs/top_route.rst).
+# Each register below is put at its place before global placement and held
+# there, so that the gates between registers follow, and global_place.tcl
+# releases them for legalization:
+#   every flop that drives engine pins of one channel (load, configuration,
+#   valid and reset of a pair or engine), and every pair unload register,
+#   at the mean height of its pins, inside that channel;
+#   the read register at its pins, and each channel's load register at the
+#   foot of its channel, in the south channel;
+#   the APB, core register and reset synchronizer flops in the south channel
+#   under the first column, beside their pins on the west edge.
+# Flops take every other slot of a 1.62 um column grid, alternating between
+# rows, so that a channel keeps room for its gates (a single column in the
+# middle of a channel crowded M2 and M3 in T15).
+set ::block [ord::get_db_block]
+set block $::block
 
 proc engine_pins {net {prefix ""}} {
   set pins {}
+  if {$net eq "NULL"} {
+    return $pins
+  }
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock] && [string match "$prefix*" [[$iterm getMTerm] getName]]} {
       lappend pins $iterm
@@ -55,7 +68,7 @@ proc net_driver {net} {
 proc load_path {register} {
   set cells {}
   set net [[$register findITerm QN] getNet]
-  for {set depth 0} {$depth < 3} {incr depth} {
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
     set pins [engine_pins $net]
     if {[llength $pins]} {
       return [list $cells $pins]
@@ -104,19 +117,96 @@ proc unload_path {register} {
   return [list $cells $pins]
 }
 
-set placed 0
-set pulled 0
-foreach inst [$block getInsts] {
+
+set ::site [[lindex [$::block getRows] 0] getSite]
+set ::row_height [$::site getHeight]
+set ::slot_width [ord::microns_to_dbu 1.62]
+set ::halo [ord::microns_to_dbu 1.0]
+
+# engine columns and the channels between them
+set spans {}
+foreach inst [$::block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend spans [list [$box xMin] [$box xMax]]
+  }
+}
+set spans [lsort -unique -integer -index 0 $spans]
+set ::gaps {}
+for {set i 1} {$i < [llength $spans]} {incr i} {
+  set west [lindex $spans [expr {$i - 1}] 1]
+  set east [lindex $spans $i 0]
+  if {$east - $west > 2 * $::halo} {
+    lappend ::gaps [list $west $east]
+  }
+}
+set ::notch_box ""
+foreach blockage [$::block getBlockages] {
+  if {![$blockage isSoft]} {
+    set ::notch_box [$blockage getBBox]
+  }
+}
+set ::south_top 1e12
+foreach inst [$::block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set ::south_top [expr {min($::south_top, [[$inst getBBox] yMin])}]
+  }
+}
+
+proc channel_at {x y} {
+  foreach gap $::gaps {
+    lassign $gap west east
+    if {$x >= $west - $::halo && $x <= $east + $::halo} {
+      if {$::notch_box ne "" && $y > [$::notch_box yMin]} {
+        set east [expr {min($east, [$::notch_box xMin])}]
+      }
+      return [list $west $east]
+    }
+  }
+  return ""
+}
+
+# slots: {row column} taken
+array unset ::taken
+proc take_slot {west east y} {
+  set row [expr {int(round(double($y) / $::row_height))}]
+  set first [expr {$west + $::halo}]
+  set columns [expr {max(1, ($east - $::halo - $first - [ord::microns_to_dbu 1.35]) / $::slot_width + 1)}]
+  for {set distance 0} {$distance < 60} {incr distance} {
+    set r [expr {$row + ($distance % 2 ? ($distance + 1) / 2 : -$distance / 2)}]
+    if {$r < 0} {
+      continue
+    }
+    for {set column [expr {$r % 2}]} {$column < $columns} {incr column 2} {
+      if {![info exists ::taken($r,$column,$west)]} {
+        set ::taken($r,$column,$west) 1
+        return [list [expr {$first + $column * $::slot_width}] [expr {$r * $::row_height}]]
+      }
+    }
+  }
+  return ""
+}
+
+proc hold {inst location} {
+  lassign $location x y
+  set site_width [$::site getWidth]
+  $inst setLocation [expr {$site_width * ($x / $site_width)}] $y
+  $inst setPlacementStatus FIRM
+}
+
+# engine port registers
+set at_pins 0
+set path_cells 0
+set missed 0
+foreach inst [$::block getInsts] {
   set name [$inst getName]
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[regexp {^u_distribution\.gen_pair\\\[[0-9]+\\\]\.u_beat\.} $name]} {
-    lassign [load_path $inst] cells pins
-  } elseif {[regexp {^u_collector\.gen_pair\\\[[0-9]+\\\]\.u_beat\.} $name]} {
+  if {[regexp {^u_collector\.gen_pair\\\[[0-9]+\\\]\.u_beat\.} $name]} {
     lassign [unload_path $inst] cells pins
   } else {
-    continue
+    lassign [load_path $inst] cells pins
   }
   if {![llength $pins]} {
     continue
@@ -131,31 +221,121 @@ foreach inst [$block getInsts] {
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
   }
   set y [expr {$y / [llength $pins]}]
-  foreach cell [concat [list $inst] $cells] {
-    $cell setLocation [lindex [$cell getLocation] 0] $y
+  set channel [channel_at [lindex $xs 0] $y]
+  set location [expr {$channel eq "" ? "" : [take_slot {*}$channel $y]}]
+  if {$location eq ""} {
+    incr missed
+    continue
   }
-  incr placed
-  incr pulled [llength $cells]
+  hold $inst $location
+  incr at_pins
+  # The gates between a register and its pins are held on the register.
+  # Left free in T29b, the unload merge gates of pair 0 stood in the row
+  # channel above their register, and each unload bit crossed the head of
+  # channel A twice. Legalization parts them.
+  foreach cell $cells {
+    if {[$cell getPlacementStatus] ne "FIRM"} {
+      hold $cell [$inst getLocation]
+      incr path_cells
+    }
+  }
 }
-utl::info FLW 940 "Put $placed engine port registers and $pulled cells of their paths beside their pins."
+utl::info FLW 940 "Held $at_pins engine port registers in their channels beside their pins, $missed without a place, and $path_cells cells of their paths on them."
 
-# channel and read registers
-#
-# The read register and each channel's load register belong in the south
-# channel. Drawn up a channel by the spread of their loads, they take tracks
-# that the upper pair's bus needs.
-set row_height [ord::microns_to_dbu 0.27]
-set footed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
+# blocks in the south channel and the row channel
+proc hold_block {insts center bottom top} {
+  set first [expr {($bottom + $::halo + $::row_height - 1) / $::row_height}]
+  set rows [expr {($top - $::halo) / $::row_height - $first}]
+  set columns [expr {([llength $insts] + $rows - 1) / $rows}]
+  set west [expr {$center - ($columns * $::slot_width)}]
+  set east [expr {$center + ($columns * $::slot_width)}]
+  set index 0
+  foreach inst $insts {
+    set row [expr {$first + $index % $rows}]
+    set column [expr {2 * ($index / $rows) + $row % 2}]
+    hold $inst [list [expr {$west + $column * $::slot_width}] [expr {$row * $::row_height}]]
+    incr index
   }
-  if {![regexp {^u_distribution\.gen_channel\\\[[0-9]+\\\]\.u_beat\.} $name]
-      && ![regexp {^u_read_port\.u_input\.} $name]} {
-    continue
-  }
-  $inst setLocation [lindex [$inst getLocation] 0] [expr {$row_height * (1 + $footed % 36)}]
-  incr footed
+  return [list $west $east]
 }
-utl::info FLW 941 "Put $footed read and channel registers in the south channel."
+
+proc flops_matching {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [regexp $pattern [$inst getName]]
+        && [$inst getPlacementStatus] ne "FIRM"} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
+}
+
+set read_pins {}
+foreach bterm [$::block getBTerms] {
+  if {[string match rd_* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend read_pins [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set read_center [expr {([tcl::mathfunc::min {*}$read_pins] + [tcl::mathfunc::max {*}$read_pins]) / 2}]
+set span [hold_block [flops_matching {^u_read_port\.u_input\.}] $read_center 0 $::south_top]
+utl::info FLW 941 "Held the read register in the south channel, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
+
+set config_bits 35
+set engine_count 0
+foreach inst [$::block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr engine_count
+  }
+}
+
+# A channel's configuration and valid flops go with its load register. Left
+# to the placer, channel C's configuration stood in channel B, beside its
+# source, and its repeaters crossed engine 6 to reach pair 4 (T29d).
+array unset stage_flops
+foreach inst [flops_matching {^u_distribution\.channel_(config|valid)\\\[}] {
+  regexp {^u_distribution\.channel_(config|valid)\\\[([0-9]+)\\\]} [$inst getName] -> kind index
+  set channel [expr {$index / ($kind eq "config" ? $config_bits : $engine_count)}]
+  lappend stage_flops($channel) $inst
+}
+
+for {set channel 0} {$channel < [llength $::gaps]} {incr channel} {
+  lassign [lindex $::gaps $channel] west east
+  set flops [flops_matching "^u_distribution\\.gen_channel\\\\\\\[$channel\\\\\\\]\\.u_beat\\."]
+  if {[info exists stage_flops($channel)]} {
+    lappend flops {*}$stage_flops($channel)
+  }
+  set span [hold_block $flops [expr {($west + $east) / 2}] 0 $::south_top]
+  utl::info FLW 942 "Held [llength $flops] flops of channel $channel's load stage at its foot, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
+}
+
+# The core side's events, counters, clear mask and outcome stay beside the
+# collector, whose outcome they count, since the top's respin adds a flag
+# there. The APB side and the configuration go west beside their pins.
+set row_bottom 1e12
+set row_top 1e12
+foreach inst [$::block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMin] == $::south_top} {
+      set row_bottom [expr {min($row_bottom, [$box yMax])}]
+    } else {
+      set row_top [expr {min($row_top, [$box yMin])}]
+    }
+  }
+}
+set counters [flops_matching {^u_core_regs\.(done_count|failed_count|events|clear_mask_core|clear_seen|clear_ack|outcome_q|returned_q|u_status)}]
+set span [hold_block $counters [ord::microns_to_dbu 330.0] $row_bottom $row_top]
+utl::info FLW 945 "Held [llength $counters] core event and counter flops in the row channel, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
+
+set control [flops_matching {^(u_apb_regs\.|u_core_regs\.|u_resets\.u_)}]
+set first_gap [lindex $::gaps 0 0]
+set span [hold_block $control [expr {$first_gap / 2}] 0 $::south_top]
+utl::info FLW 944 "Held [llength $control] APB, configuration and synchronizer flops under the first column, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
+
+# Channel A's unload register stands at the head of its lower channel, so
+# that neither pair of A is more than about 450 um from the merge register.
+lassign [lindex $::gaps 0] west east
+set unload [flops_matching {^u_collector\.gen_channel\\\[0\\\]\.u_beat\.}]
+set span [hold_block $unload [expr {($west + $east) / 2}] $row_bottom $row_top]
+utl::info FLW 946 "Held channel 0's unload register at the head of its channel, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."

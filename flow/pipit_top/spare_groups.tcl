@@ -3,6 +3,7 @@
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 
 source $::env(PIPIT_ROOT)/flow/pipit_top/collector_slices.tcl
+source $::env(PIPIT_ROOT)/flow/pipit_top/port_registers.tcl
 
 # spares
 #
