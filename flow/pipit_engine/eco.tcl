@@ -1,14 +1,33 @@
 # closing ECO on the routed engine
 #
-# Reads 6_final with its extracted parasitics, mends slew, setup and hold,
-# legalizes only the new and resized cells, routes the block again and
-# writes 6_1_fill again, from which the flow's final report and GDS follow.
+# Reads 6_final with its extracted parasitics and times it as sign-off does:
+# the source constraints read again on the routed tree, with the clock pin
+# behind its driver. If nothing is left to mend it writes 6_eco_clean and
+# stops. Otherwise it mends slew, setup and hold, legalizes only the new and
+# resized cells, routes the block again and writes 6_1_fill again, from
+# which the flow's final report (with a new extraction) and GDS follow, so
+# each round starts by checking the last one against its extraction.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+
+# 6_final.sdc holds the port budgets that the tree stage resolved against
+# its own mean arrival. Read on the routed tree, they give sign-off's paths
+# (E21: -76.3 ps here against sign-off's -76.6 ps; 6_final.sdc read -120.0).
+proc read_constraints {signoff} {
+  if {$signoff} {
+    set ::env(SIGNOFF_MODE) 1
+  } else {
+    unset -nocomplain ::env(SIGNOFF_MODE)
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(PIPIT_ROOT)/constraints/pipit_engine.func.sdc
+  set_propagated_clock [all_clocks]
+}
+read_constraints 1
+
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # cells before the ECO
@@ -17,12 +36,33 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+utl::info FLW 981 "ECO: extracted setup [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps, hold [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps."
+report_check_types -max_slew -max_capacitance -violators
+set slew_pins [sta::max_slew_violation_count]
+set cap_pins [sta::max_capacitance_violation_count]
+if {[info exists ::env(ECO_CHECK_ONLY)]} {
+  utl::info FLW 986 "ECO: check only, $slew_pins slew and $cap_pins capacitance pins over their limits."
+  exit
+}
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slew_pins == 0 && $cap_pins == 0} {
+  utl::info FLW 982 "ECO: nothing left to mend on the extracted database."
+  set clean [open $::env(RESULTS_DIR)/6_eco_clean w]
+  close $clean
+  exit
+}
+file delete -force $::env(RESULTS_DIR)/6_eco_clean
+
 remove_fillers
 global_route -start_incremental
 
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
+# The nets that the ECO makes have no parasitics until the next extraction
+# (EST-0027), so each round is checked against the extraction at the start
+# of the next, and the last by a round that only checks. Neither the
+# placement estimate nor the global route's could be mixed in: the first
+# cannot be combined with the extraction (EST-0104), and the resizer stops
+# with RSZ-0074 on nets whose global route misses a pin's gcell (E21:
+# net19482, net20481).
+#
 # Margins cover what the reroute and sign-off's extraction move. E20's
 # second round read setup at +16.2 ps where sign-off found -17.2 ps, on a
 # port path that still held 118 ps of surplus hold slack at FF. Its reroute
@@ -30,7 +70,40 @@ report_worst_slack -min -digits 1
 # repair keeps the same setup margin.
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 40 -repair_tns 100
+
+# scan enable tree
+#
+# Hold repair keeps off the scan enable's buffer tree. E21's second round
+# put a hold buffer of 178 ps into its trunk on a setup slack that the new
+# nets' missing wire overstated, and sign-off then found -76.6 ps at the SE
+# pins behind it.
+set enable_nets {}
+set frontier [list [[$block findBTerm scan_en] getNet]]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    lappend enable_nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+foreach net $enable_nets {
+  $net setDoNotTouch 1
+}
+utl::info FLW 985 "ECO: [llength $enable_nets] nets of the scan enable's tree kept out of hold repair."
 repair_timing -hold -setup_margin 40 -hold_margin 15 -max_buffer_percent 5
+foreach net $enable_nets {
+  $net setDoNotTouch 0
+}
 
 # Only new and resized cells may move.
 set moved {}
@@ -67,5 +140,8 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# The views are written from this SDC and keep the clock pin without a
+# driver, so the top does not count it twice.
+read_constraints 0
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
