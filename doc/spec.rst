@@ -392,7 +392,8 @@ frame. It is placed mirrored but never rotated.
 
 The ten bank macros (16.72 by 84 um) and eight syndrome macros (8.36 by 28 um)
 take 15,918 um2. The cells that enter placement, scan flops, taps and the 3%
-spare allowance included, come to about 5,772 um2, so a starting utilization
+spare allowance included, were estimated at 5,772 um2 (5,883 um2 placed in
+E22, taps included), so a starting utilization
 of 46% needs a core of ``15,918 + 5,772 / 0.46 = 28,466`` um2. The top's box
 fixes the proportions (see below), which gives a core of 138.672 by 205.2 um
 inside a 2.16 um margin, 1.48 to 1.
@@ -503,7 +504,13 @@ Budgets
 =================== ============================ ==============================
 item                engine                       top
 =================== ============================ ==============================
-cells               28,000 (estimate)            10,000 own, 234,000 in all
+cells, synthesized  36,061 (E22)                 15,807 with the engines as
+                                                 blocks (T28)
+cells, placed       38,273 (E22)                 23,209 own (T29g), 329,393
+                                                 with eight E22 engines
+cells, routed       45,412 (E21)                 32,248 own (T28), 277,120
+                                                 logic cells in all (E21 and
+                                                 T28 sign-off)
 macros              18                           144 inside the engines
 scan chains         21, at most 300 flops each   23 own, ``pclk`` flops apart
 SLVT cells          at most 32%                  at most 32%
