@@ -184,8 +184,11 @@ read, and the whole run was started again on the new database and GDS.
 
 The flow's own drop analysis in the final report reads 1.13% on VSS and
 1,464% on VDD, with a worst node at -8.59 V, which no grid can give: that
-solve failed, and sign-off's own analysis stands in for it. Why it failed
-was not looked into.
+solve failed, and sign-off's own analysis stands in for it. The routed top
+shorted VDD to VSS (sign-off's LVS lists such shorts among its 209), and a
+static solve over one net tied to both supplies has no meaningful answer,
+which is the likely reason. It was not solved again on a netlist without
+the shorts, so the flow's figure is left unused until the top routes clean.
 
 Demand against supply
 ---------------------

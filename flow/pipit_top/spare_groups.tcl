@@ -11,13 +11,14 @@ source $::env(PIPIT_ROOT)/flow/pipit_top/port_registers.tcl
 # this point (T12: 3,600 um2 at the stitch, 4,900 um2 placed in T15), so 5%
 # here is about 3% of the routed cells. The groups beside the APB registers
 # carry the pclk spare flops, so that the pclk chain stays in the south
-# channel.
+# channel. The collector's site gets three groups, since the top respin
+# needs eight INVx2 within reach there and T28 had six.
 set spare_clocks {clk}
 set spare_scan_enable scan_en
 set spare_fraction 0.05
 set spare_reach 20.0
 set spare_crowd {
-  collector u_collector.returned* 2
+  collector u_collector.returned* 3
   events u_core_regs.events* 2
   apb u_apb_regs.clear_mask* 2
 }
