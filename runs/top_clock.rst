@@ -423,3 +423,46 @@ Setup repair ended at -20.9 ps on a clock gate's enable in the collector, and
 four hold passes stopped at -3.7 ps on eight endpoints (RSZ-0064).
 The engines beyond channel A still need an earlier trunk, or the top's
 registers next to them a later one.
+
+T28's register tree, read by bank
+---------------------------------
+
+The register tree of T28 was read bank by bank on its tree-stage database
+with placement parasitics at the slow corner (a session of its own, not a
+flow step). The tree builder hangs the top's 35 clock gates on an H-tree of
+29 sinks over the whole die (``CTS-0027``, clusters of up to 419 um), and
+each gate's bank on a tree of its own. The gates themselves are clocked late,
+so the banks are too:
+
+======================================== ============ ========== ===========
+bank                                     gate clocked depth      flops
+                                         (ps)         below gate clocked (ps)
+======================================== ============ ========== ===========
+APB registers (beside channel A)         331 to 358   3          441 to 463
+core configuration and status            765 to 770   3          883 to 897
+read register (x 123 to 427 um)          687          5          931 to 943
+channel load registers                   687 to 768   4          906 to 942
+pair load registers                      698 to 767   4          856 to 912
+pair unload registers                    616 to 800   3 to 6     810 to 964
+collector slices in the strip            755 to 768   4          909 to 929
+======================================== ============ ========== ===========
+
+About 700 ps of the 900 lie ahead of the gates: seven repeaters from the
+``clk`` pin to the tree's root (320 ps) and the H-tree's chains of buffers
+along its long branches. The gated trees below add 110 to 190 ps. The APB
+bank's gates sit beside channel A near the root and were clocked 400 ps
+earlier than the rest, 400 ps of skew inside the ``clk`` domain.
+
+The engines bound the top's latency from below: every top register that
+meets an engine port is timed against the engine's own registers, which
+lie the engine's insertion behind its pin (E21 458.4 ps and E22, before its
+ECO, 511.6 ps at
+SS, the maximum clock tree path of the routed views). With T28's trunk
+reaching engines 5 and 7 at 583.3 and 548.6 ps without delay cells, the
+registers beside them belong at about 1.05 ns, later than T28's median.
+The top's tree therefore needs the structure the trunk already has for the
+engines: taps along the south channel and up the channels, each gate's
+bank hung on the tap beside it, and each engine's pair registers balanced
+against that engine's pin plus its insertion rather than one median. That
+tree was not built in this round; T29 and T30 keep T28's tree, with the
+scan enable's own tree new (flow/pipit_top/cts.tcl).
