@@ -69,41 +69,92 @@ global_route -start_incremental
 # left three pins at up to 441 ps slew against the 320 ps limit. Hold
 # repair keeps the same setup margin.
 repair_design -slew_margin 25 -cap_margin 10
-repair_timing -setup -setup_margin 40 -repair_tns 100
 
 # scan enable tree
 #
-# Hold repair keeps off the scan enable's buffer tree. E21's second round
-# put a hold buffer of 178 ps into its trunk on a setup slack that the new
-# nets' missing wire overstated, and sign-off then found -76.6 ps at the SE
-# pins behind it.
+# The clock gates are clocked some 260 ps ahead of their flops, so their
+# test enables have that much less time than the flops' scan enables
+# behind the same tree (E22 routed: -36.7 ps at the histogram's gates).
+# They get a branch of their own from the enable's input buffer, one
+# buffer for each quarter of the block. The tree is then kept out of
+# setup and hold repair, which time the nets they add without wire: E21's
+# second round put a hold buffer of 178 ps into its trunk, and a round on
+# E21 with hold repair kept off but setup repair let in took the gates'
+# enables from -62.6 to -137.0 ps.
+set enable_port [[$block findBTerm scan_en] getNet]
+set enable_root $enable_port
+foreach iterm [$enable_port getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+    set enable_root [[$inst findITerm Y] getNet]
+  }
+}
 set enable_nets {}
-set frontier [list [[$block findBTerm scan_en] getNet]]
+set gate_enables {}
+set frontier [list $enable_port]
 while {[llength $frontier]} {
   set next {}
   foreach net $frontier {
     lappend enable_nets $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend next [$output getNet]
           }
         }
+      } elseif {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SE"
+                && $net ne $enable_root && ![string match gate_enable_* [$net getName]]} {
+        lappend gate_enables $iterm
       }
     }
   }
   set frontier $next
 }
+if {[llength $gate_enables]} {
+  set core [$block getCoreArea]
+  set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set quarters {}
+  foreach iterm $gate_enables {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend quarters [expr {($x > $middle_x) + 2 * ($y > $middle_y)}] $iterm
+  }
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  dict for {quarter pins} $quarters {
+    set buffer [odb::dbInst_create $block $master gate_enable_buffer_$quarter]
+    set net [odb::dbNet_create $block gate_enable_$quarter]
+    [$buffer findITerm A] connect $enable_root
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    lappend enable_nets $net
+  }
+  utl::info FLW 987 "ECO: [llength $gate_enables] clock gate test enables moved onto [dict size $quarters] buffers of their own."
+}
 foreach net $enable_nets {
   $net setDoNotTouch 1
 }
-utl::info FLW 985 "ECO: [llength $enable_nets] nets of the scan enable's tree kept out of hold repair."
+utl::info FLW 985 "ECO: [llength $enable_nets] nets of the scan enable's tree kept out of setup and hold repair."
+repair_timing -setup -setup_margin 40 -repair_tns 100
 repair_timing -hold -setup_margin 40 -hold_margin 15 -max_buffer_percent 5
 foreach net $enable_nets {
   $net setDoNotTouch 0
 }
+utl::info FLW 983 "ECO: estimated setup [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps, hold [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps after repair."
 
 # Only new and resized cells may move.
 set moved {}
