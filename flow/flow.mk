@@ -25,7 +25,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(PIPIT_ROOT)/flow/pipit_top/config.mk WORK_HOM
 
 .PHONY: engine-synth engine-floorplan engine-place engine-views engine-congestion engine-image
 .PHONY: engine-cts engine-grt engine-route engine-final engine-eco
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-congestion top-cuts top-image
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-congestion top-cuts top-image top-grt-image
 .PHONY: check-floorplan check-floorplan-cases early early-engine early-top
 
 engine-synth:
@@ -147,6 +147,13 @@ top-image:
 		$(OPENROAD) -no_init -exit flow/common/layout_dump.tcl > /dev/null
 	$(KLAYOUT) -zz -r flow/common/layout_image.py -rd shapes=$(TOP_REPORTS)/3_place.shapes \
 		-rd congestion=$(wildcard $(TOP_REPORTS)/3_congestion.rpt) -rd image=doc/images/pipit_top_place.png -rd width=1700 -rd height=1000
+
+# the top after its global route, with the route's overflow
+top-grt-image:
+	LAYOUT_DB=$(TOP_RESULTS)/5_1_grt.odb LAYOUT_SHAPES=$(TOP_REPORTS)/5_1_grt.shapes \
+		$(OPENROAD) -no_init -exit flow/common/layout_dump.tcl > /dev/null
+	$(KLAYOUT) -zz -r flow/common/layout_image.py -rd shapes=$(TOP_REPORTS)/5_1_grt.shapes \
+		-rd congestion=$(TOP_REPORTS)/congestion.rpt -rd image=doc/images/pipit_top_global_route.png -rd width=1700 -rd height=1000
 
 check-floorplan:
 	LEVEL=pipit_engine RESULTS_DIR=$(ENGINE_RESULTS) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
