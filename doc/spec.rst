@@ -479,15 +479,19 @@ pair load                   inside the channel, at the mean height of the
                             engine reset flops alike)
 pair unload                 inside the channel, at the mean height of the
                             engine pins they read
-read                        south channel, above the ``rd_`` pins
-channel load                south channel, at the foot of each channel
+read                        south channel, above the ``rd_`` pins and east of
+                            channel A's load stage
+channel load                south channel, at the foot of each channel, with
+                            the channel's configuration and valid flops
 channel A unload            row channel, at the head of channel A
 collector                   strip, one bit slice per beat bit for channel B's
                             and C's unload registers, the merge register, the
                             queue and the output register
 APB and configuration       south channel under engine 0, beside their pins,
-                            with the reset synchronizers
-core events and counters    row channel, beside the collector's outcome
+                            with the ``pclk`` and ``presetn`` synchronizers
+core events and counters    row channel, beside the collector's outcome, with
+                            the core reset's synchronizer and the root of the
+                            engines' reset tree
 =========================== ==================================================
 
 A top wire can cross an engine only from north to south on M7, so every

@@ -5,19 +5,10 @@
 # of it in the south channel under engine 2, the channel load registers
 # along 235 um of the south channel, and the APB and core registers up
 # channel A, which took the tracks of the buses there (runs/top_route.rst).
-# Each register below is put at its place before global placement and held
+# Each register is now put at its place before global placement and held
 # there, so that the gates between registers follow, and global_place.tcl
-# releases them for legalization:
-#   every flop that drives engine pins of one channel (load, configuration,
-#   valid and reset of a pair or engine), and every pair unload register,
-#   at the mean height of its pins, inside that channel;
-#   the read register at its pins, and each channel's load register at the
-#   foot of its channel, in the south channel;
-#   the APB, core register and reset synchronizer flops in the south channel
-#   under the first column, beside their pins on the west edge.
-# Flops take every other slot of a 1.62 um column grid, alternating between
-# rows, so that a channel keeps room for its gates (a single column in the
-# middle of a channel crowded M2 and M3 in T15).
+# releases them for legalization. The places are listed in the
+# specification's floorplan section.
 set ::block [ord::get_db_block]
 set block $::block
 
@@ -243,16 +234,21 @@ foreach inst [$::block getInsts] {
 utl::info FLW 940 "Held $at_pins engine port registers in their channels beside their pins, $missed without a place, and $path_cells cells of their paths on them."
 
 # blocks in the south channel and the row channel
+#
+# A block takes one slot in four, alternating between rows. At one in two,
+# T30's blocks in the south channel held about 40% flops before their gates
+# and buffers, and the global route overflowed on M2 and M3 around them
+# (14,885 and 18,238 of 48,245).
 proc hold_block {insts center bottom top} {
   set first [expr {($bottom + $::halo + $::row_height - 1) / $::row_height}]
   set rows [expr {($top - $::halo) / $::row_height - $first}]
   set columns [expr {([llength $insts] + $rows - 1) / $rows}]
-  set west [expr {$center - ($columns * $::slot_width)}]
-  set east [expr {$center + ($columns * $::slot_width)}]
+  set west [expr {$center - (2 * $columns * $::slot_width)}]
+  set east [expr {$center + (2 * $columns * $::slot_width)}]
   set index 0
   foreach inst $insts {
     set row [expr {$first + $index % $rows}]
-    set column [expr {2 * ($index / $rows) + $row % 2}]
+    set column [expr {4 * ($index / $rows) + 2 * ($row % 2)}]
     hold $inst [list [expr {$west + $column * $::slot_width}] [expr {$row * $::row_height}]]
     incr index
   }
@@ -270,16 +266,6 @@ proc flops_matching {pattern} {
   return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
 }
 
-set read_pins {}
-foreach bterm [$::block getBTerms] {
-  if {[string match rd_* [$bterm getName]]} {
-    set box [$bterm getBBox]
-    lappend read_pins [expr {([$box xMin] + [$box xMax]) / 2}]
-  }
-}
-set read_center [expr {([tcl::mathfunc::min {*}$read_pins] + [tcl::mathfunc::max {*}$read_pins]) / 2}]
-set span [hold_block [flops_matching {^u_read_port\.u_input\.}] $read_center 0 $::south_top]
-utl::info FLW 941 "Held the read register in the south channel, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
 
 set config_bits 35
 set engine_count 0
@@ -306,8 +292,26 @@ for {set channel 0} {$channel < [llength $::gaps]} {incr channel} {
     lappend flops {*}$stage_flops($channel)
   }
   set span [hold_block $flops [expr {($west + $east) / 2}] 0 $::south_top]
+  set ::foot_east($channel) [lindex $span 1]
   utl::info FLW 942 "Held [llength $flops] flops of channel $channel's load stage at its foot, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
 }
+
+set read_pins {}
+foreach bterm [$::block getBTerms] {
+  if {[string match rd_* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend read_pins [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set read_center [expr {([tcl::mathfunc::min {*}$read_pins] + [tcl::mathfunc::max {*}$read_pins]) / 2}]
+# The read register stands above its pins, or east of channel A's load
+# stage where the two would overlap.
+set read_flops [flops_matching {^u_read_port\.u_input\.}]
+set rows [expr {($::south_top - $::halo) / $::row_height - 1}]
+set half_width [expr {2 * (([llength $read_flops] + $rows - 1) / $rows) * $::slot_width}]
+set read_center [expr {max($read_center, $::foot_east(0) + $half_width + [ord::microns_to_dbu 2.0])}]
+set span [hold_block $read_flops $read_center 0 $::south_top]
+utl::info FLW 941 "Held the read register in the south channel, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
 
 # The core side's events, counters, clear mask and outcome stay beside the
 # collector, whose outcome they count, since the top's respin adds a flag
@@ -324,9 +328,14 @@ foreach inst [$::block getInsts] {
     }
   }
 }
-set counters [flops_matching {^u_core_regs\.(done_count|failed_count|events|clear_mask_core|clear_seen|clear_ack|outcome_q|returned_q|u_status)}]
+#
+# The core reset's synchronizer and the root of the engines' reset tree
+# stand there too, in the middle of what they reset. Under engine 0, beside
+# the APB, the reset reached the collector's token stages at -547.8 ps after
+# T30's global route.
+set counters [flops_matching {^(u_core_regs\.(done_count|failed_count|events|clear_mask_core|clear_seen|clear_ack|outcome_q|returned_q|u_status)|u_resets\.(u_clk_rst_sync|engine_tree_root))}]
 set span [hold_block $counters [ord::microns_to_dbu 330.0] $row_bottom $row_top]
-utl::info FLW 945 "Held [llength $counters] core event and counter flops in the row channel, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
+utl::info FLW 945 "Held [llength $counters] core event, counter and reset flops in the row channel, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
 
 set control [flops_matching {^(u_apb_regs\.|u_core_regs\.|u_resets\.u_)}]
 set first_gap [lindex $::gaps 0 0]
