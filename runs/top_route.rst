@@ -312,3 +312,47 @@ across the engines where channel A and the south channel were full. Those
 nets have no place in the plan yet. The top has not been routed on the
 views of the routed E22; its detailed route waits for a global route
 without overflow.
+
+T30 and T31: on the routed engine's views
+-----------------------------------------
+
+T30 is T29g's flow on views written from E22's routed database before its
+closing ECO (one corner a session), taken to the flow's global route after
+the tree. These views obstruct more of the engine's edge than the placed
+engine's, so the same measure gives less supply (5.26 million tracks
+against 5.73). The placed database's route left 59,895 tracks over, and the
+flow's ten-round route after the tree 48,245 (T28: 69,773):
+
+.. code-block:: text
+
+   M2              997332        323297           32.42%             9 /  1 / 14885
+   M3             1236498        377872           30.56%             1 / 11 / 18238
+   M4             1065445        323112           30.33%             7 /  1 / 4341
+   M5             1018564        237081           23.28%             1 /  7 / 8296
+   Total          5831978       1501959           25.75%            25 / 24 / 48245
+
+The overflow gathers at the foot of channels A and B and at the heads of A
+and B beside the row channel (doc/images/pipit_top_global_route.png), where
+the stage registers' blocks stand, two thirds of it on M2 and M3. The
+blocks held about 40% flops before their gates and buffers. T31 spreads
+them to one slot in four and moves the read register east of channel A's
+load stage, which it had overlapped; the placed database's route fell to
+54,151. T31 was not taken further.
+
+The tree of T30 balanced engines 0 to 3 within 55 ps of their target of
+350.9 ps (register median 862.5 ps less E22's insertion of 511.6 ps), but
+engines 4 to 7 came 110 to 233 ps late without delay cells. Its hold repair
+inserted 7,353 buffers. After the global route the worst setup path ran
+from the core reset's synchronizer, which T29 to T30 had put under engine 0
+beside the APB, to the collector's token stages (-547.8 ps); the
+synchronizer now stands beside the collector. The top is not routed: no
+global route has come near zero overflow, and its detailed route waits for
+one on the views of the engine that is signed off.
+
+=== ======================================================== ==============
+run views and change                                         overflow
+=== ======================================================== ==============
+T30 E22 routed (before ECO), T29g's flow, placed database    59,895
+T30 the same, the flow's route after the tree                48,245
+T31 as T30, blocks at one slot in four, read register moved  54,151 (placed)
+=== ======================================================== ==============
