@@ -43,6 +43,9 @@ E21   engine placed       +43.0   0       -4.1    --        --     38,364   5,89
 E21   engine clock tree   -23.7   -70     +7.3    --        --     42,636   6,377    engine_route.rst
 E21   engine global route --      --      --      0         --     --       --       engine_route.rst
 E21   engine routed       -76.6   -3,682  -7.9    0         0      45,412   6,652    signoff.rst
+E22   engine placed       +84.6   0       -4.3    --        --     38,273   5,883    engine_route.rst
+E22   engine clock tree   +1.5    0       +9.2    --        --     --       --       engine_route.rst
+E22   engine global route -0.2    --      --      0         --     --       --       engine_route.rst
 C1    engine placed       +115.6  0       -16.5   --        --     37,439   5,788    make ci at 9d64b14
 C2    engine placed       -9.8    -41     -4.1    --        --     36,945   5,693    make ci at e500821
 T1    top    global place --      --      --      --        --     --       --       not written yet
@@ -71,9 +74,16 @@ T25   top    clock tree   -172.3  -4,589  -1.3    --        --     32,788   5,59
 T26   top    clock tree   -20.9   --      -3.7    --        --     --       --       top_clock.rst
 T26   top    global route --      --      --      76,800    --     --       --       top_route.rst
 T27   top    global route --      --      -37.9   75,386    --     23,007   4,497    top_route.rst
-T28   top    placed       +16.0   0       -1.5    --        --     23,614   4,590    top_route.rst
+T28   top    placed       +16.0   0       -1.5    94,563    --     23,614   4,590    top_route.rst
 T28   top    global route --      --      --      69,773    --     --       --       top_route.rst
 T28   top    routed       -453.8  -17,890 -280.5  69,773    3,424  32,248   5,384    signoff.rst
+T29b  top    placed       +0.4    0       +2.6    158,982   --     23,384   4,579    top_route.rst
+T29d  top    placed       +19.4   0       +0.7    58,242    --     23,363   4,571    top_route.rst
+T29e  top    placed       +9.8    0       +0.3    108,252   --     23,632   4,656    top_route.rst
+T29g  top    placed       +1.1    0       +0.5    52,481    --     23,209   4,535    top_route.rst
+T30   top    placed       +4.5    0       +0.5    59,895    --     23,201   4,535    top_route.rst
+T30   top    global route --      --      --      48,245    --     --       --       top_route.rst
+T31   top    placed       +23.0   0       -2.0    54,151    --     23,190   4,535    top_route.rst
 U1    top    placed       +5.9    0       -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0       -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ======= ======= ========= ====== ======== ======== ====================
@@ -113,3 +123,8 @@ E21 and T28 were built from RTL in one session, the top on E21's views
 from its tree stage. T28's routed row is sign-off's reading of a detailed
 route that stopped with 27,743 violations; its overflow is the global
 route's, and its DRC count is the deck's markers.
+
+T29b to T29g are on views from E22's placement and T30 and T31 on views
+from E22's route before its ECO; T28's placed overflow is the same measure
+on E21's tree-stage views. The E22 rows after the tree and the global route
+are the flow's (placement and global-route parasitics).
