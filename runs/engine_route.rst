@@ -560,3 +560,58 @@ from constraints/pipit_engine.func.sdc on the same database, the path reads
 The next ECO must give its new nets parasitics before it judges them, keep
 hold buffers off the scan enable's trunk, and read the constraints again on
 the routed tree. Its sign-off figures are in runs/signoff.rst.
+
+E22: the ``ul_`` pins at the north end
+--------------------------------------
+
+E22 is the engine with the pin plan that the top's cut counts asked for
+(runs/top_route.rst): the ``ul_`` group ends 2 um below the core's north
+edge beside the decision plane, the ``ld_`` group stays at the south end and
+the control group keeps its height, so that ``clk`` stands at 90.8 um as in
+E21 and the top's trunk taps stay where they were. Its tree stage also
+gives any flop that the tree builder hangs more than 30 um out on a branch
+net a leaf buffer of its own; E22's tree had none (``FLW-0925``).
+
+A first build with the control group moved down to follow the ``ld_``
+group was stopped in its tree stage once the review showed that it moved
+``clk`` 28.4 um (doc/design review, P5). The flow then ran again from the
+floorplan on 8 threads: placement +84.6 ps
+(E21 +43.0), the tree +1.5 ps and hold +9.2 ps with placement parasitics,
+the global route with no overflow, and its repair to -0.2 ps, which took
+16 minutes on 1,805 hold endpoints, the worst at ``u_loader.hold_word[0]``
+(-72.4 ps before repair). The detailed route ended clean after 30 minutes:
+
+.. code-block:: text
+
+   M2              362595        133797           36.90%             0 /  0 /  0
+   M3              477130        268945           56.37%             0 /  0 /  0
+   Total          2458649        806476           32.80%             0 /  0 /  0
+   [INFO DRT-0199]   Number of violations = 0.
+
+Read from its extraction against the source constraints as sign-off reads
+them, the routed engine missed setup by 59.6 ps and hold by 15.6 ps, with
+89 pins over the slew limit. The setup misses are the clock gates'
+enables: the gates are clocked about 260 ps ahead of their flops, so their
+functional enables from ``ul_ready`` and the stage logic (worst -59.6 ps at
+the unloader's first queue entry) and their test enables from ``scan_en``
+(worst -36.7 ps at the histogram's gates) have that much less time.
+
+The closing ECO now reads the constraints again on the routed tree, with
+the clock pin behind its driver as sign-off has it, and stops once the
+extraction is clean. Ways to time the ECO's new nets with wire were tried
+on a copy of E21 and dropped: the stored global route agreed with the
+extraction (-75.2 ps against -76.3 ps), but the resizer stops with
+``RSZ-0074`` on nets whose route misses a pin's gcell; a global route made
+afresh read -154.4 ps; the placement estimate cannot be combined with the
+extraction (``EST-0104``). The new nets are therefore still timed without
+wire, each round is checked against the next extraction, and the scan
+enable's tree, where that hurt most, is kept out of setup and hold repair.
+The clock gates' test enables get a branch of their own from the enable's
+input buffer.
+
+Round 1 on E22 mended 89 slew pins with 91 buffers, resized 104 cells,
+inserted 1,375 hold buffers and routed clean; its extraction read setup
+-56.8 ps and hold -3.8 ps. Its script was edited while it ran, and since
+OpenROAD reads a script as it goes, the session stopped with a Tcl error
+after it had written its database; the later rounds were started by hand
+with the steps of ``make engine-eco``.
