@@ -461,9 +461,12 @@ if {$level eq "pipit_engine"} {
     pass "syndrome macros: all in the west strip"
   }
 
-  # pins
-  set stream_top -1e9
+  # pins: the load group at the south end, the unload group at the north
+  # end, the control group between them
+  set load_top -1e9
+  set unload_bottom 1e9
   set other_bottom 1e9
+  set other_top -1e9
   set off_edge {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -473,10 +476,13 @@ if {$level eq "pipit_engine"} {
     if {$x0 > $die_x0 + 1e-3} {
       lappend off_edge [$bterm getName]
     }
-    if {[regexp {^(ld|ul)_} [$bterm getName]]} {
-      set stream_top [expr {max($stream_top, $y1)}]
+    if {[string match ld_* [$bterm getName]]} {
+      set load_top [expr {max($load_top, $y1)}]
+    } elseif {[string match ul_* [$bterm getName]]} {
+      set unload_bottom [expr {min($unload_bottom, $y0)}]
     } else {
       set other_bottom [expr {min($other_bottom, $y0)}]
+      set other_top [expr {max($other_top, $y1)}]
     }
   }
   if {[llength $off_edge]} {
@@ -484,10 +490,11 @@ if {$level eq "pipit_engine"} {
   } else {
     pass "pins: all on the west edge"
   }
-  if {$stream_top < $other_bottom && $stream_top < $die_y0 + $die_height / 2} {
-    pass [format "pins: ld_ and ul_ below %.1f um, the others above %.1f um" $stream_top $other_bottom]
+  if {$load_top < $other_bottom && $other_top < $unload_bottom
+      && $load_top < $die_y0 + $die_height / 2 && $unload_bottom > $die_y0 + $die_height / 2} {
+    pass [format "pins: ld_ below %.1f um, ul_ above %.1f um, the others between" $load_top $unload_bottom]
   } else {
-    fail "pins: ld_ and ul_ are not grouped at the south end"
+    fail "pins: ld_ not at the south end, ul_ not at the north end, or the others not between them"
   }
 
   set chains {}
