@@ -615,3 +615,43 @@ inserted 1,375 hold buffers and routed clean; its extraction read setup
 OpenROAD reads a script as it goes, the session stopped with a Tcl error
 after it had written its database; the later rounds were started by hand
 with the steps of ``make engine-eco``.
+
+Rounds 2 and 3 ran the present script, with the clock gates' test enables
+on their own branch (15 enables on 4 buffers). Each routed clean. The check
+after round 3 reads the extraction without changing anything
+(6_eco_check.log):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 24 22 24
+
+   * - round
+     - extracted at the start (setup / hold)
+     - slew repair
+     - setup repair
+     - hold repair
+   * - 1
+     - -59.6 / -15.6 ps
+     - 89 pins, 91 buffers, 16 resized
+     - 104 resized, not all repaired
+     - 1,375 buffers
+   * - 2
+     - -56.8 / -3.8 ps
+     - 34 pins, 27 buffers, 15 resized
+     - 27 resized, not all repaired
+     - 92 endpoints, 97 buffers
+   * - 3
+     - -16.3 / -10.1 ps
+     - 26 pins, 21 buffers, 3 resized
+     - 18 resized, none repaired
+     - 55 endpoints, 57 buffers
+   * - check
+     - -12.5 / +13.9 ps
+     - 9 pins over the limit, worst 484 ps at ``_36833_/A2``
+     - --
+     - --
+
+Each round leaves slew misses of its own, since its buffers were sized for
+nets without wire. Sign-off's extraction of the final database reads setup
+at +40.4 ps where the flow's reads -12.5 ps, so the rounds chased misses
+that sign-off does not see; its figures are in runs/signoff.rst.
