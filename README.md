@@ -18,47 +18,63 @@ overflow in magenta.
 
 ![routed engine](doc/images/pipit_engine_route.png)
 
-The routed engine of run E21 after its second ECO round, as the flow's final
+The routed engine of run E22 after its third ECO round, as the flow's final
 report draws it (`make engine-eco` writes it to the engine's reports folder):
 the memory banks north and south along the east edge with logic between
-them, and the pins on the west edge.
+them, and the pins on the west edge, the load and control groups at the
+south and the unload group at the north end.
+
+![top after its global route](doc/images/pipit_top_global_route.png)
+
+The top of run T30 after its global route on E22's routed views
+(`make top-grt top-grt-image`): the power straps over the eight engines,
+the notch at the north-east, and the route's overflow in magenta at the feet
+and heads of channels A and B.
 
 ![routed top](doc/images/pipit_top_route.png)
 
 The routed top of run T28, from the flow's final report (`make top-final`):
-the power grid over the eight engines, the notch at the north-east, and the
-detailed router's markers in white, crowded in the vertical channels beside
-the lower engines and along the south edge.
+the detailed router's markers in white, crowded in the vertical channels
+beside the lower engines and along the south edge. T28 is still the only
+routed top.
 
 ## Status
 
-Both levels are built at full size from RTL to GDS by `make`, and both
-have had a whole `signoff run` (E21 and T28, runs/signoff.rst). Neither is
-signed off. T28's trunk nets were renamed once by
-flow/pipit_top/rename_nets.tcl before its final report and GDS were
-written again; the flow has named them apart since 98647c9.
+Neither level is signed off. Both are built at full size from RTL by
+`make`. The engine E22 is routed clean and had a whole `signoff run`; the
+top has been placed and routed globally on E22's views (T30, T31) but not
+routed since T28 (runs/signoff.rst, runs/top_route.rst).
 
-The engine is routed clean. Its run passes 23 checks, DRC, LVS,
-equivalence, the gate-level runs and the static drop among them (0.874%
-VDD, 0.799% VSS), and is open on setup (-76.6 ps at SS, the worst from
-`scan_en` through a hold buffer that the closing ECO put on the enable's
-trunk), hold (-7.9 ps), clock port skew at SS (78.1 ps on 57 port
-registers), one clock pin over the slew limit and two signal pins over
-theirs. Its closing ECO (`make engine-eco`) times the buffers it adds
-without wire, which the next ECO must mend (runs/engine_route.rst).
+The engine E22 moves its `ul_` pins to the north end of the pin edge, as
+the top's cut counts asked, after a review of the change (doc/design
+review, P1 to P8). It routed clean, and after three rounds of the closing
+ECO its sign-off run passes 25 checks, setup at every corner (+40.4 ps at
+SS), the static drop (VDD 0.819%, VSS 0.872%), DRC, LVS, equivalence and the
+gate-level runs among them. It is open on hold (-7.1 ps at FF on 13
+endpoints), clock port skew (97.7 ps at SS against 62.5) and slew (9 signal
+pins at SS and one clock buffer input). The ECO still times the nets it
+adds without wire, which is why each round leaves slew misses of its own
+(runs/engine_route.rst).
 
-The top is a dirty first pass. It was placed, clocked and routed on the
-engine's views from its tree stage, so that it could start before the
-engine was routed, and its detailed route stopped after six rounds with
-27,743 violations on a global route with 69,773 tracks over in the channels
-(runs/top_route.rst). Its sign-off run ends open with 20 checks passed, the
-function, equivalence, gate-level, RTL, crossing, structure, grid and power
-checks among them, and misses what the unfinished route leaves: 209
-shorts (VDD to VSS among them), the drop, DRC, slack, slew and clock skew. The channels need the engine's pin order
-changed (trials with its `ul_` pins at the north end of the pin edge halved
-the overflow), and the top must then be routed on the routed engine's
-views. `make signoff` rebuilds both levels to GDS and runs the command and
-the own checks. Open items stand in `signoff/pending`.
+The top's routing was traced to its cause with a count of demand against
+supply at every cut (`make top-cuts`, runs/top_route.rst): stage registers
+far from their places, the lower pairs' unload buses climbing the lower
+channels, and the read register feeding two channels along one stretch of
+the south channel. With the registers held at their places through global
+placement, the `rd_` pins at channel A's foot and E22's pins, the placed
+top's global route fell from 94,563 tracks over (T28) to 54,151 (T31), and
+the flow's route after the tree from 69,773 to 48,245 (T30). The rest lies
+at the register blocks at the feet and heads of channels A and B, and the
+top's detailed route waits for a global route without overflow. Its clock
+tree is T28's (register median 862.5 ps in T30, engines 4 to 7 up to
+233 ps late); runs/top_clock.rst reads it bank by bank and gives the
+structure it needs. The scan enable now has a tree of its own, through
+which the spare check stitches every spare flop.
+
+`make signoff`, which rebuilds both levels to GDS and runs the command and
+the own checks, has not been run end to end as one target; its pieces
+were run one by one. The top's sign-off figures below are still T28's.
+Open items stand in `signoff/pending`.
 
 The RTL is frozen at 9b4990a, the last commit that changed `rtl/`. Coverage
 joined the checks that CI runs at the freeze. A later RTL change needs a
@@ -71,28 +87,28 @@ Figures come from main at the commits of the runs named; the run records in
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| engine placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +43.0 ps, TNS 0 | E21, runs/engine_route.rst |
-| engine slack, routed and extracted | 0 at sign-off | setup -76.6 ps at SS (139 endpoints, the worst from `scan_en`), hold -7.9 ps, after two rounds of the closing ECO | E21, runs/signoff.rst |
-| engine routing | no overflow, clean detailed route | 0 tracks over, 0 router and deck violations, GDS built | E21, runs/engine_route.rst |
-| top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +16.0 ps, TNS 0 | T28, runs/top_route.rst |
-| top global route overflow | none | 69,773 in the flow's ten-round route (T28), 75,386 (T27); 78,218 on T17's flow with the engine's `ul_` pins moved north (trial U1) | runs/top_route.rst |
-| top channels | at most 12 um | 11.232 um vertical, 10.8 um row and south; strip 22.14 um, read as a logic region (pending) | T28, floorplan check passed |
-| engine scan chains | <= 300 flops | 20 of 287 and one of 269, all 6,009 scan flops (160 spares among them) shifted in simulation | E21, `make scan-sim-engine` |
+| engine placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +84.6 ps, TNS 0 | E22, runs/engine_route.rst |
+| engine slack, routed and extracted | 0 at sign-off | setup +40.4 ps at SS, met at every corner; hold -7.1 ps at FF on 13 endpoints, after three rounds of the closing ECO | E22, runs/signoff.rst |
+| engine routing | no overflow, clean detailed route | 0 tracks over, 0 router and deck violations, GDS built | E22, runs/engine_route.rst |
+| top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +23.0 ps, TNS 0 | T31, runs/top_route.rst |
+| top global route overflow | none | 48,245 in the flow's ten-round route after the tree on E22's routed views (T30; T28 69,773); 54,151 on the placed database (T31; T28 94,563) | runs/top_route.rst |
+| top channels | at most 12 um | 11.232 um vertical, 10.8 um row and south; the 22.14 um strip passes as the collector's placement region at 18.4% cell density (at least 10%) | T28, floorplan check |
+| engine scan chains | <= 300 flops | 20 of 287 and one of 269, all 6,009 scan flops (160 spares among them) shifted in simulation | E22 placement in CI, `make scan-sim-engine` |
 | top scan chains | <= 300 flops | 23 chains hold all 6,046 scan flops; all 191 chains of the top with its engines shifted in simulation | T28, `make scan-sim-top` |
 | control outputs after reset, four-state RTL | no X | none in 3,057 clk and 378 pclk samples | `make xcheck` |
 | cycles per codeword, sustained workload | <= 150 | 150 | `signoff run --only bench` |
 | mean iterations of the workload | >= 4.0 | 4.31 | same |
-| mutants caught | 85% | engine 27 of 30 (90%), top 30 of 30; control 19 of 20 and 16 of 20 | E21 and T28 sign-off runs |
+| mutants caught | 85% | engine 27 of 30 (90%), top 30 of 30; control 19 of 20 and 18 of 20; the six left change no port (runs/mutants.rst) | E22 sign-off, top `--only mutants` |
 | coverage, lines and branches | >= 90% | 100% at both levels | `signoff run --only coverage` |
-| engine SLVT share | <= 32% | 8.2% of cells at placement, floorplan check | E21 |
+| engine SLVT share | <= 32% | 8.2% of cells at placement, floorplan check | E22 |
 | top SLVT share | <= 32% | 4.3% of cells, floorplan check | T28 |
-| cells, engine (synthesis) | 56,000 planned, 84,000 allowed | 36,057 | runs/trial_synthesis.rst |
-| cells, top (synthesis) | 20,000 planned, 30,000 allowed | 15,807 | same |
-| top clock tree | balanced against the engines' insertion | six engines within 8 ps of the 483.0 ps target, engines 5 and 7 at 583.3 and 548.6 ps, on the tree stage's views, whose insertion is 28.7 ps short of the routed engine's; port skew 251.7 ps at sign-off | T28, runs/top_route.rst |
-| engine spares | 3% of cell area, every cell within 20 um | 3.32% of the routed cell area, every cell within 17.35 um, 160 spare flops clocked and stitched | E21, `make check-spares SPARES_STAGE=6_final` |
-| top spares | 3% of cell area, every cell within 20 um | 4.51% of the routed cell area, every cell within 18.70 um; 120 of 186 spare flops fail the stitching check through a 92-deep scan enable chain; the ECO rehearsal finds six INVx2 near the collector site against eight needed | T28, `make check-spares`, `make eco-rehearsal` |
+| cells, engine (synthesis) | 56,000 planned, 84,000 allowed | 36,044 (sign-off's count) | E22, runs/signoff.rst |
+| cells, top (synthesis) | 20,000 planned, 30,000 allowed | 15,807 | T28, runs/signoff.rst |
+| top clock tree | balanced against the engines' insertion | engines 0 to 3 within 55 ps of the 350.9 ps target, engines 4 to 7 110 to 233 ps late; register median 862.5 ps; port skew 251.7 ps at T28's sign-off | T30, runs/top_clock.rst |
+| engine spares | 3% of cell area, every cell within 20 um | 3.18% of the routed cell area, every cell within 17.41 um, 160 spare flops clocked and stitched; ECO rehearsal passes | E22, `make check-spares SPARES_STAGE=6_final`, `make eco-rehearsal-engine` |
+| top spares | 3% of cell area, every cell within 20 um | at T30's tree stage 4.72% of the cell area, every cell within 18.46 um, all 188 spare flops stitched through the scan enable tree, ten INVx2 at the collector site against eight needed; the routed T28 fails (92-deep enable chain, six INVx2) | T30 and T28, `make check-spares`, `make eco-rehearsal` |
 | flat timing, top with its engines | met, every corner | setup -453.8 ps at the slow corner, hold -174.1 ps at the fast one, and down to -178.0 ps inside engines 5 and 7 | T28, `make flat-timing`, runs/own_checks.rst |
-| engine sign-off | SIGNOFF PASS | open: setup and hold, clock port skew (78.1 ps) and slew (one pin), signal slew on 2 pins; 23 checks pass, static drop (0.874%), DRC, LVS, equivalence and gate runs among them | E21, runs/signoff.rst |
+| engine sign-off | SIGNOFF PASS | open: hold (-7.1 ps), clock port skew (97.7 ps) and slew (9 signal pins, one clock buffer input); 25 checks pass, setup, static drop (0.819%/0.872%), DRC, LVS, equivalence and gate runs among them | E22, runs/signoff.rst |
 | top routing, IR drop, DRC, LVS | as locked | 27,743 router violations after six rounds, 209 LVS shorts (VDD to VSS among them), drop 175.9% on VDD, 3,424 deck markers; gate runs, equivalence, RTL comparison, crossings and power pass | T28, runs/signoff.rst |
 
 ## Layout of the repository
