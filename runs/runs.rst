@@ -84,6 +84,8 @@ T29g  top    placed       +1.1    0       +0.5    52,481    --     23,209   4,53
 T30   top    placed       +4.5    0       +0.5    59,895    --     23,201   4,535    top_route.rst
 T30   top    global route --      --      --      48,245    --     --       --       top_route.rst
 T31   top    placed       +23.0   0       -2.0    54,151    --     23,190   4,535    top_route.rst
+T32   top    placed       +22.5   0       -1.8    --        --     23,223   4,542    top_route.rst
+T32   top    global route -264.3  --      --      37,591    --     --       --       top_route.rst
 U1    top    placed       +5.9    0       -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0       -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ======= ======= ========= ====== ======== ======== ====================
@@ -124,7 +126,7 @@ from its tree stage. T28's routed row is sign-off's reading of a detailed
 route that stopped with 27,743 violations; its overflow is the global
 route's, and its DRC count is the deck's markers.
 
-T29b to T29g are on views from E22's placement and T30 and T31 on views
-from E22's route before its ECO; T28's placed overflow is the same measure
+T29b to T29g are on views from E22's placement, T30 and T31 on views from
+E22's route before its ECO and T32 on E22's final views; T28's placed overflow is the same measure
 on E21's tree-stage views. The E22 rows after the tree and the global route
 are the flow's (placement and global-route parasitics).

@@ -190,6 +190,80 @@ enable's trunk while it timed the buffer's net without wire (EST-0027). The
 hold misses are port paths a few ps short at SS and FF. runs/signoff.csv
 holds this run's figures.
 
+Engine, E22
+-----------
+
+E22 is the engine with the ``ul_`` pins at the north end and three rounds
+of the reworked closing ECO (runs/engine_route.rst). Its first whole run,
+``signoff run signoff/pipit_engine.toml -j 8``, took 12 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pipit_engine (not signed off): 25 passed; failed: record;
+   open: slack, clocks, electrical; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+The failure is the record check, whose figures had moved since E21 by more
+than its 2%:
+
+.. code-block:: text
+
+   record cell_area_um2 fail 6936.6, recorded as 6652.4 (within 133)
+   record setup_slack_ns fail 0.040417, recorded as -0.076611 (within 0.025)
+
+The run was repeated with ``--record``, which wrote E22's figures to
+runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - E21
+     - E22
+   * - placed cells, cell area
+     - 45,412, 6,652 um2
+     - 48,727, 6,937 um2
+   * - setup slack, SS
+     - -76.6 ps (139 endpoints)
+     - +40.4 ps, met at every corner
+   * - hold slack, worst corner
+     - -7.9 ps at SS, -5.0 ps at FF
+     - -7.1 ps at FF on 13 endpoints (``scan_en`` to SE pins), -1.3 ps at
+       SS (``ld_data[222]`` into ``u_loader.beat_data[222]``)
+   * - signal slew over 0.32 ns, SS
+     - 2 pins, worst 0.381 ns
+     - 9 pins, worst 0.484 ns at ``_36833_/A2``; one clock buffer input at
+       0.363 ns at TT and FF
+   * - clock latency, skew, port skew (SS)
+     - 475.0, 149.9, 78.1 ps
+     - 504.6, 157.5, 97.7 ps (226 port registers)
+   * - clock slew, TT
+     - 90.4 ps (1 pin)
+     - 33.2 ps, within 60 ps
+   * - static drop, VDD / VSS
+     - 0.874% / 0.799%
+     - 0.819% / 0.872%
+   * - power
+     - 99.3 mW
+     - 99.6 mW
+   * - DRC, LVS, equivalence, gate runs
+     - pass
+     - pass
+   * - mutants caught
+     - 27 of 30, control 19 of 20
+     - 27 of 30, control 19 of 20
+
+Setup is met, and every clock pin is within the slew limit (E21 had one
+at 90.4 ps, on a flop hung on a branch). Port skew grew: the
+latest port registers at SS lie in the reliability plane's pipeline
+(``u_pipeline.reliability2[19]`` at 602.3 ps against a mean of 504.6 ps),
+at TT and FF ``u_loader.hold_word[3]``, and the tree needs them balanced
+with the rest. The hold misses are a few ps at SS and FF on port and scan
+enable paths, and the slew misses are at a repair buffer and at a leaf
+buffer of the loader's gated tree. The flow's own timing of the same
+database, on its own extraction, read setup -12.5 ps and hold +13.9 ps,
+so the two extractions differ by about 50 ps on the worst paths.
+
 Top, T28
 --------
 

@@ -356,3 +356,28 @@ T30 E22 routed (before ECO), T29g's flow, placed database    59,895
 T30 the same, the flow's route after the tree                48,245
 T31 as T30, blocks at one slot in four, read register moved  54,151 (placed)
 === ======================================================== ==============
+
+T32: on the views of the engine that was signed off
+---------------------------------------------------
+
+T32 is T31's flow, with the core reset's synchronizer moved beside the
+collector, on E22's final views (``make top-grt`` with the default views),
+taken to the flow's global route after the tree. Its route left 37,591
+tracks over, 46% below T28's 69,773 and 22% below T30's 48,245, still at
+the register blocks at the feet and heads of channels A and B
+(doc/images/pipit_top_global_route.png):
+
+.. code-block:: text
+
+   M2              997194        305523           30.64%             6 /  1 / 10954
+   M3             1236498        376247           30.43%             1 / 10 / 14866
+   Total          5831840       1460672           25.05%            19 / 27 / 37591
+
+The tree put six engines within 9 ps of their target of 454.8 ps (register
+median 968.5 ps less E22's insertion of 513.8 ps); engines 5 and 7 came
+131 and 95 ps late, as in T28. Hold repair needed 61 buffers (T30: 7,353,
+on views written before the ECO). After the global route the worst setup
+path still starts at the core reset's synchronizer, now at -264.3 ps
+(T30: -547.8 ps), so the reset's distribution needs its own pipeline
+stages per region, which the frozen RTL gives only to the engines. The top
+is not routed, because its global route still overflows.
