@@ -212,7 +212,13 @@ than its 2%:
    record setup_slack_ns fail 0.040417, recorded as -0.076611 (within 0.025)
 
 The run was repeated with ``--record``, which wrote E22's figures to
-runs/signoff.csv.
+runs/signoff.csv, and ended open with the same figures:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pipit_engine (not signed off): 25 passed; open: slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
 
 .. list-table::
    :header-rows: 1
