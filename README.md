@@ -110,7 +110,7 @@ Figures come from main at the commits of the runs named; the run records in
 | engine spares | 3% of cell area, every cell within 20 um | 3.18% of the routed cell area, every cell within 17.41 um, 160 spare flops clocked and stitched; ECO rehearsal passes | E22, `make check-spares SPARES_STAGE=6_final`, `make eco-rehearsal-engine` |
 | top spares | 3% of cell area, every cell within 20 um | at T30's tree stage 4.72% of the cell area, every cell within 18.46 um, all 188 spare flops stitched through the scan enable tree, ten INVx2 at the collector site against eight needed; the routed T28 fails (92-deep enable chain, six INVx2) | T30 and T28, `make check-spares`, `make eco-rehearsal` |
 | flat timing, top with its engines | met, every corner | setup -453.8 ps at the slow corner, hold -174.1 ps at the fast one, and down to -178.0 ps inside engines 5 and 7 | T28, `make flat-timing`, runs/own_checks.rst |
-| engine sign-off | SIGNOFF PASS | open: hold (-7.1 ps), clock port skew (97.7 ps) and slew (9 signal pins, one clock buffer input); 25 checks pass, setup, static drop (0.819%/0.872%), DRC, LVS, equivalence and gate runs among them | E22, runs/signoff.rst |
+| engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, open on hold (-7.1 ps), clock port skew (97.7 ps) and slew (9 signal pins, one clock buffer input); 25 checks pass, setup, static drop (0.819%/0.872%), DRC, LVS, equivalence and gate runs among them | E22, runs/signoff.rst |
 | top routing, IR drop, DRC, LVS | as locked | 27,743 router violations after six rounds, 209 LVS shorts (VDD to VSS among them), drop 175.9% on VDD, 3,424 deck markers; gate runs, equivalence, RTL comparison, crossings and power pass | T28, runs/signoff.rst |
 
 ## Layout of the repository
