@@ -607,3 +607,76 @@ setup path at -148.0 ps (TNS -880.8 ps):
    Total          5832022       1419961           24.35%            19 / 19 / 12137
 
 The picture (doc/images/pipit_top_global_route.png) is T42's.
+
+T43: the read register and channel A's load stage over the read pins
+--------------------------------------------------------------------
+
+The overflow left in T42's south channel was read net by net from the
+global route's congestion report, tracing each net back through its
+buffers to the register that drives it. Of the nets in overflowed cells
+between x 150 and 200 um, 573 ran from an ``rd_data`` pin to the read
+register. The held blocks had taken their flops in the order of a string
+sort of their names (``q[0]``, ``q[100]``, ``q[101]`` and so on), while the
+pins stand in bit order, so each bit's pin and flop stood apart by up to
+the width of the block, and the block itself stood 22 um east of the first
+pin. With channel A's load stage west of the read register, every bit's
+beat net also ran from the stage through the read register to the first
+repeater of channel B's copy. A count of the placed nets across x 180 to
+210 um gave about 515 (256 beat nets, 150 of B's repeated copy and 64
+others) against about 500 horizontal tracks.
+
+T43 sorts the held flops by their bit numbers and puts the read register
+and channel A's load stage in one block over the ``rd_`` pins, centred on
+channel A's foot: each column holds the read and stage flops of sixteen
+consecutive bits, read flops on even rows and stage flops on odd ones, at
+the x of its first bit's pin. The ``rd_`` pins go in bit order two M5
+tracks wider apart (0.432 um) on both sides of the lower engines' chain
+pins, so that x 80 to 215 um carries them. Channel A's configuration and
+valid flops stand west of the block, and the APB block west of those. Only
+channel B's copy of the beat now runs east: the same count across x 180 to
+260 um fell to 325 to 380 nets.
+
+.. code-block:: text
+
+   [INFO FLW-0941] Held the read register and channel 0's load stage over the read pins, x 80.2 to 215.2 um.
+   Total          5832051       1419018           24.33%            16 / 17 / 9472
+
+=============================== ========= ========= ==========
+region (overflow)               T42       T43       change
+=============================== ========= ========= ==========
+south channel                   3,275     465       -2,810
+inside engine outlines          5,587     4,554     -1,033
+channel A                       493       1,006     +513
+channel B and the strip         2,392     2,508     +116
+row channel                     0         2         +2
+cells in the report             11,747    8,535     -3,212
+the route's total               12,137    9,472     -2,665
+=============================== ========= ========= ==========
+
+The regions are summed from the cells that the congestion report lists,
+which hold most but not all of the route's total.
+
+The placed setup slack rose to +21.0 ps (T42 +2.2 ps). After the global
+route the worst setup path is -118.4 ps (T42 -148.0 ps), again from the
+core reset's synchronizer, now to channel C's clock gate. The global
+route's worst hold path, -148.1 ps at the fast corner, is a clock net: the
+balancing tap ``clock_tap_51`` in the row channel drives a leaf in the
+south channel 216 um below it, and the route took 621 um of guides for it
+because M7 over the west half of engine 2 was full. On T43's tree stage
+the spare check passes (184 ``clk`` and 4 ``pclk`` spare flops stitched,
+every cell within 18.12 um) and so does the ECO rehearsal (twelve INVx2 at
+the collector site against eight needed). The floorplan check passes on
+its placement.
+
+What is left falls in four places. Inside the engine outlines, 4,554 of
+the overflow comes from about a hundred nets that found no room in a
+channel and crossed an engine, where the horizontal layers have no
+capacity; each counts once for every cell it crosses. Channel A's lower
+part carries channel A's beat up to pair 1, pair 0's configuration and
+the 84 chain wires of engines 0 and 2: 507 nets at y 70 um against about
+570 vertical tracks. At channel B's head, engine 5's load bus, its unload
+bus coming down from the north end of its pin edge and the output bus to
+the notch's west edge share the 8.986 um of channel B above the strip:
+about 520 nets at the notch's corner against about 455 tracks after the
+router's reserve and about 560 without it. Channel A's head holds pair 1's
+load bus and both pairs' unload buses.

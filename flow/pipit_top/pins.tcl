@@ -6,23 +6,29 @@ set width [ord::dbu_to_microns [[$block getDieArea] dx]]
 lassign [notch_box $block] notch_x notch_y
 set pitch 0.192
 
-# read stream on the south edge, just east of the chain pins at channel
-# A's foot
+# read stream on the south edge across channel A's foot, in the bit order
+# of the read register and channel A's load stage, which stand above the
+# pins bit by bit (port_registers.tcl), with the lower engines' chain pins
+# in the middle
 #
-# Under the middle of the west part (T28, x 199 to 250 um), the read
-# register sent channel A's copy of every beat bit west and channel B's
-# east past the same cut of the south channel, 744 nets against 502 free
-# tracks in T29a (runs/top_route.rst). Beside channel A's foot, A's copy
-# stays local and only B's crosses the south channel.
+# With the read register east of the stage (T42), channel A's copy of each
+# beat bit ran west and channel B's east through x 180 to 238 um, and the
+# pins stood up to 22 um from their flops: 515 nets crossed there against
+# about 500 tracks (runs/top_route.rst).
 set engine [[ord::get_db] findMaster pipit_engine]
 set engine_width [ord::dbu_to_microns [$engine getWidth]]
 set channel [expr {($width - 5 * $engine_width) / 3}]
 set channel_a [expr {$engine_width + $channel / 2}]
-set pins [sorted_ports {rd_valid rd_ready rd_last rd_tag* rd_data*}]
-set x [expr {0.012 + 0.048 * ceil(($channel_a + 2 * 2 * 21 * $pitch / 2 + 1.0) / 0.048)}]
+set pins [sorted_ports {rd_data* rd_tag* rd_last rd_valid rd_ready}]
+set read_pitch 0.432
+set chain_half [expr {2 * 21 * $pitch + 1.0}]
+set x [expr {0.012 + 0.048 * round(($channel_a - (2 * $chain_half + [llength $pins] * $read_pitch) / 2) / 0.048)}]
 foreach pin $pins {
+  if {$x > $channel_a - $chain_half && $x < $channel_a + $chain_half} {
+    set x [expr {0.012 + 0.048 * ceil(($channel_a + $chain_half - 0.012) / 0.048)}]
+  }
   place_pin -pin_name $pin -layer M5 -location [list $x 0] -force_to_die_boundary
-  set x [expr {$x + $pitch}]
+  set x [expr {$x + $read_pitch}]
 }
 
 # output stream on the west edge of the notch, just above the collector

@@ -285,7 +285,7 @@ proc flops_matching {pattern} {
       lappend found $inst
     }
   }
-  return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
+  return [lmap pair [lsort -dictionary -index 0 [lmap inst $found {list [$inst getName] $inst}]] {lindex $pair 1}]
 }
 
 
@@ -307,33 +307,70 @@ foreach inst [flops_matching {^u_distribution\.channel_(config|valid)\\\[}] {
   lappend stage_flops($channel) $inst
 }
 
-for {set channel 0} {$channel < [llength $::gaps]} {incr channel} {
+for {set channel 1} {$channel < [llength $::gaps]} {incr channel} {
   lassign [lindex $::gaps $channel] west east
   set flops [flops_matching "^u_distribution\\.gen_channel\\\\\\\[$channel\\\\\\\]\\.u_beat\\."]
   if {[info exists stage_flops($channel)]} {
     lappend flops {*}$stage_flops($channel)
   }
   set span [hold_block $flops [expr {($west + $east) / 2}] 0 $::south_top]
-  set ::foot_east($channel) [lindex $span 1]
   utl::info FLW 942 "Held [llength $flops] flops of channel $channel's load stage at its foot, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
 }
 
-set read_pins {}
+# Channel A's load stage and the read register stand over the rd_ pins, bit
+# by bit, so that A's copy of the beat stays where it arrives and only B's
+# runs along the south channel. A column holds the read and stage flops of
+# consecutive bits, read flops on even rows and stage flops on odd ones, at
+# the x of its first bit's pin.
+array unset pin_x
 foreach bterm [$::block getBTerms] {
-  if {[string match rd_* [$bterm getName]]} {
-    set box [$bterm getBBox]
-    lappend read_pins [expr {([$box xMin] + [$box xMax]) / 2}]
-  }
+  set box [$bterm getBBox]
+  set pin_x([$bterm getName]) [expr {([$box xMin] + [$box xMax]) / 2}]
 }
-set read_center [expr {([tcl::mathfunc::min {*}$read_pins] + [tcl::mathfunc::max {*}$read_pins]) / 2}]
-# The read register stands above its pins, or east of channel A's load
-# stage where the two would overlap.
 set read_flops [flops_matching {^u_read_port\.u_input\.}]
-set rows [expr {($::south_top - $::halo) / $::row_height - 1}]
-set half_width [expr {2 * (([llength $read_flops] + $rows - 1) / $rows) * $::slot_width}]
-set read_center [expr {max($read_center, $::foot_east(0) + $half_width + [ord::microns_to_dbu 2.0])}]
-set span [hold_block $read_flops $read_center 0 $::south_top]
-utl::info FLW 941 "Held the read register in the south channel, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
+array unset stage_of
+foreach stage [flops_matching {^u_distribution\.gen_channel\\\[0\\\]\.u_beat\.}] {
+  regexp {\\\[([0-9]+)\\\]} [$stage getName] -> index
+  set stage_of($index) $stage
+}
+set first_row [expr {($::halo + $::row_height - 1) / $::row_height}]
+set rows [expr {($::south_top - $::halo) / $::row_height - $first_row}]
+set bits_per_column [expr {$rows / 2}]
+set site_width [$::site getWidth]
+set read_west 1e12
+set read_east 0
+set bit 0
+foreach read $read_flops {
+  regexp {\\\[([0-9]+)\\\]} [$read getName] -> index
+  if {$index < 256} {
+    set pin "rd_data\[$index\]"
+  } elseif {$index < 264} {
+    set pin "rd_tag\[[expr {$index - 256}]\]"
+  } else {
+    set pin rd_last
+  }
+  if {$bit % $bits_per_column == 0} {
+    set column_x [expr {$site_width * (($pin_x($pin) - $::slot_width) / $site_width)}]
+  }
+  set row [expr {$first_row + 2 * ($bit % $bits_per_column)}]
+  hold $read [list $column_x [expr {$row * $::row_height}]]
+  hold_inverters $read
+  if {[info exists stage_of($index)]} {
+    hold $stage_of($index) [list [expr {$column_x + 2 * $::slot_width}] [expr {($row + 1) * $::row_height}]]
+    hold_inverters $stage_of($index)
+  }
+  set read_west [expr {min($read_west, $column_x)}]
+  set read_east [expr {max($read_east, $column_x + 4 * $::slot_width)}]
+  incr bit
+}
+utl::info FLW 941 "Held the read register and channel 0's load stage over the read pins, x [format %.1f [ord::dbu_to_microns $read_west]] to [format %.1f [ord::dbu_to_microns $read_east]] um."
+
+# channel A's configuration and valid flops west of them, toward their source
+set flops $stage_flops(0)
+set half [expr {2 * (([llength $flops] + $rows - 1) / $rows) * $::slot_width}]
+set span [hold_block $flops [expr {$read_west - [ord::microns_to_dbu 2.0] - $half}] 0 $::south_top]
+set ::control_east [lindex $span 0]
+utl::info FLW 942 "Held [llength $flops] configuration and valid flops of channel 0's load stage at its foot, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
 
 # The core side's events, counters, clear mask and outcome stay beside the
 # collector, whose outcome they count, since the top's respin adds a flag
@@ -362,8 +399,8 @@ set span [hold_block $counters [ord::microns_to_dbu 330.0] $row_bottom $row_top]
 utl::info FLW 945 "Held [llength $counters] core event, counter and reset flops in the row channel, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
 
 set control [flops_matching {^(u_apb_regs\.|u_core_regs\.|u_resets\.u_)}]
-set first_gap [lindex $::gaps 0 0]
-set span [hold_block $control [expr {$first_gap / 2}] 0 $::south_top]
+set half [expr {2 * (([llength $control] + $rows - 1) / $rows) * $::slot_width}]
+set span [hold_block $control [expr {min([lindex $::gaps 0 0] / 2, $::control_east - [ord::microns_to_dbu 2.0] - $half)}] 0 $::south_top]
 utl::info FLW 944 "Held [llength $control] APB, configuration and synchronizer flops under the first column, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
 
 # Channel A's unload register stands at the head of its lower channel, so
