@@ -72,7 +72,9 @@ Floorplan and power
 -------------------
 
 The block is an L, notched at its northeast corner for the buffer manager.
-The read stream pins are on the south edge, the output pins on the notch's
-west edge, ``clk`` in the middle of the south edge at x = 300 um, and APB,
-``pclk`` and resets on the west edge next to the south corner. Supply pins are the M9 straps. The static drop inside the block is
+The read stream pins are on the south edge between x = 81.9 and 214.7 um, in
+bit order with the chain pins of engines 0 and 2 in their middle. The output
+pins are on the notch's west edge, ``clk`` in the middle of the south edge at
+x = 300 um, and APB, ``pclk`` and resets on the west edge next to the south
+corner. Supply pins are the M9 straps. The static drop inside the block is
 held to 1.5% of the supply, from which the parent's share follows.

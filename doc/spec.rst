@@ -457,9 +457,10 @@ just below it, and the upper engines' load and control groups, which sit at
 the south end of their pin edges just above it, an east-west path that does
 not pass the south channel.
 
-The read stream enters on the south edge just east of the lower engines'
-chain pins at the foot of channel A, so that channel A's copy of each beat
-stays at the foot and only channel B's runs along the south channel. The
+The read stream enters on the south edge across the foot of channel A, in
+bit order, 0.432 um apart, on both sides of the lower engines' chain pins.
+Channel A's copy of each beat then stays above its pin, and only channel
+B's runs along the south channel. The
 output leaves on the notch's west edge. ``clk`` enters in the middle of the
 south edge, below the abutment of engines 2 and 4, where the engine trunk to
 the farthest engine pins (5 and 7) is shortest. ``pclk``, the resets, APB
@@ -481,9 +482,11 @@ pair load                   inside the channel, at the mean height of the
                             engine reset flops alike)
 pair unload                 inside the channel, at the mean height of the
                             engine pins they read
-read                        south channel, above the ``rd_`` pins and east of
-                            channel A's load stage
-channel load                south channel, at the foot of each channel, with
+read and channel A load     south channel over the ``rd_`` pins at channel A's
+                            foot, each bit's read and stage flops in the
+                            column above its pin, channel A's configuration
+                            and valid flops west of them
+channel load, B and C       south channel, at the foot of each channel, with
                             the channel's configuration and valid flops
 channel A unload            row channel, at the head of channel A
 collector                   strip, one bit slice per beat bit for channel B's

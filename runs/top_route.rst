@@ -680,3 +680,68 @@ the notch's west edge share the 8.986 um of channel B above the strip:
 about 520 nets at the notch's corner against about 455 tracks after the
 router's reserve and about 560 without it. Channel A's head holds pair 1's
 load bus and both pairs' unload buses.
+
+T44 and T45: the output pins closer, M7 over the engines
+--------------------------------------------------------
+
+At channel B's head the output bus, engine 5's load bus and its unload bus
+share the 8.986 um of channel B above the strip. T44 sets the ``out_``
+pins two M4 tracks apart (0.096 um) in place of four, so that the output
+bus ends 12 um above the notch's corner rather than 25 um. The overflow
+in channel B above the strip fell from 816 to 301, the total to 9,132
+(T43 9,472), while the worst setup path after the route went to -137.7 ps
+(T43 -118.4 ps). T44's tree put the eight engine pins at 402.6 to 409.4 ps
+against a target of 402.2 ps.
+
+Reading T44's overflow inside the engine outlines showed single nets with
+one unit of overflow in each of 365 cells in a column, that is, straight
+from the row channel to the south channel across an engine, with
+``Vertical congestion capacity:0``. None of T44's 1,789 M7 guides lay
+inside an engine outline, and the global router counted 841,684 M7
+resources, about what the channels alone hold. Two probes on T44's tree
+stage found the cause. Routed alone, a net from the row channel to the
+south channel over engine 2 took M3 over the engine. With the engines
+removed from the database the M7 resources rose to 6,561,654, and with
+the supply wires removed they stayed at 964,646, so the engines themselves
+took M7 away although their abstract obstructs only M1 to M6. The router
+blocks a layer over a macro when the layers on both sides of it are
+blocked or outside the routing range, and M8 was outside the range. The
+top's plan, its cut table and T38's moves of cells straight up or down
+over the engines had all counted on M7 there.
+
+From T45 the route hook (flow/pipit_top/global_route.tcl) adds M8 to the
+routing range with no capacity for the length of each global route, and
+puts the range back to M2 to M7 afterwards, so that the detailed route
+stays below M8. T45 is T44's tree stage routed again with the hook:
+
+.. code-block:: text
+
+   M7         Vertical      3302846       2580975          21.86%
+   M8         Horizontal    4986947             0          100.00%
+   M7             2580975        121495            4.71%             0 /  3 / 191
+   M8                   0             0            0.00%             0 /  0 /  0
+   Total          7676901       1493206           19.45%            13 / 20 / 4455
+
+=============================== ========= ========= =========
+region (overflow)               T43       T44       T45
+=============================== ========= ========= =========
+south channel                   465       602       367
+inside engine outlines          4,554     4,700     2,162
+channel A                       1,006     1,105     256
+channel B and the strip         2,508     2,002     1,381
+row channel                     2         30        27
+cells in the report             8,535     8,439     4,193
+the route's total               9,472     9,132     4,455
+=============================== ========= ========= =========
+
+The M7 resources rose to 3,302,846, half of what the engines' area would
+give, and 196 guides now lie inside engine outlines; which engine areas
+are still left out was not traced. Inside the engines the vertical
+overflow fell from 3,046 to 109. What remains there is horizontal: nets
+that leave channel A eastward over engine 2 at y 12 to 126 um because the
+channel is full (1,148), and two repeater nets between channels B and C
+at y 101 and 113 um that cross engine 6 (494). The global route's worst
+setup path fell to -251.3 ps (TNS -3,031 ps) on 53 endpoints: the core
+reset through a repeater net that the route took round engine 6 (1,417 ps
+slew, 471 ps of wire), and the ``rd_valid``, ``rd_tag`` and ``out_ready``
+port paths, whose hold buffers from the tree stage add up to 250 ps.

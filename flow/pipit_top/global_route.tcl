@@ -12,12 +12,25 @@ set_global_routing_layer_adjustment M5-M7 0.10
 # (GRT-0116, seen in the engine's E18). They get the same allowance as the
 # first route, and three rounds in place of the default fifty, each of which
 # takes minutes over the whole overflow.
+#
+# M7 over the engines
+#
+# The global router gives no capacity to a layer over a macro when the
+# layers below and above it are both blocked or outside the routing range.
+# The engines obstruct M1 to M6, so with M7 as the top routing layer no
+# global route crossed an engine (T44: 841,684 M7 resources, none of its
+# guides inside an engine outline). M8 joins the range with no capacity
+# for the routes only, so that M7 over the engines is counted, and the range
+# goes back to M7 for every later step.
 if {[info commands ::pipit_global_route] eq ""} {
   rename ::global_route ::pipit_global_route
   proc ::global_route {args} {
     if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
       lappend args -allow_congestion -congestion_iterations 3
     }
+    set_routing_layers -signal M2-M8
+    set_global_routing_layer_adjustment M8 1.0
     ::pipit_global_route {*}$args
+    set_routing_layers -signal M2-M7
   }
 }

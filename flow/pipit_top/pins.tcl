@@ -32,11 +32,16 @@ foreach pin $pins {
 }
 
 # output stream on the west edge of the notch, just above the collector
+#
+# The pins go two M4 tracks apart, so that the output bus shares the part of
+# channel B above the strip with engine 5's load and unload buses for 12 um
+# rather than 25 um. At the notch's corner the three need about 520 vertical
+# tracks of the 8.986 um there (T43).
 set pins [sorted_ports {out_valid out_ready out_last out_tag* out_status* out_data*}]
 set y [expr {0.012 + 0.048 * ceil(($notch_y + 1.0) / 0.048)}]
 foreach pin $pins {
   place_pin -pin_name $pin -layer M4 -location [list [expr {$notch_x - 0.1}] $y] -pin_size {0.2 0.024}
-  set y [expr {$y + $pitch}]
+  set y [expr {$y + 0.096}]
 }
 
 # clk in the middle of the south edge, below the abutment of engines 2 and
