@@ -745,3 +745,20 @@ setup path fell to -251.3 ps (TNS -3,031 ps) on 53 endpoints: the core
 reset through a repeater net that the route took round engine 6 (1,417 ps
 slew, 471 ps of wire), and the ``rd_valid``, ``rd_tag`` and ``out_ready``
 port paths, whose hold buffers from the tree stage add up to 250 ps.
+
+The notch's corner
+~~~~~~~~~~~~~~~~~~
+
+Every net with a pin in the part of channel B above the strip (engine 5's
+pins or the ``out_`` pins on the notch's west edge) and a pin below it must
+cross y = 243 um between x = 440.2 and 449.2 um, since no horizontal layer
+reaches that part of the channel from anywhere else. On T44's tree stage
+578 nets do so: 405 repeated nets of engine 5's load bus (data,
+configuration and valid) and of its unload bus from the north end of its
+pin edge, the 144 output nets and 29 others. The 8.986 um hold 248 M3, 186
+M5 and 139 M7 tracks, 573 in all before the supply straps and the router's
+reserve take theirs. The cut cannot be routed with the floorplan as it
+stands. Only a change of the arrangement relieves it (for example engine 5
+facing a channel of its own west of it, with room kept for the output
+wires beside the notch), and such a change goes to an architecture review
+before it is built.
