@@ -755,10 +755,14 @@ cross y = 243 um between x = 440.2 and 449.2 um, since no horizontal layer
 reaches that part of the channel from anywhere else. On T44's tree stage
 578 nets do so: 405 repeated nets of engine 5's load bus (data,
 configuration and valid) and of its unload bus from the north end of its
-pin edge, the 144 output nets and 29 others. The 8.986 um hold 248 M3, 186
-M5 and 139 M7 tracks, 573 in all before the supply straps and the router's
+pin edge, the 144 output nets and 29 others. The 8.986 um hold 249 M3, 187
+M5 and 140 M7 tracks, 576 in all before the supply straps and the router's
 reserve take theirs. The cut cannot be routed with the floorplan as it
-stands. Only a change of the arrangement relieves it (for example engine 5
-facing a channel of its own west of it, with room kept for the output
-wires beside the notch), and such a change goes to an architecture review
-before it is built.
+stands. The same count across channel A above the row channel gives 441
+nets against 721 tracks in its 11.232 um. Since the upper row need not
+line up with the lower one, engines 3 and 5 can move west by 2.592 um (six
+steps of the 0.432 um grid), which leaves 8.64 um to the upper part of
+channel A (441 nets against about 555 tracks) and 11.578 um to channel B above
+the strip (578 against about 742). Several flow scripts take the channels of the
+two rows to line up, and the change moves engines, so it was not built
+here and goes to an architecture review first.
