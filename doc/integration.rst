@@ -36,6 +36,27 @@ must be held for at least 40 ns with both clocks running. Either may be used
 alone: a core reset loses the codewords in the cluster, and an APB reset
 returns the registers to their reset values while decoding goes on.
 
+Inside the block ``clk`` reaches its registers about 0.92 ns after the pin
+at the slow corner, and the engines' clock pins are delayed to match (the
+tree stage of run T44: register median 915.9 ps, engine pins 402.6 to
+409.4 ps against a target of 402.2 ps plus the engine's own 513.8 ps). The
+registers on port paths must lie within 62.5 ps of their mean arrival. The
+last routed top (T28) had 251.7 ps there, so these figures are targets and
+tree-stage estimates until the top is routed and signed off.
+
+Port budgets count from the mean clock arrival at the registers:
+
+================================= ====== ============ ============
+ports                             mode   input, ns    output, ns
+================================= ====== ============ ============
+``rd_*``, ``out_*``               func   0 to 0.625   0 to 0.5
+APB                               func   0 to 4.0     0 to 4.0
+every port                        shift  0 to 4.0     0 to 4.0
+================================= ====== ============ ============
+
+Each port is driven by a BUFx2 and loaded with 4 fF in the block's own
+timing.
+
 Start-up
 --------
 
@@ -71,10 +92,39 @@ run at 10 ns with ``scan_en`` high.
 Floorplan and power
 -------------------
 
-The block is an L, notched at its northeast corner for the buffer manager.
+The block is an L of 748.656 by 440.64 um, notched at its northeast corner
+for the buffer manager from x = 449.172 um and y = 242.46 um, and its
+obstructions cover M1 to M9 inside the notch.
 The read stream pins are on the south edge between x = 81.9 and 214.7 um, in
 bit order with the chain pins of engines 0 and 2 in their middle. The output
 pins are on the notch's west edge, ``clk`` in the middle of the south edge at
 x = 300 um, and APB, ``pclk`` and resets on the west edge next to the south
 corner. Supply pins are the M9 straps. The static drop inside the block is
 held to 1.5% of the supply, from which the parent's share follows.
+
+The eight engines inside are instances of one hardened block of 142.992
+by 209.52 um, with its signal pins on M4 along one long edge and its supply
+straps on M6. They stand R0 or MY, so that each pin edge faces a vertical
+channel, and the top's grid reaches their M6 straps through stacks from M9.
+
+Revisions
+---------
+
+Revision A is the base. Revision B is a metal-only respin of both levels:
+its engine lowers the threshold twice before it reports a stalled codeword,
+and its top adds the sticky flag ``EVENTS.LATE`` (revision B of Pipit-LDPC
+interface, section Registers). Both revisions have the same outline, pins, cells and cell
+places, and differ only in their connections from M1 up. The block has no
+identification register, so the revision is told apart by the checksums in
+the hand-off manifest and by ``EVENTS.LATE``, which revision A reads as zero
+under every condition.
+
+Estimates
+---------
+
+The engines' memory banks and syndrome register files have timing models
+at the typical corner only. Every timing figure through them carries a 10%
+derate in place of a slow or fast view, and so is an estimate, and the
+memories' power is taken as 2.0 mW for each 256x128 macro and 0.8 mW for
+each 64x64 macro.
+
