@@ -61,6 +61,7 @@ include flow/handoff.mk
 -include scripts/checks.mk
 -include eco/eco.mk
 -include scripts/respin_checks.mk
+-include eco/respin/respin.mk
 
 # sign-off: both levels rebuilt to GDS, the command on each, then the own checks
 #

@@ -1,0 +1,175 @@
+# The respin's touched nets, routed alone. Every other wire is held as
+# special wiring, which the router keeps out of its passes, because a
+# detailed route of the whole block passed 16 GB.
+import os
+import re
+
+import odb
+from openroad import Design, Tech
+
+WOP_OPCODE_MASK = 0x0F
+WOP_RECT = 14
+TILE_UM = 10.0
+
+env = os.environ
+results = env["RESULTS_DIR"]
+tech = Tech()
+design = Design(tech)
+
+
+def tcl(command):
+    if design.evalTclString(f"catch {{{command}}} respin_message") != "0":
+        raise SystemExit(f"{command.split()[0]}: {design.evalTclString('set respin_message')}")
+
+
+tcl(f"set_thread_count {env['NUM_CORES']}")
+for lef in [env["TECH_LEF"], env["SC_LEF"]] + env.get("ADDITIONAL_LEFS", "").split():
+    tcl(f"read_lef {lef}")
+tcl(f"read_def {results}/6_respin_patched.def")
+block = design.getBlock()
+with open(f"{env['REPORTS_DIR']}/6_respin_nets.txt") as stream:
+    touched = {line.strip() for line in stream if line.strip()}
+
+
+def rects(wire):
+    """Patches (RECT) of a wire, which the path walk leaves out, with their layer."""
+    raw = [index for index in range(wire.length()) if wire.getOpcode(index) & WOP_OPCODE_MASK == WOP_RECT]
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    found = []
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()[:2]
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            index = raw[len(found)]
+            found.append((decoder.getLayer(), point, [wire.getData(index + offset) for offset in range(4)]))
+    return found
+
+
+def steps_of(wire):
+    """A wire as steps for the database's wire encoder."""
+    patches = iter(rects(wire))
+    steps = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.PATH:
+            steps.append(f"path {decoder.getLayer().getName()}")
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            steps.append(f"junction {decoder.getJunctionValue()}")
+        elif opcode == odb.dbWireDecoder.SHORT:
+            steps.append(f"short {decoder.getJunctionValue()} {decoder.getLayer().getName()}")
+        elif opcode == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()[:2]
+            steps.append(f"point {decoder.getJunctionId()} {x} {y}")
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            x, y, extension = decoder.getPoint_ext()[:3]
+            steps.append(f"point {decoder.getJunctionId()} {x} {y} {extension}")
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            steps.append(f"techvia {decoder.getJunctionId()} {decoder.getTechVia().getName()}")
+        elif opcode == odb.dbWireDecoder.VIA:
+            steps.append(f"via {decoder.getJunctionId()} {decoder.getVia().getName()}")
+        elif opcode == odb.dbWireDecoder.RECT:
+            steps.append("rect " + " ".join(str(delta) for delta in next(patches)[2]))
+        elif opcode in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM, odb.dbWireDecoder.RULE,
+                        odb.dbWireDecoder.VWIRE):
+            raise SystemExit(f"net {wire.getNet().getName()}: wire step {opcode} is not carried over")
+    return steps
+
+
+def boxes(wire):
+    """The wire's shapes, patches included, as a special box takes them: a layer and corners, or a via and its place."""
+    found = []
+    walk = odb.dbWirePathItr()
+    walk.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while walk.getNextPath(path):
+        while walk.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                found.append((via, x, y))
+            else:
+                found.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    for layer, (x, y), (x1, y1, x2, y2) in rects(wire):
+        found.append((layer, x + min(x1, x2), y + min(y1, y2), x + max(x1, x2), y + max(y1, y2)))
+    return found
+
+
+def route():
+    tcl(f"global_route -verbose -congestion_report_file {env['REPORTS_DIR']}/6_respin_congestion.rpt")
+    tcl(f"detailed_route -output_drc {drc} -droute_end_iter 20 -verbose 1")
+    with open(drc) as stream:
+        return re.findall(r"srcs:(.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)",
+                          stream.read())
+
+
+# Held wiring, copied onto special wires. A special box of shape NONE
+# reaches the router as a path extended by half its width at both ends, so
+# the wire's own rectangle went in 9 nm long at each end on M2 and M3, and
+# the router met the real ends at 16 corner-spacing spots. COREWIRE boxes
+# go in as they are.
+held = 0
+for net in block.getNets():
+    wire = net.getWire()
+    if net.isSpecial() or wire is None or net.getName() in touched:
+        continue
+    special = odb.dbSWire_create(net, "ROUTED")
+    for shape in boxes(wire):
+        odb.dbSBox_create(special, *shape, "COREWIRE")
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    held += 1
+print(f"[INFO FLW-0997] Respin: {held} nets held as special wiring.", flush=True)
+
+# the touched nets, globally and then in detail
+tcl(f"source {env['FASTROUTE_TCL']}")
+drc = f"{env['REPORTS_DIR']}/6_respin_drc.rpt"
+violations = route()
+
+# A spare whose pin the router cannot reach past the held wiring is named
+# for the plan to leave out, and the route fails.
+if violations:
+    blocked = set()
+    for sources, *box in violations:
+        x = (float(box[0]) + float(box[2])) / 2 * block.getDbUnitsPerMicron()
+        y = (float(box[1]) + float(box[3])) / 2 * block.getDbUnitsPerMicron()
+        pins = [iterm for name in re.findall(r"net:(\S+)", sources) if name in touched
+                for iterm in block.findNet(name).getITerms() if iterm.getInst().getName().startswith("spare_")]
+        if pins:
+            nearest = min(pins, key=lambda iterm: abs(iterm.getBBox().xCenter() - x)
+                          + abs(iterm.getBBox().yCenter() - y))
+            blocked.add(nearest.getInst().getName())
+    with open(env["RESPIN_BLOCKED"], "w") as stream:
+        stream.write("".join(f"{name}\n" for name in sorted(blocked)))
+    raise SystemExit(f"the touched nets' route ends with {len(violations)} violations ({drc}); "
+                     f"spares in the way: {' '.join(sorted(blocked)) or 'none'}")
+
+# the new wires, and their tiles for the router's own check after the splice
+routes = []
+tiles = set()
+size = int(TILE_UM * block.getDbUnitsPerMicron())
+for name in sorted(touched):
+    wire = block.findNet(name).getWire()
+    steps = steps_of(wire) if wire else []
+    routes.append(f"  {{{{{name}}} {{" + " ".join("{" + step + "}" for step in steps) + "}}")
+    for shape in boxes(wire) if wire else []:
+        if len(shape) == 5:
+            _, x1, y1, x2, y2 = shape
+            tiles |= {(x, y) for x in range(x1 // size, x2 // size + 1) for y in range(y1 // size, y2 // size + 1)}
+with open(env["RESPIN_ROUTES"], "w") as stream:
+    stream.write("set respin_routes {\n" + "\n".join(routes) + "\n}\n")
+    stream.write("set respin_tiles {\n" + "\n".join(f"  {{{x * size} {y * size} {(x + 1) * size} {(y + 1) * size}}}"
+                                                   for x, y in sorted(tiles)) + "\n}\n")
+print(f"[INFO FLW-0998] Respin: {len(routes)} nets routed, {len(tiles)} tiles of {TILE_UM} um to check.", flush=True)

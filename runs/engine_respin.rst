@@ -1,0 +1,188 @@
+Engine respin, revision B
+=========================
+
+Revision B of the engine carries the threshold step, as revision B's
+specification states it in section Stop decision. It goes in as a
+metal-only respin of revision A, the routed base of run E22, which stays as
+it is. ``make respin-engine`` builds it into ``build/respin``,
+``make respin-engine-metal-only`` compares it with the base, and
+``make respin-engine-signoff`` runs sign-off on it with its own
+configuration and design description.
+
+Patch and spares
+----------------
+
+The plan compares revision B's synthesis with revision A's under one random
+draw and finds 34 registers with a new next state, two new registers (the
+step counter) and 15 changed clock gate and macro inputs. It writes the
+change as two small patches on A's own signals, one beside the sequencer and
+one beside the threshold registers, maps each onto the spare groups' gates
+and places the two counter bits on two spare scan flops 6 um from the
+sequencer's site, on clock leaf ``clknet_leaf_12_clk_regs``. The step signal
+crosses to the threshold's site 92 um away and takes two spare buffers on
+the way. Spare ``spare_67_bufx2_0`` is left out because the router could not
+reach its pin past the held M2 wire of
+``u_pipeline.gen_lane[23].u_lane.stamp_next[0]``. The first route with it
+ended in a short there at (76.675, 148.446) um, and the plan took another
+buffer.
+
+============ ======== ================================ ================================
+site         cell     used                             spares within 20 um of its centre
+============ ======== ================================ ================================
+sequencer    SDFHx1   2                                10
+sequencer    INVx2    2                                10
+sequencer    NAND2x1  2                                10
+sequencer    NOR2x1   1                                10
+sequencer    NOR3x1   1                                5
+sequencer    AOI21x1  2                                5
+sequencer    OAI21x1  2                                5
+sequencer    BUFx2    1                                5
+threshold    INVx2    5                                8
+threshold    NAND2x1  2                                8
+threshold    NOR2x1   4                                8
+threshold    NAND3x1  1                                5
+threshold    AOI21x1  1                                5
+threshold    OAI21x1  1                                4
+threshold    AO22x1   2, one of them at 21.6 um        5
+step wire    BUFx2    2                                repeaters between the sites
+============ ======== ================================ ================================
+
+The rewiring makes 29 new nets, connects 91 spare pins and moves six loads
+of revision A's nets onto the patch outputs. It touches 52 nets in all. They
+are the 29 new nets, the tie nets of the 10 spare groups used, the outputs of
+the two spare flops, and 11 nets of revision A that the patch reads or
+replaces (``pick``, ``stalled``, ``pass_end``, ``kill``, ``begin_decode``,
+three threshold copies and ``next_threshold[2:0]``). These 52 nets are routed
+again, and no other net is.
+
+Corner spacing
+--------------
+
+The touched nets are routed in a session of their own, with every other wire
+held as special wiring, because a detailed route of the whole block needs
+more than 16 GB. The first run of this flow met 16 Corner_Spacing markers at
+sign-off (three on M2, twelve on M3, one on M4) and eight deck markers of
+M2.S.6 and M3.S.6 at the same places, each between a new wire and a held
+one. The router had ended its passes with no violation, while its own check
+on the spliced database found all 16.
+
+The cause was the copy of the held wires. Each held segment went in as a
+special box of shape NONE, and the router reads such a box as a path that
+extends half a width past both ends of the box. Every held wire end on M2
+and M3 was therefore 9 nm longer in the router's view than on the layout.
+Where a new wire ended on the next track a few nanometres from a held end,
+the router saw a parallel run at the 18 nm line spacing, while the layout
+had two corners as close as 18 by 3 nm against the 20 nm corner rule.
+
+The held boxes now go in as COREWIRE, which the router takes as drawn. The
+same 52 nets route with no violation, and the check of their 38 tiles of
+10 um after the splice finds no spot beside a held wire.
+
+Two other ways were tried first. Letting the held nets named in the spots go
+and routing them too only moved the problem, from 16 spots to 26 in the
+second round, one on a clock net. Holding the other nets as FIXED routed
+wiring instead of special wiring kept all the rules in view, but the
+detailed route passed 17 GB in its first iteration and was stopped.
+
+================================ ================= ==================
+route of the touched nets        first run         revision B
+================================ ================= ==================
+held wiring                      boxes of NONE     boxes of COREWIRE
+router violations at the end     0                 0
+spots beside held wires          16                0
+sign-off Corner_Spacing markers  16                0
+deck M2.S.6 and M3.S.6 markers   8                 0
+route peak memory                7.2 GB            6.6 GB
+================================ ================= ==================
+
+Metal-only check
+----------------
+
+``make respin-engine-metal-only`` runs the project's own check on revision
+A's GDS and database against revision B's. It passes with 97,200 instances
+on each side, none added, removed, resized, moved or reoriented, and no
+front-end layer changed.
+
+========= ======= ==================
+layer     changed area changed um2
+========= ======= ==================
+M1        yes     0.024769
+V1        yes     0.151632
+M2        yes     4.700214
+V2        yes     0.382320
+M3        yes     9.621882
+V3        yes     0.214704
+M4        yes     6.435408
+V4        yes     0.088704
+M5        yes     2.229504
+V5        yes     0.068352
+M6        yes     6.256512
+front-end no      0
+========= ======= ==================
+
+Timing
+------
+
+Sign-off's timing of revision B is revision A's apart from the paths beside
+the change. B misses hold at the fast corner on the same 13 endpoints as A,
+from ``scan_en`` to scan enables in the pipeline and from ``ld_data`` into
+``u_loader.beat_data``, each within 0.07 ps of A's figure, and no endpoint
+misses in B that does not in A. Those misses are A's. The worst setup path at the slow corner moved into
+``u_pipeline.stamp1_4[56]``, 5.2 ps closer to its limit than in A, because
+the OAI22x1 that drives its hold buffer sees 0.6 fF more beside the new
+wires. The change's own endpoints keep 50.1 ps of setup slack at the slow
+corner and 24.4 ps of hold slack at the fast one, where A had 75.9 and
+24.4 ps on the same endpoints.
+
+====================================== ================== ==================
+figure                                 revision A (E22)   revision B
+====================================== ================== ==================
+setup, func, SS                        +40.4 ps           +37.4 ps
+hold, func, FF                         -7.1 ps, 13 ends   -7.1 ps, 13 ends
+hold, func, TT                         -2.5 ps, 2 ends    -2.5 ps, 2 ends
+hold, func, SS                         -1.3 ps, 2 ends    -1.1 ps, 1 end
+port skew, func, SS                    97.7 ps            97.6 ps
+slew over 0.32 ns, SS                  9 pins             the same 9 pins
+setup into the change's ends, slow     +75.9 ps           +50.1 ps
+hold into the change's ends, fast      +24.4 ps           +24.4 ps
+power on the design's workload run     99.6 mW            101.6 mW
+IR drop, VSS                           0.872%             0.871%
+====================================== ================== ==================
+
+The rows of the change's endpoints come from ``build/respin/timing.txt``,
+which times both revisions on their own extraction with sign-off's
+constraints, and the other rows from the sign-off reports. Power is on each
+revision's own workload run, so the two figures measure different traffic.
+
+Sign-off
+--------
+
+Revision B has its own design description, which names B's RTL, bench,
+model and specification as the respin's make writes them into
+``build/respin/tree/b``, with B's vector sets. The earlier power and IR
+failures came from revision A's workload vectors on B's netlist (``status 14
+expected 0d`` on codeword 6). With B's own sets the bench passes its 12 runs
+at RTL, gate-level simulation passes all 12 on B's synthesis and on the
+final netlist from three random starts and from all ones, and power and IR
+drop pass. The configuration includes the locked engine limits unchanged,
+and ``signoff lock`` passes.
+
+The full run passes design, bench, coverage (100% of lines and branches),
+mutants (27 of 30, and 19 of 20 in control), gatesim, equivalence to B's
+synthesis and to B's RTL, the frozen checks against the base (no cell
+added, removed, resized or moved, 52 nets routed again, M7 to M9 unchanged),
+routing, DRC, LVS, power and IR drop. Slack, clocks and electrical stay open
+on revision A's hold, port skew and slew, which the respin neither causes
+nor mends. The record check has no row of revision B's figures to compare
+with yet, and a pending row says so. The run ends::
+
+    SIGNOFF OPEN pipit_engine_b (not signed off): 26 passed; open: slack, clocks,
+    electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+What is left
+------------
+
+The hold misses, port skew and slew are revision A's and go with its fixes.
+B's figures are not in the sign-off record. The router's check on the new
+wires' tiles and the sign-off deck both passed, but the deck ran on 63 of
+the die's 315 windows, as it does for the base.
