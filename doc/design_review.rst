@@ -327,3 +327,105 @@ engine's tracks over the decision bank.
        pin groups and the place of every stage register. R5 is superseded
        by this review.
      - this document
+
+Upper row
+---------
+
+Row P3 stayed open, and T44's count at the notch's corner (runs/top_route.rst,
+section The notch's corner) showed that the part of channel B above the
+strip cannot carry its nets: 578 against 576 tracks, 447 after the supply
+straps and the router's reserve. A change was proposed that moves engines 3
+and 5 west by 2.592 um, since the upper row need not line up with the lower
+one. The proposal, the requirements and the specification's floorplan were
+reviewed by working the cuts of both upper channels at every pin group's
+height on T44's tree stage, and by running the flow's scripts on copies of
+T44's databases with the engines moved in memory. Nothing was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - With upper A at 8.64 um, 490 nets cross its foot (y 231.3 um)
+       against 454 tracks after straps and reserve, a ratio of 1.08 (0.86
+       today). The proposal had judged upper A at y 243 um only, with
+       track counts before straps and reserve.
+     - serious
+     - Judge every split at the foot of upper A as well as at the notch's
+       corner.
+     - ``make top-cuts`` with those cuts (U6), then the global route
+   * - U2
+     - The two upper channels share 20.196 um. No split on the 0.432 um
+       grid fits both binding cuts (490 and 583 nets) under the full
+       reserve: the best, a move of 2.160 um, leaves ratios of 1.03 and
+       1.04, and the proposed 2.592 um leaves upper B three spare tracks.
+     - serious
+     - Move by 2.160 um (upper A 9.072 um, upper B 11.124 um) and set a
+       10% M3 reserve over the upper channels, where the cells fill about
+       23% of the rows, which gives 0.96 at both cuts.
+     - global and detailed route of the changed floorplan
+   * - U3
+     - port_registers.tcl derives the channels from the x spans of both
+       rows. With the engines moved it finds neither lower A nor upper B,
+       and 750 port registers (303 of engine 2, 447 of engine 5) get no
+       place.
+     - serious
+     - Derive the channels for each row and pick the row by height.
+     - FLW-0940 in the place log
+   * - U4
+     - check_floorplan.tcl groups engines by x. It fails with columns of
+       {2 1 1 1 1 1 1} and leaves lower A and upper B out of the 12 um
+       rule.
+     - serious
+     - Group by row and column, measure each row's channels, and add a
+       shifted-row case that passes and a wide-channel case that fails.
+     - the floorplan check and its cases
+   * - U5
+     - pins.tcl centres the north chain pins of engines 1 and 3 on the
+       lower row's channel A, so ten of them would stand over engine 3.
+     - serious
+     - Take both north heads from the upper row's engines and the notch.
+     - the floorplan check, pins line
+   * - U6
+     - route_cuts.tcl stops: it expects three channels and one
+       back-to-back boundary and finds three of each.
+     - serious
+     - Find columns and channels for each row and add cuts at each upper
+       channel's foot and above the notch's corner.
+     - ``make top-cuts``
+   * - U7
+     - check_channels.tcl keys channels by x, so parts of lower A, upper B
+       and the row channel would count as other regions.
+     - minor
+     - Build the regions for each row.
+     - ``make top-channels``
+   * - U8
+     - macros.tcl gives both engines of a column one x, and cts.tcl places
+       the trunk's upper taps by hand at x 148.5 and 444 um.
+     - minor
+     - One x for each row, and the upper taps from the upper channels'
+       centres.
+     - the tree stage's engine pin arrivals (FLW-0953)
+   * - U9
+     - The specification gave upper B as 8.986 um. The notch starts at
+       x 449.172 um, so it is 8.964 um. The proposal's 11.578 um and track
+       counts of 555 and 742 were before straps and reserve.
+     - minor
+     - The specification is corrected. The run record gives the reviewed
+       figures.
+     - this document
+   * - U10
+     - Moved, engine 3 is crossed by 12 of the top's M7 supply pairs in
+       place of 13, as engines 0, 1 and 7 already are.
+     - minor
+     - The static drop is run again on the changed floorplan.
+     - the final report's drop analysis
+
+The review did not place, route or time the change, nor run the drop, the
+spare check or the ECO rehearsal on it. The demands are T44's nets and will
+move with a new placement.

@@ -442,7 +442,7 @@ south channel and the row channel make the height, so
 grid that keeps a mirrored engine's pins on tracks. Channel C lies between
 the fourth and fifth columns, and engine 7 is placed R0 facing it. The
 notch's west edge falls inside channel B, so the part of B above the strip
-is 8.986 um wide. The strip is then
+is 8.964 um wide. The strip is then
 ``0.55 (2 h + 21.6) - 10.8 - h``, or 22.14 um once the notch is on the row
 grid.
 

@@ -676,7 +676,7 @@ part carries channel A's beat up to pair 1, pair 0's configuration and
 the 84 chain wires of engines 0 and 2: 507 nets at y 70 um against about
 570 vertical tracks. At channel B's head, engine 5's load bus, its unload
 bus coming down from the north end of its pin edge and the output bus to
-the notch's west edge share the 8.986 um of channel B above the strip:
+the notch's west edge share the 8.964 um of channel B above the strip:
 about 520 nets at the notch's corner against about 455 tracks after the
 router's reserve and about 560 without it. Channel A's head holds pair 1's
 load bus and both pairs' unload buses.
@@ -685,7 +685,7 @@ T44 and T45: the output pins closer, M7 over the engines
 --------------------------------------------------------
 
 At channel B's head the output bus, engine 5's load bus and its unload bus
-share the 8.986 um of channel B above the strip. T44 sets the ``out_``
+share the 8.964 um of channel B above the strip. T44 sets the ``out_``
 pins two M4 tracks apart (0.096 um) in place of four, so that the output
 bus ends 12 um above the notch's corner rather than 25 um. The overflow
 in channel B above the strip fell from 816 to 301, the total to 9,132
@@ -751,18 +751,24 @@ The notch's corner
 
 Every net with a pin in the part of channel B above the strip (engine 5's
 pins or the ``out_`` pins on the notch's west edge) and a pin below it must
-cross y = 243 um between x = 440.2 and 449.2 um, since no horizontal layer
-reaches that part of the channel from anywhere else. On T44's tree stage
-578 nets do so: 405 repeated nets of engine 5's load bus (data,
+cross y = 243 um between x = 440.208 and 449.172 um, since no horizontal
+layer reaches that part of the channel from anywhere else. On T44's tree
+stage 578 nets do so: 405 repeated nets of engine 5's load bus (data,
 configuration and valid) and of its unload bus from the north end of its
-pin edge, the 144 output nets and 29 others. The 8.986 um hold 249 M3, 187
-M5 and 140 M7 tracks, 576 in all before the supply straps and the router's
-reserve take theirs. The cut cannot be routed with the floorplan as it
-stands. The same count across channel A above the row channel gives 441
-nets against 721 tracks in its 11.232 um. Since the upper row need not
-line up with the lower one, engines 3 and 5 can move west by 2.592 um (six
-steps of the 0.432 um grid), which leaves 8.64 um to the upper part of
-channel A (441 nets against about 555 tracks) and 11.578 um to channel B above
-the strip (578 against about 742). Several flow scripts take the channels of the
-two rows to line up, and the change moves engines, so it was not built
-here and goes to an architecture review first.
+pin edge, the 144 output nets and 29 others. The 8.964 um hold 249 M3, 187
+M5 and 140 M7 tracks of the database's grids, 576 in all, and 447 after
+the supply straps and the router's reserve. The cut cannot be routed with
+the floorplan as it stands.
+
+Since the upper row need not line up with the lower one, moving engines 3
+and 5 west widens channel B above the strip at the cost of channel A's
+upper part. The change was reviewed before any build (doc/design_review.rst,
+section Upper row), with the same counts on T44 at every height of both
+upper channels. Moved by 2.592 um, the foot of upper A becomes the binding
+cut (490 nets against 454 tracks after straps and reserve) while upper B
+keeps three spare tracks, and no split of the 20.196 um of the two
+channels fits both cuts under the router's full reserve. The review's best
+case is a move of 2.160 um (upper A 9.072 um, upper B 11.124 um) with a
+10% M3 reserve over the upper channels, which gives ratios of 0.96 in both.
+The review also found four flow scripts and the floorplan check that take
+the rows' channels to line up. None of this was built here.

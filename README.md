@@ -75,7 +75,7 @@ with M8 in the range at no capacity the route after T44's tree leaves 4,455
 tracks over (T45). What is left lies where nets leave the lower part of
 channel A eastward over engine 2, and at the notch's corner. There 578
 nets (engine 5's load and unload buses and the output bus) must cross
-y = 243 um within the 8.986 um of channel B above the strip, which hold 576
+y = 243 um within the 8.964 um of channel B above the strip, which hold 576
 tracks on M3, M5 and M7 before the supply straps take theirs, so the
 floorplan cannot be routed there as it stands. The top's
 detailed route waits for a global route without overflow. The `clk` pin
