@@ -173,16 +173,22 @@ synthesis and to B's RTL, the frozen checks against the base (no cell
 added, removed, resized or moved, 52 nets routed again, M7 to M9 unchanged),
 routing, DRC, LVS, power and IR drop. Slack, clocks and electrical stay open
 on revision A's hold, port skew and slew, which the respin neither causes
-nor mends. The record check has no row of revision B's figures to compare
-with yet, and a pending row says so. The run ends::
+nor mends. The record check had no row of revision B's figures to compare
+with, and a pending row said so. The run ends::
 
     SIGNOFF OPEN pipit_engine_b (not signed off): 26 passed; open: slack, clocks,
     electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+A second whole run with ``--record`` (20 min on four threads) repeated every
+figure and wrote revision B's rows into runs/signoff.csv: hold -7.112 ps,
+setup +37.4 ps, power 101.6 mW, 36,228 synthesized cells. Its own record
+check fails, since it had nothing to compare with, and the pending row was
+removed with the rows, so the next run judges them.
 
 What is left
 ------------
 
 The hold misses, port skew and slew are revision A's and go with its fixes.
-B's figures are not in the sign-off record. The router's check on the new
+The router's check on the new
 wires' tiles and the sign-off deck both passed, but the deck ran on 63 of
 the die's 315 windows, as it does for the base.
