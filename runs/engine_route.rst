@@ -655,3 +655,95 @@ Each round leaves slew misses of its own, since its buffers were sized for
 nets without wire. Sign-off's extraction of the final database reads setup
 at +40.4 ps where the flow's reads -12.5 ps, so the rounds chased misses
 that sign-off does not see; its figures are in runs/signoff.rst.
+
+E23: clock balance in the closing ECO
+-------------------------------------
+
+E22 ended open on hold at FF on scan enable pins, on registers clocked up
+to 97.7 ps after the mean at SS against the 62.5 ps window, and on nine
+pins over the slew limit. E23 tried a balance of the routed tree in the
+closing ECO, in a clock script of its own. A subtree whose
+registers stand more than 45 ps from the mean moves towards 35 ps, a late
+one behind a buffer of its own on a net higher up and an early one behind
+a delay cell. Each round also reads the parasitics before the
+constraints, so that the port budgets count from the routed tree's mean,
+swaps repair buffers that drive slow nets for stronger ones, and routes
+the whole block again. A route of the changed nets alone with every other
+wire held was tried first on a copy of E22's final database. It routed 287
+and 100 nets clean, but 1,510 nets still had 2,486 violations 40% into the
+first pass, so E23's rounds route the whole block again.
+
+Rebuilt from E22's 5_route with that recipe, the late registers lie
+behind the stage2 branch that runs round a syndrome memory. Its wire from
+``clkbuf_0_u_pipeline.stage2_clk`` to ``clkbuf_1_0_0`` takes 47 ps over
+some 35 um, and the branch's 658 registers stood from +48.8 to +96.2 ps
+(``e23_probe_route5.log``). Taps across that memory do not follow the wire
+model. In a first attempt two taps from ``clknet_0_u_pipeline.stage2_clk``
+had 37 and 73 ps of wire where the model gave 16, and one branch of 316
+registers ended at +127.4 ps (``e23_probe_round1.log``,
+``e23_attempt1_6_eco_2.log``). A tap that crosses a memory is now costed
+at no less than the wires it replaces. The second round then moved the
+whole stage2 gate with its 1,226 registers, and its extraction reads
+
+.. code-block:: text
+
+   [INFO FLW-0981] ECO: extracted setup -103.1 ps, hold -48.6 ps.
+   [INFO FLW-0992] ECO: registers clocked from -99.5 to 77.3 ps around their mean of 514.4 ps at slow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 26 14 32
+
+   * - extraction
+     - setup / hold
+     - registers around the mean at SS
+     - slew pins
+     - the round's changes
+   * - 5_route
+     - -5.4 / -6.2 ps
+     - -58.5 to +97.2 ps (500.6)
+     - 10
+     - 16 taps, 1 delay cell, 14 buffers swapped, 843 hold buffers
+   * - round 1
+     - +2.3 / -34.1 ps
+     - -60.0 to +76.7 ps (489.5)
+     - 6
+     - 2 taps, 2 delay cells, 18 buffers swapped, 2,354 hold buffers
+   * - round 2
+     - -103.1 / -48.6 ps
+     - -99.5 to +77.3 ps (514.4)
+     - 29
+     - stopped in placement
+
+Both routes ended clean in 32 and 31 minutes on six threads, at 18.3 and
+18.7 GB (``6_eco_1.log``, ``6_eco_2.log``). The third round stopped with
+``DPL-0036``, since 16 of its 2,445 hold buffers found no place among the
+locked cells, so the recipe fails there and writes no
+``6_eco.done``. The hold buffers follow the clock moves. Each round times
+the moved branches without the wire of their new nets and repairs hold
+against a tree that the extraction then does not show.
+
+Sign-off on the database after the second round
+(build/signoff/pipit_engine_e23), whose GDS was written by the flow's
+``do-gds`` by hand since the make had stopped, fails. Setup misses by 104.3 ps at SS
+from ``rst_n`` into the enable of the stage2 gate, which the second round
+had moved onto the root net. Hold misses by 48.6 ps at FF on 1,202
+endpoints. Port skew is 99.5 ps at SS, with
+``u_pipeline.rotated_low2[444]`` the earliest and 1,329 of 6,009 registers
+over, and 91.3 and 86.2 ps at TT and FF. Slew is over 0.32 ns on 29 pins
+at SS (0.391 ns at ``_37201_/B``) and on 7 and 8 pins at TT and FF, where
+the memories' clock buffers see 0.385 ns. The record check fails on setup,
+hold, cell area and wire length. Clock pin slew at TT passes at 33.0 ps.
+
+.. code-block:: text
+
+   FAIL  record       12 of 16 items passed, 0 s
+   SIGNOFF FAIL pipit_engine (not signed off): 25 passed; failed: record; open: slack, clocks, electrical
+
+E23 is worse than E22 on setup, hold and port skew and has more pins over
+the slew limit, so it is not for the top, and its scripts were taken out:
+``make engine-eco`` keeps E22's recipe and E22 stays the engine. The
+balance needs a reliable delay for a tap across the memories, or the
+stage2 branch a way over them when the tree is built, and moves of a whole
+gate's tree should wait for that. The flow read the window at SS only, and
+the engine's views were not written.

@@ -46,6 +46,9 @@ E21   engine routed       -76.6   -3,682  -7.9    0         0      45,412   6,65
 E22   engine placed       +84.6   0       -4.3    --        --     38,273   5,883    engine_route.rst
 E22   engine clock tree   +1.5    0       +9.2    --        --     --       --       engine_route.rst
 E22   engine global route -0.2    --      --      0         --     --       --       engine_route.rst
+E23   engine ECO round 1  +2.3    --      -34.1   0         0      --       --       engine_route.rst
+E23   engine ECO round 2  -104.3  --      -48.6   0         0      --       7,104    engine_route.rst
+B1    engine respin       +37.4   --      -7.1    0         0      --       6,937    engine_respin.rst
 C1    engine placed       +115.6  0       -16.5   --        --     37,439   5,788    make ci at 9d64b14
 C2    engine placed       -9.8    -41     -4.1    --        --     36,945   5,693    make ci at e500821
 T1    top    global place --      --      --      --        --     --       --       not written yet
@@ -151,3 +154,8 @@ T29b to T29g are on views from E22's placement, T30 and T31 on views from
 E22's route before its ECO and T32 to T45 on E22's final views (T34 on T33's placement, T45 on T44's tree with M7 over the engines, T41 T38's tree with a 15% reserve on M2 and M3, a probe); T28's placed overflow is the same measure
 on E21's tree-stage views. The E22 rows after the tree and the global route
 are the flow's (placement and global-route parasitics).
+
+E23's rows are the flow's extraction after each round of a closing ECO
+with a clock balance that was taken out; its round 2 row is sign-off's
+reading (setup at SS, hold at FF). B1 is revision B of the engine, the
+metal-only respin of E22, as sign-off reads it.
