@@ -55,7 +55,21 @@ gate-level runs among them. It is open on hold (-7.1 ps at FF on 13
 endpoints), clock port skew (97.7 ps at SS against 62.5) and slew (9 signal
 pins at SS and one clock buffer input). The ECO still times the nets it
 adds without wire, which is why each round leaves slew misses of its own
-(runs/engine_route.rst).
+(runs/engine_route.rst). A closing ECO that also balanced the routed clock
+tree (E23, rebuilt from E22's route) moved the late stage2 branch, whose
+wire runs round a syndrome memory, and ended worse on every count (setup
+-104.3 ps, hold -48.6 ps, port skew 99.5 ps at sign-off), so it was taken
+out. Port skew has now missed its limit in E20, E21, E22 and E23, each with
+a different tree or balance; the late branch round the memory limits it.
+
+Revision B of the engine, the metal-only respin of E22, is built by
+`make respin-engine` (runs/engine_respin.rst). It connects 29 spare gates
+and two spare flops and routes the 52 nets it touches again. The project's
+metal-only check finds no cell added, removed, resized or moved and nothing
+changed below M1, and its own sign-off run passes equivalence to B's RTL,
+B's bench and gate-level runs, routing, DRC, LVS, power and drop. It is
+open on revision A's hold, port skew and slew only, at A's figures. The
+top's respin has not been built.
 
 The top's routing was traced to its cause with a count of demand against
 supply at every cut (`make top-cuts`, runs/top_route.rst): stage registers
@@ -125,6 +139,8 @@ Figures come from main at the commits of the runs named; the run records in
 | top spares | 3% of cell area, every cell within 20 um | at T44's tree stage 4.66% of the cell area, every cell within 17.97 um, all 188 spare flops stitched through the scan enable tree, twelve INVx2 at the collector site against eight needed; the routed T28 fails (92-deep enable chain, six INVx2) | T44 and T28, `make check-spares`, `make eco-rehearsal` |
 | flat timing, top with its engines | met, every corner | setup -453.8 ps at the slow corner, hold -174.1 ps at the fast one, and down to -178.0 ps inside engines 5 and 7 | T28, `make flat-timing`, runs/own_checks.rst |
 | engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, open on hold (-7.1 ps), clock port skew (97.7 ps) and slew (9 signal pins, one clock buffer input); 25 checks pass, setup, static drop (0.819%/0.872%), DRC, LVS, equivalence and gate runs among them | E22, runs/signoff.rst |
+| engine revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN on revision A's hold (-7.1 ps at FF), port skew (97.6 ps) and slew (the same 9 pins); 26 checks pass, equivalence to B's RTL, frozen base, routing, DRC, LVS, power 101.6 mW and drop among them | B1, runs/engine_respin.rst |
+| metal-only change, engine revision B | no cell added, removed, resized or moved, nothing below M1 | passes: 97,200 instances on each side unchanged, front-end layers unchanged, M1 to M6 and V1 to V5 changed | B1, `make respin-engine-metal-only` |
 | top routing, IR drop, DRC, LVS | as locked | 27,743 router violations after six rounds, 209 LVS shorts (VDD to VSS among them), drop 175.9% on VDD, 3,424 deck markers; gate runs, equivalence, RTL comparison, crossings and power pass | T28, runs/signoff.rst |
 
 ## Layout of the repository
