@@ -110,6 +110,12 @@ T43   top    global route -118.4  -1,327  -148.1  9,472     --     --       --  
 T44   top    placed       +11.1   0       -2.2    --        --     24,276   4,758    top_route.rst
 T44   top    global route -137.7  -2,067  --      9,132     --     --       --       top_route.rst
 T45   top    global route -251.3  -3,031  --      4,455     --     --       --       top_route.rst
+T46   top    placed       +10.0   0       -2.3    --        --     24,267   4,756    top_route.rst
+T46   top    global route -97.9   -700    --      4,309     --     --       --       top_route.rst
+T47   top    placed       +9.1    0       -2.2    --        --     24,241   4,749    top_route.rst
+T47   top    global route -108.6  -1,834  --      5,406     --     --       --       top_route.rst
+T48   top    placed       +20.9   0       -2.3    --        --     24,271   4,760    top_route.rst
+T48   top    global route -51.3   -478    -128.9  3,675     --     --       --       top_route.rst
 U1    top    placed       +5.9    0       -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0       -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ======= ======= ========= ====== ======== ======== ====================
@@ -151,7 +157,7 @@ route that stopped with 27,743 violations; its overflow is the global
 route's, and its DRC count is the deck's markers.
 
 T29b to T29g are on views from E22's placement, T30 and T31 on views from
-E22's route before its ECO and T32 to T45 on E22's final views (T34 on T33's placement, T45 on T44's tree with M7 over the engines, T41 T38's tree with a 15% reserve on M2 and M3, a probe); T28's placed overflow is the same measure
+E22's route before its ECO and T32 to T48 on E22's final views (T34 on T33's placement, T45 on T44's tree with M7 over the engines, T46 to T48 on T44's floorplan, T41 T38's tree with a 15% reserve on M2 and M3, a probe); T28's placed overflow is the same measure
 on E21's tree-stage views. The E22 rows after the tree and the global route
 are the flow's (placement and global-route parasitics).
 

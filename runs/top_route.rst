@@ -772,3 +772,57 @@ case is a move of 2.160 um (upper A 9.072 um, upper B 11.124 um) with a
 10% M3 reserve over the upper channels, which gives ratios of 0.96 in both.
 The review also found four flow scripts and the floorplan check that take
 the rows' channels to line up. None of this was built here.
+
+T46 to T48: cells between two channels, the engines' reset tree
+---------------------------------------------------------------
+
+Of what T45 left inside the engine outlines, 494 came from two nets that
+crossed engine 6 from west to east at the height of the engines' control
+pins, between repeaters that stood in channels B and C. T46 moves a cell
+over an engine straight up or down also when its other pins lie in the
+channels on both sides of that engine (flow/pipit_top/onto_rows.tcl). The
+global route after the tree left 4,309 tracks over and its worst setup path
+rose to -97.9 ps (T45 -251.3 ps), but the two nets stayed: their repeaters
+are put in by the repair at the ends of the long wire, in the channels
+themselves. T47 followed each such cell's wires through the other cells over
+the same engine and decided every move before making any. Deciding first
+lost the moves that T46 makes in turn, as each moved cell makes a neighbour
+look like a passage cell, so only 705 cells went straight up or down in
+place of 1,346, and the route left 5,406 tracks over. T47's change was
+taken out.
+
+The two nets were traced to the engines' reset tree: the flop of pair 4 in
+``u_resets.engine_tree_pair``, free in the placement, stood in channel B
+beside pair 2's, while the engine reset flop it drives stands at engine 7's
+pins in channel C, and a scan wire between spare flops took the same way.
+T48 holds each pair's reset tree flop among the engine reset flops that it
+drives (flow/pipit_top/port_registers.tcl), on T46's rule:
+
+.. code-block:: text
+
+   Total          7676809       1404060           18.29%            12 / 18 / 3675
+
+=============================== ========= ========= ========= =========
+region (overflow)               T45       T46       T47       T48
+=============================== ========= ========= ========= =========
+south channel                   367       417       354       327
+inside engine outlines          2,162     2,052     2,905     1,747
+channel A                       256       223       282       90
+channel B and the strip         1,381     1,306     1,241     1,187
+row channel                     27        28        41        0
+cells in the report             4,193     4,026     4,823     3,351
+the route's total               4,455     4,309     5,406     3,675
+worst setup, ps                 -251.3    -97.9     -108.6    -51.3
+=============================== ========= ========= ========= =========
+
+T48's placement has +20.9 ps of setup slack with ideal clocks, its tree puts
+the engine pins at 384.5 to 403.5 ps against a target of 393.7 ps (register
+median 907.4 ps), and hold repair left 3,079 buffers. On its tree stage the
+floorplan check, the spare check (184 ``clk`` and 4 ``pclk`` spare flops
+stitched, every cell within 18.15 um) and the ECO rehearsal pass. The worst
+setup path after the route is now the ``rd_valid`` input into the read
+port's tag register (-51.3 ps, TNS -478 ps), and the worst hold path a
+scan wire from a spare flop into the ``presetn`` synchronizer (-128.9 ps),
+which the repair after the detailed route has yet to see. Engine 6 keeps
+255 of overflow, channel A's spill over engine 2 1,049, and channel B's
+head, whose cut at the notch's corner cannot be routed, 1,187.

@@ -80,6 +80,49 @@ proc passage_only {inst blocked} {
   return $found
 }
 
+# A cell over an engine whose other pins lie in the channels on both sides
+# of it goes straight up or down as well. Carried sideways into one of the
+# channels, it leaves a wire across the engine on the layers that the engine
+# blocks.
+proc both_sides {inst blocked} {
+  lassign [$inst getLocation] x y
+  set engine ""
+  foreach area $blocked {
+    lassign $area x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set engine $area
+      break
+    }
+  }
+  if {$engine eq ""} {
+    return 0
+  }
+  lassign $engine x0 y0 x1 y1
+  set west 0
+  set east 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      lassign [$other getAvgXY] located px py
+      if {$py < $y0 || $py > $y1 || ![in_channel $px $py $blocked]} {
+        continue
+      }
+      if {$px <= $x0} {
+        set west 1
+      } elseif {$px >= $x1} {
+        set east 1
+      }
+    }
+  }
+  return [expr {$west && $east}]
+}
+
 set moved 0
 set straight 0
 foreach inst [$block getInsts] {
@@ -102,7 +145,7 @@ foreach inst [$block getInsts] {
   if {!$inside} {
     continue
   }
-  set vertical [passage_only $inst $blocked]
+  set vertical [expr {[passage_only $inst $blocked] || [both_sides $inst $blocked]}]
   set best ""
   set best_distance 1e18
   foreach row $rows {

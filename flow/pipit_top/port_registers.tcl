@@ -288,6 +288,46 @@ proc flops_matching {pattern} {
   return [lmap pair [lsort -dictionary -index 0 [lmap inst $found {list [$inst getName] $inst}]] {lindex $pair 1}]
 }
 
+# Each pair's flop of the engines' reset tree stands among the engine reset
+# flops that it drives. Left free, pair 4's stood in channel B and its wire
+# to engine 7's reset flop in channel C crossed engine 6 (T45 to T47).
+foreach inst [flops_matching {^u_resets\.engine_tree_pair}] {
+  set xs {}
+  set ys {}
+  foreach net [list [[$inst findITerm QN] getNet]] {
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set targets [list $load]
+      if {[string match INV* [[$load getMaster] getName]]} {
+        set targets [lmap next [[[$load findITerm Y] getNet] getITerms] {$next getInst}]
+      }
+      foreach target $targets {
+        if {[string match {u_resets.engine_rst_n*} [$target getName]] && [$target getPlacementStatus] eq "FIRM"} {
+          lassign [$target getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set channel [channel_at $x $y]
+  set location [expr {$channel eq "" ? "" : [take_slot {*}$channel $y]}]
+  if {$location ne ""} {
+    hold $inst $location
+    hold_inverters $inst
+  }
+}
 
 set config_bits 35
 set engine_count 0
