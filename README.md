@@ -26,11 +26,11 @@ south and the unload group at the north end.
 
 ![top after its global route](doc/images/pipit_top_global_route.png)
 
-The top of run T45 after its global route on E22's final views
+The top of run T48 after its global route on E22's final views
 (`make top-grt top-grt-image`): the power straps over the eight engines,
 the notch at the north-east, and the route's overflow in magenta, now
 where nets leave the lower part of channel A eastward over engine 2, at the
-notch's corner in channel B, and on two repeater nets across engine 6.
+notch's corner in channel B, and on one scan wire across engine 6.
 
 ![routed top](doc/images/pipit_top_route.png)
 
@@ -43,7 +43,7 @@ routed top.
 
 Neither level is signed off. Both are built at full size from RTL by
 `make`. The engine E22 is routed clean and had a whole `signoff run`; the
-top has been placed and routed globally on E22's views (T30 to T45) but not
+top has been placed and routed globally on E22's views (T30 to T48) but not
 routed in detail since T28 (runs/signoff.rst, runs/top_route.rst).
 
 The engine E22 moves its `ul_` pins to the north end of the pin edge, as
@@ -86,8 +86,11 @@ now stand over the `rd_` pins bit by bit, so that only channel B's copy of
 the beat runs along the south channel (T43, 9,472). The global router had
 given M7 over the engines no capacity, because M8 lay outside its range;
 with M8 in the range at no capacity the route after T44's tree leaves 4,455
-tracks over (T45). What is left lies where nets leave the lower part of
-channel A eastward over engine 2, and at the notch's corner. There 578
+tracks over (T45). Cells between two channels now move off the engines
+straight up or down, and each pair's flop of the engines' reset tree
+stands among the engine reset flops it drives, which leaves 3,675 (T48).
+What is left lies where nets leave the lower part of channel A eastward
+over engine 2, and at the notch's corner. There 578
 nets (engine 5's load and unload buses and the output bus) must cross
 y = 243 um within the 8.964 um of channel B above the strip, which hold 576
 tracks on M3, M5 and M7 before the supply straps take theirs, so the
@@ -95,10 +98,10 @@ floorplan cannot be routed there as it stands. The top's
 detailed route waits for a global route without overflow. The `clk` pin
 stands in the middle of the south edge, the register tree is balanced group
 by group and delayed at its root, and all eight engine pins come within
-8 ps of their target (T44). The worst setup path after the global route
-runs from the core reset's synchronizer through a repeater net that the
-route takes round engine 6 (-251.3 ps in T45). On T44's tree stage the
-spare check and the ECO rehearsal pass. The scan enable has a tree of its
+10 ps of their target (T48). The worst setup path after the global route
+is the `rd_valid` input into the read port's tag register (-51.3 ps in
+T48; the core reset's synchronizer gave -251.3 ps in T45). On T48's tree
+stage the floorplan check, the spare check and the ECO rehearsal pass. The scan enable has a tree of its
 own, through which the spare check stitches every spare flop.
 
 `make signoff`, which rebuilds both levels to GDS and runs the command and
@@ -120,8 +123,8 @@ Figures come from main at the commits of the runs named; the run records in
 | engine placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +84.6 ps, TNS 0 | E22, runs/engine_route.rst |
 | engine slack, routed and extracted | 0 at sign-off | setup +40.4 ps at SS, met at every corner; hold -7.1 ps at FF on 13 endpoints, after three rounds of the closing ECO | E22, runs/signoff.rst |
 | engine routing | no overflow, clean detailed route | 0 tracks over, 0 router and deck violations, GDS built | E22, runs/engine_route.rst |
-| top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +11.1 ps, TNS 0 | T44, runs/top_route.rst |
-| top global route overflow | none | 4,455 in the flow's ten-round route after the tree on E22's final views (T45, the flow as it stands, on T44's tree; T43 9,472, T42 12,137, T32 37,591, T28 69,773); 54,151 on the placed database (T31; T28 94,563) | runs/top_route.rst |
+| top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +20.9 ps, TNS 0 | T48, runs/top_route.rst |
+| top global route overflow | none | 3,675 in the flow's ten-round route after the tree on E22's final views (T48, the flow as it stands; T45 4,455, T43 9,472, T42 12,137, T32 37,591, T28 69,773), worst setup -51.3 ps; 54,151 on the placed database (T31; T28 94,563) | runs/top_route.rst |
 | top channels | at most 12 um | 11.232 um vertical, 10.8 um row and south; the 22.14 um strip passes as the collector's placement region at 18.4% cell density (at least 10%) | T28, floorplan check |
 | engine scan chains | <= 300 flops | 20 of 287 and one of 269, all 6,009 scan flops (160 spares among them) shifted in simulation | E22 placement in CI, `make scan-sim-engine` |
 | top scan chains | <= 300 flops | 23 chains hold all 6,046 scan flops; all 191 chains of the top with its engines shifted in simulation | T28, `make scan-sim-top` |
@@ -134,9 +137,9 @@ Figures come from main at the commits of the runs named; the run records in
 | top SLVT share | <= 32% | 4.3% of cells, floorplan check | T28 |
 | cells, engine (synthesis) | 56,000 planned, 84,000 allowed | 36,044 (sign-off's count) | E22, runs/signoff.rst |
 | cells, top (synthesis) | 20,000 planned, 30,000 allowed | 15,807 | T28, runs/signoff.rst |
-| top clock tree | balanced against the engines' insertion | all eight engine pins at 402.6 to 409.4 ps against the 402.2 ps target, register median 915.9 ps after the tree stage; hold buffers 3,470 (T32 6,893); port skew 251.7 ps at T28's sign-off | T44, runs/top_route.rst, runs/top_clock.rst |
+| top clock tree | balanced against the engines' insertion | all eight engine pins at 384.5 to 403.5 ps against the 393.7 ps target, register median 907.4 ps after the tree stage; hold buffers 3,079 (T32 6,893); port skew 251.7 ps at T28's sign-off | T48, runs/top_route.rst, runs/top_clock.rst |
 | engine spares | 3% of cell area, every cell within 20 um | 3.18% of the routed cell area, every cell within 17.41 um, 160 spare flops clocked and stitched; ECO rehearsal passes | E22, `make check-spares SPARES_STAGE=6_final`, `make eco-rehearsal-engine` |
-| top spares | 3% of cell area, every cell within 20 um | at T44's tree stage 4.66% of the cell area, every cell within 17.97 um, all 188 spare flops stitched through the scan enable tree, twelve INVx2 at the collector site against eight needed; the routed T28 fails (92-deep enable chain, six INVx2) | T44 and T28, `make check-spares`, `make eco-rehearsal` |
+| top spares | 3% of cell area, every cell within 20 um | at T48's tree stage 4.69% of the cell area, every cell within 18.15 um, all 188 spare flops stitched through the scan enable tree, the ECO rehearsal passes at the collector site; the routed T28 fails (92-deep enable chain, six INVx2) | T48 and T28, `make check-spares`, `make eco-rehearsal` |
 | flat timing, top with its engines | met, every corner | setup -453.8 ps at the slow corner, hold -174.1 ps at the fast one, and down to -178.0 ps inside engines 5 and 7 | T28, `make flat-timing`, runs/own_checks.rst |
 | engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, open on hold (-7.1 ps), clock port skew (97.7 ps) and slew (9 signal pins, one clock buffer input); 25 checks pass, setup, static drop (0.819%/0.872%), DRC, LVS, equivalence and gate runs among them | E22, runs/signoff.rst |
 | engine revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN on revision A's hold (-7.1 ps at FF), port skew (97.6 ps) and slew (the same 9 pins); 26 checks pass, equivalence to B's RTL, frozen base, routing, DRC, LVS, power 101.6 mW and drop among them | B1, runs/engine_respin.rst |
