@@ -497,6 +497,8 @@ APB and configuration       south channel under engine 0, beside their pins,
 core events and counters    row channel, beside the collector's outcome, with
                             the core reset's synchronizer and the root of the
                             engines' reset tree
+engines' reset tree, pairs  each pair's flop among the engine reset flops that
+                            it drives
 =========================== ==================================================
 
 A top wire can cross an engine only from north to south on M7, so every
