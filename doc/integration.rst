@@ -7,7 +7,9 @@ Liberty for each corner, the netlist, SPEF and SDC for each mode. Two copies
 are placed in the SSD controller, one for each group of eight flash channels.
 
 ``make handoff`` collects the views of each level into
-``build/handoff/<level>`` with a manifest of checksums:
+``build/handoff/<level>`` with a manifest of checksums, and
+``make handoff-engine-b`` those of the engine's revision B into
+``build/handoff/pipit_engine_b``:
 
 =============================== ==============================================
 file                            contents

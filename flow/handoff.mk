@@ -24,10 +24,11 @@ handoff_views = \
 	constraints/$(2).shift.sdc:$(2).shift.sdc
 
 # every view must exist; a missing one stops the target
+# arguments: folder, results, and the design when it differs from the folder
 define handoff_copy
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
-	for pair in $(call handoff_views,$(2),$(1)); do \
+	for pair in $(call handoff_views,$(2),$(or $(3),$(1))); do \
 		source=$${pair%%:*}; target=$${pair##*:}; \
 		if [ ! -s $$source ]; then echo "handoff $(1): $$source is missing"; exit 1; fi; \
 		cp $$source $(HANDOFF)/$(1)/$$target; \

@@ -11,7 +11,7 @@ RESPIN_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' rtl/engine/files.f)
 RESPIN_KEEP = u_sequencer.stalled u_sequencer.pass_end u_sequencer.begin_decode u_sequencer.kill \
 	u_pipeline.u_histogram.next_threshold u_pipeline.u_histogram.threshold u_pipeline.u_histogram.pick
 
-.PHONY: respin-engine respin-engine-proof respin-engine-signoff respin-engine-metal-only respin-engine-clean
+.PHONY: respin-engine respin-engine-proof respin-engine-signoff respin-engine-metal-only respin-engine-clean respin-engine-views handoff-engine-b
 
 respin-engine: $(RESPIN_B)/6_final.gds $(RESPIN)/timing.txt $(RESPIN)/tree/b/vectors.log
 
@@ -145,3 +145,15 @@ respin-engine-metal-only: $(RESPIN_B)/6_final.gds
 
 respin-engine-clean:
 	rm -rf $(RESPIN)
+
+# revision B's abstract and timing views, one corner a session, and its hand-off
+respin-engine-views: $(RESPIN_B)/pipit_engine_fast.lib
+
+$(RESPIN_B)/pipit_engine_fast.lib: $(RESPIN_B)/6_final.gds
+	$(RESPIN_STEP) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow
+	$(RESPIN_STEP) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=typical
+	$(RESPIN_STEP) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=fast
+
+handoff-engine-b: respin-engine-views
+	$(call handoff_copy,pipit_engine_b,$(RESPIN_B),pipit_engine)
+

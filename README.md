@@ -173,7 +173,7 @@ installed `signoff` command. Only its SIGNOFF PASS counts as signed off.
 corners, routed netlist, SPEF for each corner and SDC for each mode of both
 levels into `build/handoff/`, with a checksum manifest (doc/integration
 notes). The top's views come from its last routed database, which is still
-T28 and is not signed off; the respins' views are not collected yet.
+T28 and is not signed off. `make handoff-engine-b` collects engine revision B's eleven views into `build/handoff/pipit_engine_b` (tried on B1: its abstract equals A's, its Liberty differs in arc values and in 13 pin capacitances by up to 0.13 fF); the top's respin has no views yet.
 
 ## Test command
 
