@@ -72,7 +72,7 @@ read_db $database
 set block [ord::get_db_block]
 lassign [bounds [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 
-# engines and columns
+# engines and rows
 set engines {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "pipit_engine"} {
@@ -84,12 +84,21 @@ if {[llength $engines] != 8} {
   fail "engines: [llength $engines] in $database, expected 8"
   finish
 }
-set columns {}
-foreach engine $engines {
-  dict lappend columns [format %.3f [lindex $engine 1]] $engine
-}
-set starts [lsort -real [dict keys $columns]]
 set engine_bottom [tcl::mathfunc::min {*}[lmap engine $engines {lindex $engine 2}]]
+set lower {}
+set upper {}
+foreach engine [lsort -real -index 1 $engines] {
+  if {[lindex $engine 2] <= $engine_bottom + 1e-3} {
+    lappend lower $engine
+  } else {
+    lappend upper $engine
+  }
+}
+set lower_top [tcl::mathfunc::max {*}[lmap engine $lower {lindex $engine 4}]]
+set upper_bottom $die_y1
+foreach engine $upper {
+  set upper_bottom [expr {min($upper_bottom, [lindex $engine 2])}]
+}
 
 # notch
 set notch {}
@@ -115,54 +124,51 @@ lappend regions "notch" $notch
 lappend regions "south channel" [list $die_x0 $die_y0 $die_x1 $engine_bottom]
 
 set east_top $die_y1
-foreach x $starts {
-  set stack [dict get $columns $x]
-  if {[llength $stack] == 1} {
-    set east_top [expr {min($east_top, [lindex $stack 0 4])}]
+foreach engine $lower {
+  if {[lindex $engine 1] >= $notch_x0} {
+    set east_top [expr {min($east_top, [lindex $engine 4])}]
   }
 }
 lappend regions "collector strip" [list $notch_x0 $east_top $die_x1 $notch_y0]
 
+# The channels are taken for each row, since the upper row may stand west of
+# the lower one. The lower row's run up to the upper row's foot, and the
+# upper row's channel B ends at the notch's west edge.
 set letters {A B C D E F G}
-set channels 0
-set previous_right $die_x0
-set previous_names ""
-for {set index 0} {$index <= [llength $starts]} {incr index} {
-  if {$index < [llength $starts]} {
-    set stack [lsort -real -index 2 [dict get $columns [lindex $starts $index]]]
-    set left [lindex $stack 0 1]
-    set right [lindex $stack 0 3]
-    set names [join [lmap engine $stack {lindex $engine 0}] { }]
-  } else {
-    set left $die_x1
-    set right $die_x1
-    set names ""
-  }
-  if {$left - $previous_right > 0.5} {
-    if {$index == 0} {
-      set name "west edge channel"
-    } elseif {$index == [llength $starts]} {
-      set name "east edge channel"
+foreach row {lower upper} stack [list $lower $upper] bottom [list $engine_bottom $upper_bottom] \
+    top [list $upper_bottom $die_y1] east [list $die_x1 $notch_x0] {
+  set channels 0
+  set previous_right $die_x0
+  set previous_names ""
+  for {set index 0} {$index <= [llength $stack]} {incr index} {
+    if {$index < [llength $stack]} {
+      set left [lindex $stack $index 1]
+      set right [lindex $stack $index 3]
+      set names [lindex $stack $index 0]
     } else {
-      set name "channel [lindex $letters $channels] (engines $previous_names | $names)"
-      incr channels
+      set left $east
+      set right $east
+      set names [expr {$row eq "upper" ? "notch" : ""}]
     }
-    lappend regions $name [list $previous_right $engine_bottom $left $die_y1]
+    if {$left - $previous_right > 0.5} {
+      if {$index == 0} {
+        set name "west edge channel"
+      } elseif {$index == [llength $stack] && $row eq "lower"} {
+        set name "east edge channel"
+      } else {
+        set name "channel [lindex $letters $channels] $row (engines $previous_names | $names)"
+        incr channels
+      }
+      lappend regions $name [list $previous_right $bottom $left $top]
+    }
+    set previous_right $right
+    set previous_names $names
   }
-  set previous_right $right
-  set previous_names $names
 }
 
-# row channel, where the engines of a column do not abut
-foreach x $starts {
-  set stack [lsort -real -index 2 [dict get $columns $x]]
-  for {set index 1} {$index < [llength $stack]} {incr index} {
-    set below [lindex $stack [expr {$index - 1}] 4]
-    set above [lindex $stack $index 2]
-    if {$above - $below > 0.5} {
-      lappend regions "row channel" [list [lindex $stack $index 1] $below [lindex $stack $index 3] $above]
-    }
-  }
+# row channel
+if {$upper_bottom - $lower_top > 0.5} {
+  lappend regions "row channel" [list $die_x0 $lower_top $notch_x0 $upper_bottom]
 }
 
 set names {}
@@ -172,8 +178,9 @@ foreach {name box} $regions {
   }
 }
 lappend names other
-note [format "die %.2f by %.2f um, %d engines in %d columns, regions: %s" \
-  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [llength $engines] [llength $starts] [join [lrange $names 0 end-1] ", "]]
+note [format "die %.2f by %.2f um, %d engines in a lower row of %d and an upper row of %d, regions: %s" \
+  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [llength $engines] [llength $lower] [llength $upper] \
+  [join [lrange $names 0 end-1] ", "]]
 
 proc region {x y} {
   global regions

@@ -580,10 +580,39 @@ if {$level eq "pipit_engine"} {
   if {[llength $engines] != 8} {
     fail "engines: [llength $engines] placed, expected 8"
   }
-  set columns {}
+
+  # Each upper engine belongs to the column of the lower engine whose x span
+  # it overlaps most, since the upper row may stand shifted.
+  set engine_bottom 1e9
   foreach inst $engines {
-    set x [format %.3f [lindex [bounds $inst] 0]]
-    dict lappend columns $x $inst
+    set engine_bottom [expr {min($engine_bottom, [lindex [bounds $inst] 1])}]
+  }
+  set lower {}
+  set upper {}
+  foreach inst $engines {
+    if {[lindex [bounds $inst] 1] <= $engine_bottom + 1e-3} {
+      lappend lower $inst
+    } else {
+      lappend upper $inst
+    }
+  }
+  set columns {}
+  foreach inst $lower {
+    dict lappend columns [format %.3f [lindex [bounds $inst] 0]] $inst
+  }
+  foreach inst $upper {
+    lassign [bounds $inst] x0 y0 x1 y1
+    set column [format %.3f $x0]
+    set best 0.0
+    foreach below $lower {
+      lassign [bounds $below] bx0 by0 bx1 by1
+      set overlap [expr {min($x1, $bx1) - max($x0, $bx0)}]
+      if {$overlap > $best} {
+        set best $overlap
+        set column [format %.3f $bx0]
+      }
+    }
+    dict lappend columns $column $inst
   }
   set starts [lsort -real [dict keys $columns]]
   set counts {}
@@ -597,17 +626,25 @@ if {$level eq "pipit_engine"} {
   }
 
   # channels
-  set engine_bottom 1e9
-  set previous_right $die_x0
+  #
+  # Each row is measured from the west edge, the upper row up to the
+  # notch's west edge.
   set widths {}
+  foreach row [list $lower $upper] east [list $die_x1 $nx0] {
+    set previous_right $die_x0
+    set row_widths {}
+    foreach entry [lsort -real -index 1 [lmap inst $row {list $inst [lindex [bounds $inst] 0]}]] {
+      lassign [bounds [lindex $entry 0]] x0 y0 x1 y1
+      lappend row_widths [format %.2f [expr {$x0 - $previous_right}]]
+      set previous_right $x1
+    }
+    lappend row_widths [format %.2f [expr {$east - $previous_right}]]
+    lappend widths $row_widths
+  }
   set rows {}
   foreach x $starts {
     set stack [lsort -real -index 1 [lmap inst [dict get $columns $x] {list $inst [lindex [bounds $inst] 1]}]]
     lassign [bounds [lindex $stack 0 0]] x0 y0 x1 y1
-    set gap [expr {$x0 - $previous_right}]
-    lappend widths [format %.2f $gap]
-    set previous_right $x1
-    set engine_bottom [expr {min($engine_bottom, $y0)}]
     for {set i 1} {$i < [llength $stack]} {incr i} {
       set below [lindex [bounds [lindex $stack [expr {$i - 1}] 0]] 3]
       set above [lindex [bounds [lindex $stack $i 0]] 1]
@@ -630,10 +667,9 @@ if {$level eq "pipit_engine"} {
       set strip_box [list $nx0 $top $nx1 $ny0]
     }
   }
-  lappend widths [format %.2f [expr {$die_x1 - $previous_right}]]
   set south [expr {$engine_bottom - $die_y0}]
   set wide 0
-  foreach width [concat $widths $rows $south] {
+  foreach width [concat {*}$widths $rows $south] {
     if {$width > 12.0 + 1e-3} {
       incr wide
     }
@@ -667,9 +703,9 @@ if {$level eq "pipit_engine"} {
     }
   }
   if {$wide} {
-    fail [format "channels: vertical {$widths} um, row {[lsort -unique $rows]} um and south %.2f um, at most 12" $south]
+    fail [format "channels: vertical lower {%s} and upper {%s} um, row {[lsort -unique $rows]} um and south %.2f um, at most 12" {*}$widths $south]
   } else {
-    pass [format "channels: vertical {$widths} um, row {[lsort -unique $rows]} um and south %.2f um, all at most 12" $south]
+    pass [format "channels: vertical lower {%s} and upper {%s} um, row {[lsort -unique $rows]} um and south %.2f um, all at most 12" {*}$widths $south]
   }
 
   # Every engine's pin edge must face a channel shared with the neighbour

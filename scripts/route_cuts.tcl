@@ -17,7 +17,8 @@
 # the line: for a horizontal line, the part (west, middle, east) that holds
 # the median x of its pins; for a vertical line, the passage nearest the
 # median y of its pins. Those shares show where the router would like the
-# wires to go.
+# wires to go. A horizontal line takes its parts and columns from the row of
+# engines it crosses, since the upper row may stand west of the lower one.
 #
 # usage: CUTS_DB=3_place.odb CUTS_REPORT=cuts.txt openroad -no_init -exit scripts/route_cuts.tcl
 
@@ -91,32 +92,51 @@ if {$notch_x == $die_x} {
   fail "no notch blockage"
 }
 
-# engine columns, sorted from the west, and the channels between them
-set columns {}
-foreach engine $engines {
-  lassign $engine name x0 y0 x1 y1
-  if {[lsearch -exact $columns [list $x0 $x1]] < 0} {
-    lappend columns [list $x0 $x1]
+# engine columns of each row, sorted from the west, and the channels between
+# them, the upper row's channel B up to the notch
+foreach row {lower upper} {
+  set columns {}
+  foreach engine $engines {
+    lassign $engine name x0 y0 x1 y1
+    if {($y0 == $south) == ($row eq "lower") && [lsearch -exact $columns [list $x0 $x1]] < 0} {
+      lappend columns [list $x0 $x1]
+    }
   }
-}
-set columns [lsort -real -index 0 $columns]
-set channels {}
-set boundaries {0.0}
-for {set i 1} {$i < [llength $columns]} {incr i} {
-  set west [lindex $columns [expr {$i - 1}] 1]
-  set east [lindex $columns $i 0]
-  if {$east - $west > 1.0} {
-    lappend channels [list $west $east]
-  } else {
-    lappend boundaries $west
+  set columns [lsort -real -index 0 $columns]
+  set channels {}
+  set boundaries {0.0}
+  for {set i 1} {$i < [llength $columns]} {incr i} {
+    set west [lindex $columns [expr {$i - 1}] 1]
+    set east [lindex $columns $i 0]
+    if {$east - $west > 1.0} {
+      lappend channels [list $west $east]
+    } else {
+      lappend boundaries $west
+    }
   }
+  dict set row_columns $row $columns
+  dict set row_channels $row $channels
+  dict set row_boundaries $row $boundaries
 }
+set channels [dict get $row_channels lower]
+set boundaries [dict get $row_boundaries lower]
 if {[llength $channels] != 3 || [llength $boundaries] != 2} {
-  fail "expected three channels and one back-to-back boundary, found [llength $channels] and [expr {[llength $boundaries] - 1}]"
+  fail "expected three channels and one back-to-back boundary in the lower row, found [llength $channels] and [expr {[llength $boundaries] - 1}]"
 }
 lassign $channels channel_a channel_b channel_c
+set upper_channels [dict get $row_channels upper]
+set upper_boundaries [dict get $row_boundaries upper]
+set upper_east [lindex [dict get $row_columns upper] end 1]
+if {$notch_x - $upper_east > 1.0} {
+  lappend upper_channels [list $upper_east $notch_x]
+}
+if {[llength $upper_channels] != 2 || [llength $upper_boundaries] != 2} {
+  fail "expected two channels and one back-to-back boundary in the upper row, found [llength $upper_channels] and [expr {[llength $upper_boundaries] - 1}]"
+}
 # The middle part ends where channel C begins, which serves the last column.
 lappend boundaries [lindex $channel_c 0] $die_x
+lappend upper_boundaries [lindex $channel_c 0] $die_x
+set columns [dict get $row_columns lower]
 
 # supply shapes and obstructions by layer: {x0 y0 x1 y1}
 set shapes {}
@@ -273,15 +293,18 @@ proc demand_text {counts} {
 }
 
 # horizontal lines: the vertical crossings
-set parts [list W [lindex $boundaries 0] [lindex $boundaries 1] \
-                M [lindex $boundaries 1] [lindex $boundaries 2] \
-                E [lindex $boundaries 2] [lindex $boundaries 3]]
+foreach row {lower upper} edges [list $boundaries $upper_boundaries] {
+  dict set parts $row [list W [lindex $edges 0] [lindex $edges 1] \
+                            M [lindex $edges 1] [lindex $edges 2] \
+                            E [lindex $edges 2] [lindex $edges 3]]
+}
 set horizontal_cuts [list \
   "lower engines, foot" [expr {$south + 1.0}] \
   "lower engines, beside pins" [expr {$south + 40.0}] \
   "lower engines, above pins" [expr {$south + 120.0}] \
   "lower engines, head" [expr {$lower_top - 1.0}] \
   "upper engines, foot" [expr {$upper_bottom + 1.0}] \
+  "upper engines, notch corner" [expr {$notch_y + 1.0}] \
   "upper engines, beside pins" [expr {$upper_bottom + 40.0}] \
   "upper engines, above pins" [expr {$upper_bottom + 120.0}]]
 
@@ -290,11 +313,19 @@ out "against free vertical tracks after supply wires and the router's reserve."
 out "Parts: W x [format %.3f [lindex $boundaries 0]]-[format %.3f [lindex $boundaries 1]] (channel A),\
  M [format %.3f [lindex $boundaries 1]]-[format %.3f [lindex $boundaries 2]] (channel B),\
  E [format %.3f [lindex $boundaries 2]]-[format %.3f [lindex $boundaries 3]] (channel C)."
+lassign $upper_channels upper_a upper_b
+out "Upper engines' parts: W x [format %.3f [lindex $upper_boundaries 0]]-[format %.3f [lindex $upper_boundaries 1]]\
+ (channel A [format %.3f [lindex $upper_a 0]]-[format %.3f [lindex $upper_a 1]]),\
+ M [format %.3f [lindex $upper_boundaries 1]]-[format %.3f [lindex $upper_boundaries 2]]\
+ (channel B [format %.3f [lindex $upper_b 0]]-[format %.3f [lindex $upper_b 1]] above the notch's corner),\
+ E [format %.3f [lindex $upper_boundaries 2]]-[format %.3f [lindex $upper_boundaries 3]] (strip and notch)."
 out "Open tracks are outside the engines, M7 over engines is M7 inside their outlines."
 out "The ratio counts both, the open ratio the open tracks alone."
 out ""
 out [format "%-28s %8s %-2s %6s  %-29s %5s %5s %5s %7s %6s %6s" cut y part demand "  ld   ul  cfg scan othr  top" M3 M5 M7 "M7 over" ratio open]
 foreach {label at} $horizontal_cuts {
+  set row [expr {$at >= $upper_bottom ? "upper" : "lower"}]
+  set row_parts [dict get $parts $row]
   set counts {}
   set line_demand 0
   foreach net $nets {
@@ -316,7 +347,7 @@ foreach {label at} $horizontal_cuts {
     }
     incr line_demand
     set x [median $xs]
-    foreach {part from to} $parts {
+    foreach {part from to} $row_parts {
       if {$x >= $from && $x < $to} {
         dict incr counts $part,$kind
         break
@@ -324,11 +355,11 @@ foreach {label at} $horizontal_cuts {
     }
   }
   set line_supply 0
-  foreach {part from to} $parts {
+  foreach {part from to} $row_parts {
     set open {}
     set over {}
     set cursor $from
-    foreach column $columns {
+    foreach column [dict get $row_columns $row] {
       lassign $column x0 x1
       if {$x1 <= $from || $x0 >= $to} {
         continue

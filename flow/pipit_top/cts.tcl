@@ -25,22 +25,38 @@ proc clock_buffer {name master x y input} {
   return $output
 }
 
-set trunk {
+# The upper taps stand in the middle of the upper row's channels, which the
+# row shift (outline.tcl) moves off the lower ones: A between engines 1 and
+# 3, B between engine 5 and the notch's west edge. Each is a BUFx24 of
+# 1.62 um, placed by its west side.
+proc engine_box {index} {
+  return [[[ord::get_db_block] findInst "gen_engine\\\[$index\\\].u_engine"] getBBox]
+}
+set notch_west 1e12
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set notch_west [ord::dbu_to_microns [[$blockage getBBox] xMin]]
+  }
+}
+set upper_a [expr {([ord::dbu_to_microns [[engine_box 1] xMax]] + [ord::dbu_to_microns [[engine_box 3] xMin]]) / 2 - 0.81}]
+set upper_b [expr {([ord::dbu_to_microns [[engine_box 5] xMax]] + $notch_west) / 2 - 0.81}]
+set trunk [subst {
   {root     300   1     {}}
   {south_1  225   5     root}
   {south_2  148.5 5     south_1}
   {west_1   148.5 101.6 south_2}
   {west_2   148.5 215   west_1}
-  {west_3   148.5 321.9 west_2}
+  {west_3   $upper_a 321.9 west_2}
   {south_4  375   5     root}
   {south_5  445   5     south_4}
   {middle_1 445   101.6 south_5}
   {middle_2 445   215   middle_1}
-  {middle_3 444   321.9 middle_2}
+  {middle_3 $upper_b 321.9 middle_2}
   {south_6  525   5     south_5}
   {east_1   600   5     south_6}
   {east_2   600   101.6 east_1}
-}
+}]
+utl::info FLW 957 [format "Upper trunk taps at x %.3f um (A) and %.3f um (B)." $upper_a $upper_b]
 foreach node $trunk {
   lassign $node name x y parent
   set input [expr {$parent eq "" ? $port_net : $node_net($parent)}]
@@ -263,9 +279,16 @@ utl::info FLW 955 "Scan enable tree: [llength $enables] enables, [llength $leave
 detailed_placement
 estimate_parasitics -placement
 
+# Repair puts its buffers on the Steiner points of wires that cross the
+# engines, as at placement, and the legalizer alone carries them sideways
+# into the nearest channel. T49's repeaters between the row channel and the
+# south channel stood in channel A and in the south channel east of it, and
+# the route joined them across engine 2 (1,169 tracks over there), so each
+# repair here is followed by the placement's move onto the rows.
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
+source $::env(PIPIT_ROOT)/flow/pipit_top/onto_rows.tcl
 detailed_placement
 estimate_parasitics -placement
 
@@ -279,6 +302,7 @@ estimate_parasitics -placement
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R \
   */HB4xp67_ASAP7_75t_R}]
 repair_timing_helper -max_buffer_percent 40
+source $::env(PIPIT_ROOT)/flow/pipit_top/onto_rows.tcl
 detailed_placement
 estimate_parasitics -placement
 
@@ -287,6 +311,7 @@ estimate_parasitics -placement
 # hold passes are run.
 for {set round 0} {$round < 3 && [worst_slack -min] < 0} {incr round} {
   repair_timing_helper -hold -max_buffer_percent 40
+  source $::env(PIPIT_ROOT)/flow/pipit_top/onto_rows.tcl
   detailed_placement
   estimate_parasitics -placement
 }

@@ -23,14 +23,22 @@ set columns {
   {R0 {6} 1}
   {R0 {7} 0}
 }
+#
+# The upper engines east of the first column move west by the row shift
+# (outline.tcl), which narrows upper A and widens upper B.
 set x 0.0
+set column_index 0
 foreach column $columns {
   lassign $column orientation engines gap
   set y $south
+  set row 0
   foreach index $engines {
-    place_macro -macro_name "gen_engine\\\[$index\\\].u_engine" -location [list $x $y] -orientation $orientation
+    set engine_x [expr {$row == 1 && $column_index > 0 ? $x - $::upper_row_shift : $x}]
+    place_macro -macro_name "gen_engine\\\[$index\\\].u_engine" -location [list $engine_x $y] -orientation $orientation
     set y [expr {$y + $engine_height + $row_channel}]
+    incr row
   }
+  incr column_index
   set x [expr {$x + $engine_width + $gap * $channel}]
 }
 

@@ -14,7 +14,9 @@ set pitch 0.192
 # With the read register east of the stage (T42), channel A's copy of each
 # beat bit ran west and channel B's east through x 180 to 238 um, and the
 # pins stood up to 22 um from their flops: 515 nets crossed there against
-# about 500 tracks (runs/top_route.rst).
+# about 500 tracks (runs/top_route.rst). With the stream wholly east of the
+# chain pins (T51), the read port's own gates joined the westward copies
+# there, and the route left 4,057 tracks over against T50's 2,370.
 set engine [[ord::get_db] findMaster pipit_engine]
 set engine_width [ord::dbu_to_microns [$engine getWidth]]
 set channel [expr {($width - 5 * $engine_width) / 3}]
@@ -35,8 +37,9 @@ foreach pin $pins {
 #
 # The pins go two M4 tracks apart, so that the output bus shares the part of
 # channel B above the strip with engine 5's load and unload buses for 12 um
-# rather than 25 um. At the notch's corner the three need about 520 vertical
-# tracks of the 8.986 um there (T43).
+# rather than 25 um. At the notch's corner the three and the rest of that part
+# of the channel cross with 578 nets (T44), the cut that the upper row's
+# shift widens.
 set pins [sorted_ports {out_valid out_ready out_last out_tag* out_status* out_data*}]
 set y [expr {0.012 + 0.048 * ceil(($notch_y + 1.0) / 0.048)}]
 foreach pin $pins {
@@ -66,12 +69,32 @@ set height [ord::dbu_to_microns [[$block getDieArea] dy]]
 set channel_a [expr {$engine_width + $channel / 2}]
 set channel_b [expr {3 * $engine_width + 1.5 * $channel}]
 set channel_c [expr {4 * $engine_width + 2.5 * $channel}]
-set head_b [expr {(3 * $engine_width + $channel + $notch_x) / 2}]
+# A head's pins leave the M5 supply pairs (pdn.tcl: VSS 0.24 to 0.36 um and
+# VDD 0.432 to 0.552 um in every 5.4 um) free up to the north edge. With the
+# pins across them, pdngen could feed the top row of upper A (9.072 um) from
+# no strap and stopped with PDN-0179 (T49).
+proc chain_places {x count spacing keep_straps} {
+  set places {}
+  while {[llength $places] < $count} {
+    set phase [expr {fmod($x, 5.4)}]
+    if {!$keep_straps || $phase < 0.19 || $phase > 0.602} {
+      lappend places $x
+    }
+    set x [expr {$x + $spacing}]
+  }
+  return $places
+}
+
+# The heads are the upper row's channels: A between engine 1 and engine 3,
+# which stands west by the row shift (outline.tcl), and B between engine 5
+# and the notch's west edge.
+set head_a [expr {$engine_width + ($channel - $::upper_row_shift) / 2}]
+set head_b [expr {(3 * $engine_width + $channel - $::upper_row_shift + $notch_x) / 2}]
 foreach {edge center engines spacing} [list \
   south $channel_a {0 2} $pitch \
   south $channel_b {4 6} $pitch \
   south $channel_c {7} $pitch \
-  north $channel_a {1 3} 0.096 \
+  north $head_a {1 3} 0.096 \
   north $head_b {5} 0.096] {
   set pins {}
   foreach engine_index $engines {
@@ -81,10 +104,14 @@ foreach {edge center engines spacing} [list \
     }
   }
   set y [expr {$edge eq "south" ? 0 : $height}]
-  set x [expr {0.012 + 0.048 * round(($center - [llength $pins] * $spacing / 2) / 0.048)}]
-  foreach pin $pins {
+  set start [expr {$center - [llength $pins] * $spacing / 2}]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set places [chain_places [expr {0.012 + 0.048 * round($start / 0.048)}] [llength $pins] $spacing \
+      [expr {$edge eq "north"}]]
+    set start [expr {$center - ([lindex $places end] - [lindex $places 0]) / 2}]
+  }
+  foreach pin $pins x $places {
     place_pin -pin_name $pin -layer M5 -location [list $x $y] -force_to_die_boundary
-    set x [expr {$x + $spacing}]
   }
 }
 

@@ -114,23 +114,13 @@ set ::row_height [$::site getHeight]
 set ::slot_width [ord::microns_to_dbu 1.62]
 set ::halo [ord::microns_to_dbu 1.0]
 
-# engine columns and the channels between them
-set spans {}
-foreach inst [$::block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend spans [list [$box xMin] [$box xMax]]
-  }
-}
-set spans [lsort -unique -integer -index 0 $spans]
-set ::gaps {}
-for {set i 1} {$i < [llength $spans]} {incr i} {
-  set west [lindex $spans [expr {$i - 1}] 1]
-  set east [lindex $spans $i 0]
-  if {$east - $west > 2 * $::halo} {
-    lappend ::gaps [list $west $east]
-  }
-}
+# engine columns and the channels between them, for each row
+#
+# The upper row stands west of the lower one by the row shift (outline.tcl),
+# so its channels are found from its own engines: upper A between engines
+# 1 and 3, and upper B from engine 5 to the notch's west edge. ::gaps holds
+# the lower row's channels A, B and C, which the load stages and channel A's
+# unload register use.
 set ::notch_box ""
 foreach blockage [$::block getBlockages] {
   if {![$blockage isSoft]} {
@@ -143,14 +133,47 @@ foreach inst [$::block getInsts] {
     set ::south_top [expr {min($::south_top, [[$inst getBBox] yMin])}]
   }
 }
+proc row_gaps {row} {
+  set spans {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {($row eq "lower") == ([$box yMin] == $::south_top)} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  if {$row eq "upper" && $::notch_box ne ""} {
+    lappend spans [list [$::notch_box xMin] [$::notch_box xMax]]
+  }
+  set gaps {}
+  for {set i 1} {$i < [llength $spans]} {incr i} {
+    set west [lindex $spans [expr {$i - 1}] 1]
+    set east [lindex $spans $i 0]
+    if {$east - $west > 2 * $::halo} {
+      lappend gaps [list $west $east]
+    }
+  }
+  return $gaps
+}
+set ::gaps [row_gaps lower]
+set ::upper_gaps [row_gaps upper]
+set ::row_middle 0
+foreach inst [$::block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == $::south_top} {
+    set ::row_middle [expr {[[$inst getBBox] yMax]}]
+  }
+}
+set ::row_middle [expr {$::row_middle + [ord::microns_to_dbu 5.4]}]
+utl::info FLW 948 "Channels of the lower row at x [join [lmap gap $::gaps {format {%.3f-%.3f} {*}[lmap v $gap {ord::dbu_to_microns $v}]}] {, }] um, of the upper row at x [join [lmap gap $::upper_gaps {format {%.3f-%.3f} {*}[lmap v $gap {ord::dbu_to_microns $v}]}] {, }] um."
 
+# A point above the middle of the row channel takes the upper row's channels.
 proc channel_at {x y} {
-  foreach gap $::gaps {
+  set gaps [expr {$y > $::row_middle ? $::upper_gaps : $::gaps}]
+  foreach gap $gaps {
     lassign $gap west east
     if {$x >= $west - $::halo && $x <= $east + $::halo} {
-      if {$::notch_box ne "" && $y > [$::notch_box yMin]} {
-        set east [expr {min($east, [$::notch_box xMin])}]
-      }
       return [list $west $east]
     }
   }
