@@ -1,7 +1,15 @@
 source $::env(PIPIT_ROOT)/flow/common/clock_rules.tcl
 
 # routing reserve
-set_global_routing_layer_adjustment M2-M3 0.25
+#
+# M3 keeps 15% where M2 keeps 25%. Upper A's foot holds 570 tracks after the
+# straps against 490 nets, which the 25% reserve cut to 475 (design review,
+# Upper row, U2). The regional adjustment that the review proposed for the
+# upper channels alone is no use here: a region over the whole die gave M3
+# 16 times its resources and a band over the south channel removed 16 times
+# its share (T52).
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5-M7 0.10
 

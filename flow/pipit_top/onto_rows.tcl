@@ -80,11 +80,13 @@ proc passage_only {inst blocked} {
   return $found
 }
 
-# A cell over an engine whose other pins lie in the channels on both sides
-# of it goes straight up or down as well. Carried sideways into one of the
-# channels, it leaves a wire across the engine on the layers that the engine
-# blocks.
-proc both_sides {inst blocked} {
+# A cell over an engine goes straight up or down when its other pins lie in
+# the channels on both sides of it, and never sideways into the channel away
+# from those on one side. Carried sideways across the engine, it leaves a
+# wire over the engine on the layers that the engine blocks: T50's repeater
+# of a scan wire went from over engine 6 into channel B while the next one
+# stood in channel C, and that one wire left 247 tracks over.
+proc channel_sides {inst blocked} {
   lassign [$inst getLocation] x y
   set engine ""
   foreach area $blocked {
@@ -95,11 +97,10 @@ proc both_sides {inst blocked} {
     }
   }
   if {$engine eq ""} {
-    return 0
+    return {}
   }
   lassign $engine x0 y0 x1 y1
-  set west 0
-  set east 0
+  set sides {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -113,14 +114,14 @@ proc both_sides {inst blocked} {
       if {$py < $y0 || $py > $y1 || ![in_channel $px $py $blocked]} {
         continue
       }
-      if {$px <= $x0} {
-        set west 1
-      } elseif {$px >= $x1} {
-        set east 1
+      if {$px <= $x0 && "west" ni $sides} {
+        lappend sides west
+      } elseif {$px >= $x1 && "east" ni $sides} {
+        lappend sides east
       }
     }
   }
-  return [expr {$west && $east}]
+  return [list $sides $engine]
 }
 
 set moved 0
@@ -145,13 +146,19 @@ foreach inst [$block getInsts] {
   if {!$inside} {
     continue
   }
-  set vertical [expr {[passage_only $inst $blocked] || [both_sides $inst $blocked]}]
+  lassign [channel_sides $inst $blocked] sides engine
+  set vertical [expr {[passage_only $inst $blocked] || [llength $sides] == 2}]
   set best ""
   set best_distance 1e18
   foreach row $rows {
     lassign $row x0 y0 x1 y1
     if {$vertical && ($x < $x0 || $x + $width > $x1)} {
       continue
+    }
+    if {[llength $sides] == 1 && $y0 < [lindex $engine 3] && $y1 > [lindex $engine 1]} {
+      if {($sides eq "east" && $x1 <= [lindex $engine 0]) || ($sides eq "west" && $x0 >= [lindex $engine 2])} {
+        continue
+      }
     }
     set nx [expr {min(max($x, $x0), $x1 - $width)}]
     set ny [expr {min(max($y, $y0), $y1 - $height)}]

@@ -393,13 +393,14 @@ foreach bterm [$::block getBTerms] {
 set read_flops [flops_matching {^u_read_port\.u_input\.}]
 array unset stage_of
 foreach stage [flops_matching {^u_distribution\.gen_channel\\\[0\\\]\.u_beat\.}] {
-  regexp {\\\[([0-9]+)\\\]} [$stage getName] -> index
+  regexp {u_beat\.q\\\[([0-9]+)\\\]} [$stage getName] -> index
   set stage_of($index) $stage
 }
 set first_row [expr {($::halo + $::row_height - 1) / $::row_height}]
 set rows [expr {($::south_top - $::halo) / $::row_height - $first_row}]
 set bits_per_column [expr {$rows / 2}]
 set site_width [$::site getWidth]
+set stage_held 0
 set read_west 1e12
 set read_east 0
 set bit 0
@@ -419,6 +420,7 @@ foreach read $read_flops {
   hold $read [list $column_x [expr {$row * $::row_height}]]
   hold_inverters $read
   if {[info exists stage_of($index)]} {
+    incr stage_held
     hold $stage_of($index) [list [expr {$column_x + 2 * $::slot_width}] [expr {($row + 1) * $::row_height}]]
     hold_inverters $stage_of($index)
   }
@@ -426,7 +428,7 @@ foreach read $read_flops {
   set read_east [expr {max($read_east, $column_x + 4 * $::slot_width)}]
   incr bit
 }
-utl::info FLW 941 "Held the read register and channel 0's load stage over the read pins, x [format %.1f [ord::dbu_to_microns $read_west]] to [format %.1f [ord::dbu_to_microns $read_east]] um."
+utl::info FLW 941 "Held [llength $read_flops] read flops and $stage_held flops of channel 0's load stage over the read pins, x [format %.1f [ord::dbu_to_microns $read_west]] to [format %.1f [ord::dbu_to_microns $read_east]] um."
 
 # channel A's configuration and valid flops west of them, toward their source
 set flops $stage_flops(0)
