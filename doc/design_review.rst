@@ -429,3 +429,18 @@ T44's databases with the engines moved in memory. Nothing was built.
 The review did not place, route or time the change, nor run the drop, the
 spare check or the ECO rehearsal on it. The demands are T44's nets and will
 move with a new placement.
+
+The change was built from T49 on with the 2.160 um move. U3 to U8 were
+fixed as listed: the port registers, the floorplan check, the chain pins,
+the cut count, the channel check and the trunk's upper taps take each row's
+channels, and T49 held all 2,241 engine port registers (FLW-0940). The
+regional M3 reserve of U2 could not be set, since OpenROAD's regional
+adjustment gave the wrong capacities (runs/top_route.rst, T49 to T54), so
+M3 keeps 15% everywhere in place of 25%. For U4 a case with upper B at
+12.852 um is rejected, and the moved floorplan itself passes the check,
+since the case loop holds only cases that must fail. The chain pins at
+upper A's head now leave the M5 supply pairs free, which the review had not
+foreseen: covering the whole head, they stopped the power grid (PDN-0179).
+Upper B's corner went from 1,187 tracks over to 115 (T49), and upper A's
+foot took 137, then 49 with the 15% reserve (T54). U10's drop run waits for
+a routed top.

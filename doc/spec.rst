@@ -438,11 +438,15 @@ The engine's outline sets the box. Five engines of width ``w`` and three
 channels of width ``c`` make the width, and two engines of height ``h``, the
 south channel and the row channel make the height, so
 ``5 w + 3 c = 1.7 (2 h + 21.6)``. At 142.992 by 209.52 um the die is
-748.656 by 440.64 um and each vertical channel is 11.232 um, on the 0.432 um
-grid that keeps a mirrored engine's pins on tracks. Channel C lies between
-the fourth and fifth columns, and engine 7 is placed R0 facing it. The
-notch's west edge falls inside channel B, so the part of B above the strip
-is 8.964 um wide. The strip is then
+748.656 by 440.64 um and each vertical channel of the lower row is
+11.232 um, on the 0.432 um grid that keeps a mirrored engine's pins on
+tracks. Channel C lies between the fourth and fifth columns, and engine 7
+is placed R0 facing it. The notch's west edge falls inside channel B, so
+in line with the lower row the part of B above the strip would be only
+8.964 um wide, while 578 nets cross it at the notch's corner. Engines 3 and
+5 therefore stand 2.160 um west of the lower row (five columns of the
+grid), which makes upper A 9.072 um and upper B, up to the notch, 11.124 um
+(design review, section Upper row). The strip is then
 ``0.55 (2 h + 21.6) - 10.8 - h``, or 22.14 um once the notch is on the row
 grid.
 

@@ -52,6 +52,10 @@ engine-final:
 
 # closing ECO on the routed engine, at most three rounds
 #
+# eco_final.tcl then mends the last hold and slew misses one corner a
+# session, as sign-off times them, with delay cells at the endpoints and
+# resized drivers, and routes only the nets it touched.
+#
 # eco.tcl times 6_final on its extracted parasitics against the source
 # constraints and stops, writing 6_eco_clean, once nothing is left to mend.
 # Otherwise it mends slew, setup and hold, routes again and writes
@@ -61,7 +65,8 @@ engine-final:
 ECO_ROUNDS ?= 3
 engine-eco: $(ENGINE_RESULTS)/6_eco.done
 
-$(ENGINE_RESULTS)/6_eco.done: $(ENGINE_RESULTS)/5_route.odb $(PIPIT_ROOT)/flow/pipit_engine/eco.tcl
+$(ENGINE_RESULTS)/6_eco.done: $(ENGINE_RESULTS)/5_route.odb $(PIPIT_ROOT)/flow/pipit_engine/eco.tcl \
+		$(PIPIT_ROOT)/flow/pipit_engine/eco_final.tcl
 	$(ENGINE_FLOW) finish
 	rm -f $(ENGINE_RESULTS)/6_eco_clean
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
@@ -72,6 +77,13 @@ $(ENGINE_RESULTS)/6_eco.done: $(ENGINE_RESULTS)/5_route.odb $(PIPIT_ROOT)/flow/p
 	if [ ! -e $(ENGINE_RESULTS)/6_eco_clean ]; then \
 		$(ENGINE_FLOW) run RUN_SCRIPT=$(PIPIT_ROOT)/flow/pipit_engine/eco.tcl RUN_LOG_NAME_STEM=6_eco_check ECO_CHECK_ONLY=1; \
 	fi
+	rm -f $(ENGINE_RESULTS)/6_eco_final_clean
+	for round in 1 2 3; do \
+		$(ENGINE_FLOW) run RUN_SCRIPT=$(PIPIT_ROOT)/flow/pipit_engine/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final_fast_$$round ECO_CORNER=fast || exit 1; \
+		$(ENGINE_FLOW) run RUN_SCRIPT=$(PIPIT_ROOT)/flow/pipit_engine/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final_$$round ECO_CORNER=slow || exit 1; \
+		if [ -e $(ENGINE_RESULTS)/6_eco_final_clean ]; then break; fi; \
+		$(ENGINE_FLOW) do-6_report || exit 1; \
+	done
 	$(ENGINE_FLOW) do-gds
 	touch $@
 

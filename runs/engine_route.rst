@@ -747,3 +747,58 @@ balance needs a reliable delay for a tap across the memories, or the
 stage2 branch a way over them when the tree is built, and moves of a whole
 gate's tree should wait for that. The flow read the window at SS only, and
 the engine's views were not written.
+
+E24: hold and slew mended one corner a session
+----------------------------------------------
+
+E22's closing ECO read hold at +13.9 ps and setup at -12.5 ps on its last
+check (``6_eco_check.log``), where sign-off read -7.1 ps and +40.4 ps. The
+ECO times both corners in one session, and sign-off one corner a session
+with that corner's libraries alone. E24 adds ``eco_final.tcl`` after the
+ECO rounds (flow/flow.mk). It loads one corner as sign-off does and reads
+the same slacks as sign-off on E22 (-7.1 ps hold at FF, +40.4 ps setup and
+-1.3 ps hold at SS). A run at the fast corner lists every endpoint under
+10 ps of hold slack, and a run at the slow corner mends them together with
+the slew pins:
+
+- each listed endpoint gets an HB1xp67 delay cell at its pin where the slow
+  corner leaves at least 100 ps of setup slack (none had less);
+- the repair buffers wire29379, wire29380 and wire29383, HB1xp67 cells on
+  long wires, become BUFx2;
+- the leaf buffer ``clkbuf_leaf_4_u_loader.hold_clk`` stood 88 um from its
+  BUFx24 driver and saw 0.367 ns at its input. A second BUFx24 on the same
+  input net, halfway to the leaf, now drives it alone, so the tree keeps its
+  depth;
+- only new and resized cells are legalized, and only the nets they touch
+  are routed again.
+
+============ ========== ======== ======== =================================
+round        new cells  resized  rerouted detailed route
+============ ========== ======== ======== =================================
+1            37 + 1     3        76 nets  0 violations, 13 min (slow run)
+2            15         0        30 nets  0 violations, 13 min (slow run)
+3 (check)    --         --       --       nothing left, ``6_eco_final_clean``
+============ ========== ======== ======== =================================
+
+Round 1 mended the 13 hold endpoints and the 9 slew pins, but the new clock
+buffer brought the ``u_loader.hold_word`` flops about 125 ps earlier at SS,
+and four scan inputs that they feed missed hold (-5.2 ps at SS). Round 2
+mended those. ``u_loader.beat_data[165]`` has two delay cells in series.
+
+Sign-off on the database after round 2 (timing, placement, routing and
+DRC run together, build/signoff/pipit_engine_e24):
+
+====================== ============================ ============================
+item                   E22                          E24
+====================== ============================ ============================
+hold SS / TT / FF      -1.3 / -2.5 / -7.1 ps        +10.3 / +12.0 / +10.0 ps
+setup SS / TT / FF     +40.4 / +155.9 / +221.0 ps   +40.3 / +156.4 / +220.7 ps
+slew over 0.32 ns      9 pins at SS, 1 at TT, FF    none (worst 0.301 ns)
+port skew SS / TT / FF 97.7 / 91.6 / 88.2 ps        97.1 / 88.2 / 82.0 ps
+routing, DRC           clean                        clean
+====================== ============================ ============================
+
+E24's abstract is the same as E22's, and its clock insertion in the slow
+view 513.2 ps against 513.8 ps. E24 is now the engine in the build folder,
+and E22 is kept beside it. Port skew, which this step does not touch, is
+the engine's only miss.
