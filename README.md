@@ -48,19 +48,21 @@ routed in detail since T28 (runs/signoff.rst, runs/top_route.rst).
 
 The engine E22 moves its `ul_` pins to the north end of the pin edge, as
 the top's cut counts asked, after a review of the change (doc/design
-review, P1 to P8). It routed clean, and after three rounds of the closing
-ECO its sign-off run passes 25 checks, setup at every corner (+40.4 ps at
-SS), the static drop (VDD 0.819%, VSS 0.872%), DRC, LVS, equivalence and the
-gate-level runs among them. It is open on hold (-7.1 ps at FF on 13
-endpoints), clock port skew (97.7 ps at SS against 62.5) and slew (9 signal
-pins at SS and one clock buffer input). The ECO still times the nets it
-adds without wire, which is why each round leaves slew misses of its own
-(runs/engine_route.rst). A closing ECO that also balanced the routed clock
-tree (E23, rebuilt from E22's route) moved the late stage2 branch, whose
-wire runs round a syndrome memory, and ended worse on every count (setup
--104.3 ps, hold -48.6 ps, port skew 99.5 ps at sign-off), so it was taken
-out. Port skew has now missed its limit in E20, E21, E22 and E23, each with
-a different tree or balance; the late branch round the memory limits it.
+review, P1 to P8). It routed clean. E24 is E22 after a final closing step
+(`flow/pipit_engine/eco_final.tcl`, run by `make engine-eco`), which times
+one corner a session as sign-off does, puts delay cells at the last hold
+endpoints, resizes three slow repair buffers, gives a slow clock leaf a
+second driver of the same size, and routes only the nets it touched
+(runs/engine_route.rst). Its whole sign-off run passes 28 checks, setup
+(+40.3 ps at SS) and hold (+10.0 ps at FF) at every corner, slew, the
+static drop, DRC, LVS, equivalence and the gate-level runs among them, and
+is open on clock port skew alone (97.1 ps at SS against 62.5). A closing
+ECO that also balanced the routed clock tree (E23, rebuilt from E22's
+route) moved the late stage2 branch, whose wire runs round a syndrome
+memory, and ended worse on every count (setup -104.3 ps, hold -48.6 ps,
+port skew 99.5 ps at sign-off), so it was taken out. Port skew has now
+missed its limit in E20, E21, E22 and E23, each with a different tree or
+balance; the late branch round the memory limits it.
 
 Revision B of the engine, the metal-only respin of E22, is built by
 `make respin-engine` (runs/engine_respin.rst). It connects 29 spare gates
