@@ -26,11 +26,12 @@ south and the unload group at the north end.
 
 ![top after its global route](doc/images/pipit_top_global_route.png)
 
-The top of run T48 after its global route on E22's final views
+The top of run T54 after its global route on E22's final views
 (`make top-grt top-grt-image`): the power straps over the eight engines,
-the notch at the north-east, and the route's overflow in magenta, now
-where nets leave the lower part of channel A eastward over engine 2, at the
-notch's corner in channel B, and on one scan wire across engine 6.
+the upper row 2.160 um west of the lower one, the notch at the north-east,
+and the route's overflow in magenta, now on control wires that leave
+channel A's foot westward over engine 0, at upper A's foot, and beside the
+collector's queue logic in the row channel at the back-to-back boundary.
 
 ![routed top](doc/images/pipit_top_route.png)
 
@@ -42,9 +43,10 @@ routed top.
 ## Status
 
 Neither level is signed off. Both are built at full size from RTL by
-`make`. The engine E22 is routed clean and had a whole `signoff run`; the
-top has been placed and routed globally on E22's views (T30 to T48) but not
-routed in detail since T28 (runs/signoff.rst, runs/top_route.rst).
+`make`. The engine E24 is routed clean and its whole `signoff run` is open
+on clock port skew alone; the top has been placed and routed globally on
+E22's views (T30 to T54), whose abstract E24 keeps, but not routed in detail
+since T28 (runs/signoff.rst, runs/top_route.rst).
 
 The engine E22 moves its `ul_` pins to the north end of the pin edge, as
 the top's cut counts asked, after a review of the change (doc/design
@@ -91,18 +93,26 @@ with M8 in the range at no capacity the route after T44's tree leaves 4,455
 tracks over (T45). Cells between two channels now move off the engines
 straight up or down, and each pair's flop of the engines' reset tree
 stands among the engine reset flops it drives, which leaves 3,675 (T48).
-What is left lies where nets leave the lower part of channel A eastward
-over engine 2, and at the notch's corner. There 578
-nets (engine 5's load and unload buses and the output bus) must cross
-y = 243 um within the 8.964 um of channel B above the strip, which hold 576
-tracks on M3, M5 and M7 before the supply straps take theirs, so the
-floorplan cannot be routed there as it stands. The top's
-detailed route waits for a global route without overflow. The `clk` pin
+The notch's corner could not be routed with the rows in line: 578 nets
+must cross y = 243 um in channel B above the strip, which held 576 tracks
+on M3, M5 and M7 before the straps. After an independent review (doc/design
+review, section Upper row), engines 3 and 5 stand 2.160 um west of the
+lower row, so upper A is 9.072 um and upper B 11.124 um wide, and the
+scripts find each row's channels (T49, 2,773 tracks over, the corner 115
+in place of 1,187). Repairs at the tree stage are now moved off the
+engines like the placement's (T50, 2,370), M3 keeps a 15% reserve, and
+channel A's load stage is held over the read pins as the specification
+places it, which a misread bit index had undone since T43 (T54, 1,940
+after thirty rounds, 1,324 at round 20). What is left are single control
+wires between repeaters that cross an engine sideways, most of them round
+the collector's queue logic in the row channel between x 300 and 375 um,
+where the cells fill a third to a half of the rows. The top's detailed
+route waits for a global route without overflow. The `clk` pin
 stands in the middle of the south edge, the register tree is balanced group
 by group and delayed at its root, and all eight engine pins come within
-10 ps of their target (T48). The worst setup path after the global route
-is the `rd_valid` input into the read port's tag register (-51.3 ps in
-T48; the core reset's synchronizer gave -251.3 ps in T45). On T48's tree
+10 ps of their target (T48, and 403.8 to 410.5 ps against 407.0 ps in
+T49). The worst setup path after the global route was -51.3 ps in T48 and
+-58.8 ps in T50; T54's detours took it to -367.0 ps. On T48's tree
 stage the floorplan check, the spare check and the ECO rehearsal pass. The scan enable has a tree of its
 own, through which the spare check stitches every spare flop.
 
@@ -123,11 +133,11 @@ Figures come from main at the commits of the runs named; the run records in
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | engine placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +84.6 ps, TNS 0 | E22, runs/engine_route.rst |
-| engine slack, routed and extracted | 0 at sign-off | setup +40.4 ps at SS, met at every corner; hold -7.1 ps at FF on 13 endpoints, after three rounds of the closing ECO | E22, runs/signoff.rst |
-| engine routing | no overflow, clean detailed route | 0 tracks over, 0 router and deck violations, GDS built | E22, runs/engine_route.rst |
-| top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +20.9 ps, TNS 0 | T48, runs/top_route.rst |
-| top global route overflow | none | 3,675 in the flow's ten-round route after the tree on E22's final views (T48, the flow as it stands; T45 4,455, T43 9,472, T42 12,137, T32 37,591, T28 69,773), worst setup -51.3 ps; 54,151 on the placed database (T31; T28 94,563) | runs/top_route.rst |
-| top channels | at most 12 um | 11.232 um vertical, 10.8 um row and south; the 22.14 um strip passes as the collector's placement region at 18.4% cell density (at least 10%) | T28, floorplan check |
+| engine slack, routed and extracted | 0 at sign-off | setup +40.3 ps at SS and hold +10.0 ps at FF, met at every corner | E24, runs/engine_route.rst |
+| engine routing | no overflow, clean detailed route | 0 tracks over, 0 router and deck violations, GDS built | E24, runs/engine_route.rst |
+| top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +13.5 ps, TNS 0 | T54, runs/top_route.rst |
+| top global route overflow | none | 1,940 in a thirty-round route after the tree on E22's final views (T54; T50 2,370 in ten rounds, T48 3,675, T45 4,455, T42 12,137, T32 37,591, T28 69,773), worst setup -367.0 ps (T50 -58.8 ps) | runs/top_route.rst |
+| top channels | at most 12 um | lower row 11.232 um vertical, upper A 9.072 um, upper B 11.124 um, 10.8 um row and south; the 22.14 um strip passes as the collector's placement region | T49, floorplan check |
 | engine scan chains | <= 300 flops | 20 of 287 and one of 269, all 6,009 scan flops (160 spares among them) shifted in simulation | E22 placement in CI, `make scan-sim-engine` |
 | top scan chains | <= 300 flops | 23 chains hold all 6,046 scan flops; all 191 chains of the top with its engines shifted in simulation | T28, `make scan-sim-top` |
 | control outputs after reset, four-state RTL | no X | none in 3,057 clk and 378 pclk samples | `make xcheck` |
@@ -143,7 +153,7 @@ Figures come from main at the commits of the runs named; the run records in
 | engine spares | 3% of cell area, every cell within 20 um | 3.18% of the routed cell area, every cell within 17.41 um, 160 spare flops clocked and stitched; ECO rehearsal passes | E22, `make check-spares SPARES_STAGE=6_final`, `make eco-rehearsal-engine` |
 | top spares | 3% of cell area, every cell within 20 um | at T48's tree stage 4.69% of the cell area, every cell within 18.15 um, all 188 spare flops stitched through the scan enable tree, the ECO rehearsal passes at the collector site; the routed T28 fails (92-deep enable chain, six INVx2) | T48 and T28, `make check-spares`, `make eco-rehearsal` |
 | flat timing, top with its engines | met, every corner | setup -453.8 ps at the slow corner, hold -174.1 ps at the fast one, and down to -178.0 ps inside engines 5 and 7 | T28, `make flat-timing`, runs/own_checks.rst |
-| engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, open on hold (-7.1 ps), clock port skew (97.7 ps) and slew (9 signal pins, one clock buffer input); 25 checks pass, setup, static drop (0.819%/0.872%), DRC, LVS, equivalence and gate runs among them | E22, runs/signoff.rst |
+| engine sign-off | SIGNOFF PASS | SIGNOFF OPEN on clock port skew alone (97.1 ps at SS against 62.5); 27 checks pass, setup, hold, slew, static drop (0.818%/0.872%), DRC, LVS, equivalence and gate runs among them | E24, runs/engine_route.rst |
 | engine revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN on revision A's hold (-7.1 ps at FF), port skew (97.6 ps) and slew (the same 9 pins); 26 checks pass, equivalence to B's RTL, frozen base, routing, DRC, LVS, power 101.6 mW and drop among them | B1, runs/engine_respin.rst |
 | metal-only change, engine revision B | no cell added, removed, resized or moved, nothing below M1 | passes: 97,200 instances on each side unchanged, front-end layers unchanged, M1 to M6 and V1 to V5 changed | B1, `make respin-engine-metal-only` |
 | top routing, IR drop, DRC, LVS | as locked | 27,743 router violations after six rounds, 209 LVS shorts (VDD to VSS among them), drop 175.9% on VDD, 3,424 deck markers; gate runs, equivalence, RTL comparison, crossings and power pass | T28, runs/signoff.rst |
