@@ -192,3 +192,30 @@ The hold misses, port skew and slew are revision A's and go with its fixes.
 The router's check on the new
 wires' tiles and the sign-off deck both passed, but the deck ran on 63 of
 the die's 315 windows, as it does for the base.
+
+B2: revision B on E24
+---------------------
+
+With E24 as revision A (runs/engine_route.rst), ``make respin-engine``
+built revision B again on it. The plan and its rewiring are the same as
+B1's: 29 new nets, 91 spare pins connected, six loads moved and 52 nets
+touched, of which 23 lose their wires, and the 52 nets routed with no
+violation. The metal-only check passes again (97,231 instances on each
+side, none added, removed, resized or moved):
+
+.. code-block:: text
+
+   19/0      M1 drawing         metal      yes            0.025759      6.3
+   20/0      M2 drawing         metal      yes            4.944240     16.4
+   30/0      M3 drawing         metal      yes            9.626688     15.6
+   40/0      M4 drawing         metal      yes            6.208872      6.1
+   60/0      M6 drawing         metal      yes            6.114944      3.4
+   metal-only check passed
+
+Every front-end layer is unchanged, and M1 to M6 and V1 to V5 change.
+The first sign-off run failed only because revision B's pending rows for
+slack and slew had nothing left to excuse: hold is +10.1 ps at FF and
++10.5 ps at SS, setup +36.3 ps at SS (B1 +37.4 ps), and no pin is over the
+slew limit, so those rows were removed. Port skew, at 97.0 ps against
+62.5, is revision A's and stays open. A second run with ``--record``
+wrote B2's rows into runs/signoff.csv.

@@ -50,6 +50,7 @@ E23   engine ECO round 1  +2.3    --      -34.1   0         0      --       --  
 E23   engine ECO round 2  -104.3  --      -48.6   0         0      --       7,104    engine_route.rst
 B1    engine respin       +37.4   --      -7.1    0         0      --       6,937    engine_respin.rst
 E24   engine routed       +40.3   --      +10.0   0         0      --       6,940    engine_route.rst
+B2    engine respin       +36.3   --      +10.1   0         0      --       6,940    engine_respin.rst
 C1    engine placed       +115.6  0       -16.5   --        --     37,439   5,788    make ci at 9d64b14
 C2    engine placed       -9.8    -41     -4.1    --        --     36,945   5,693    make ci at e500821
 T1    top    global place --      --      --      --        --     --       --       not written yet
@@ -125,6 +126,7 @@ T51   top    global route -101.1  -986    -94.8   4,057     --     --       --  
 T52   top    global route -1504.9 -11,457 -448.9  2,033     --     --       --       top_route.rst
 T54   top    placed       +13.5   0       -2.3    --        --     24,343   4,816    top_route.rst
 T54   top    global route -367.0  -5,454  -344.8  1,940     --     --       --       top_route.rst
+T54r  top    routed       --      --      --      1,940     1,460  --       --       top_route.rst
 U1    top    placed       +5.9    0       -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0       -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ======= ======= ========= ====== ======== ======== ====================
@@ -166,11 +168,12 @@ route that stopped with 27,743 violations; its overflow is the global
 route's, and its DRC count is the deck's markers.
 
 T29b to T29g are on views from E22's placement, T30 and T31 on views from
-E22's route before its ECO and T32 to T54 on E22's final views (T34 on T33's placement, T45 on T44's tree with M7 over the engines, T46 to T48 on T44's floorplan, T49 to T54 with the upper row moved, T50 on T49's placement, T52 to T54 with thirty rounds of global route, T41 T38's tree with a 15% reserve on M2 and M3, a probe); T28's placed overflow is the same measure
+E22's route before its ECO and T32 to T54 on E22's final views (T34 on T33's placement, T45 on T44's tree with M7 over the engines, T46 to T48 on T44's floorplan, T49 to T54 with the upper row moved, T50 on T49's placement, T52 to T54 with thirty rounds of global route, T54r a detailed route of T54 for ten rounds as a probe, T41 T38's tree with a 15% reserve on M2 and M3, a probe); T28's placed overflow is the same measure
 on E21's tree-stage views. The E22 rows after the tree and the global route
 are the flow's (placement and global-route parasitics).
 
-E24's row is sign-off's reading of the engine after its final ECO (setup at SS,
+E24's and B2's rows are sign-off's readings of the engine after its final ECO
+and of revision B on it (setup at SS,
 hold at FF). E23's rows are the flow's extraction after each round of a closing ECO
 with a clock balance that was taken out; its round 2 row is sign-off's
 reading (setup at SS, hold at FF). B1 is revision B of the engine, the

@@ -66,14 +66,15 @@ port skew 99.5 ps at sign-off), so it was taken out. Port skew has now
 missed its limit in E20, E21, E22 and E23, each with a different tree or
 balance; the late branch round the memory limits it.
 
-Revision B of the engine, the metal-only respin of E22, is built by
-`make respin-engine` (runs/engine_respin.rst). It connects 29 spare gates
-and two spare flops and routes the 52 nets it touches again. The project's
-metal-only check finds no cell added, removed, resized or moved and nothing
-changed below M1, and its own sign-off run passes equivalence to B's RTL,
-B's bench and gate-level runs, routing, DRC, LVS, power and drop. It is
-open on revision A's hold, port skew and slew only, at A's figures. The
-top's respin has not been built.
+Revision B of the engine, the metal-only respin of revision A, is built by
+`make respin-engine` (runs/engine_respin.rst), now on E24 (B2). It connects
+29 spare gates and two spare flops and routes the 52 nets it touches again.
+The project's metal-only check finds no cell added, removed, resized or
+moved and nothing changed below M1, and its own sign-off run passes
+equivalence to B's RTL, B's bench and gate-level runs, setup and hold
+(+36.3 ps at SS, +10.1 ps at FF), slew, routing, DRC, LVS, power and drop.
+It is open on revision A's port skew alone (97.0 ps). The top's respin has
+not been built.
 
 The top's routing was traced to its cause with a count of demand against
 supply at every cut (`make top-cuts`, runs/top_route.rst): stage registers
@@ -106,8 +107,10 @@ places it, which a misread bit index had undone since T43 (T54, 1,940
 after thirty rounds, 1,324 at round 20). What is left are single control
 wires between repeaters that cross an engine sideways, most of them round
 the collector's queue logic in the row channel between x 300 and 375 um,
-where the cells fill a third to a half of the rows. The top's detailed
-route waits for a global route without overflow. The `clk` pin
+where the cells fill a third to a half of the rows. A detailed route of
+T54 for ten rounds, as a probe, ended with 1,460 violations (1,051 shorts)
+in the same places, so the top's detailed route waits for a global route
+without overflow. The `clk` pin
 stands in the middle of the south edge, the register tree is balanced group
 by group and delayed at its root, and all eight engine pins come within
 10 ps of their target (T48, and 403.8 to 410.5 ps against 407.0 ps in
@@ -154,8 +157,8 @@ Figures come from main at the commits of the runs named; the run records in
 | top spares | 3% of cell area, every cell within 20 um | at T48's tree stage 4.69% of the cell area, every cell within 18.15 um, all 188 spare flops stitched through the scan enable tree, the ECO rehearsal passes at the collector site; the routed T28 fails (92-deep enable chain, six INVx2) | T48 and T28, `make check-spares`, `make eco-rehearsal` |
 | flat timing, top with its engines | met, every corner | setup -453.8 ps at the slow corner, hold -174.1 ps at the fast one, and down to -178.0 ps inside engines 5 and 7 | T28, `make flat-timing`, runs/own_checks.rst |
 | engine sign-off | SIGNOFF PASS | SIGNOFF OPEN on clock port skew alone (97.1 ps at SS against 62.5); 27 checks pass, setup, hold, slew, static drop (0.818%/0.872%), DRC, LVS, equivalence and gate runs among them | E24, runs/engine_route.rst |
-| engine revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN on revision A's hold (-7.1 ps at FF), port skew (97.6 ps) and slew (the same 9 pins); 26 checks pass, equivalence to B's RTL, frozen base, routing, DRC, LVS, power 101.6 mW and drop among them | B1, runs/engine_respin.rst |
-| metal-only change, engine revision B | no cell added, removed, resized or moved, nothing below M1 | passes: 97,200 instances on each side unchanged, front-end layers unchanged, M1 to M6 and V1 to V5 changed | B1, `make respin-engine-metal-only` |
+| engine revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN on revision A's port skew alone (97.0 ps at SS); 28 checks pass, equivalence to B's RTL, frozen base, setup, hold, slew, routing, DRC, LVS, power 101.6 mW and drop among them | B2, runs/engine_respin.rst |
+| metal-only change, engine revision B | no cell added, removed, resized or moved, nothing below M1 | passes: 97,231 instances on each side unchanged, front-end layers unchanged, M1 to M6 and V1 to V5 changed | B2, `make respin-engine-metal-only` |
 | top routing, IR drop, DRC, LVS | as locked | 27,743 router violations after six rounds, 209 LVS shorts (VDD to VSS among them), drop 175.9% on VDD, 3,424 deck markers; gate runs, equivalence, RTL comparison, crossings and power pass | T28, runs/signoff.rst |
 
 ## Layout of the repository
