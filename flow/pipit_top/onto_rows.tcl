@@ -175,3 +175,80 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 930 "Moved $moved cells from the notch and the engines onto rows, $straight of them straight up or down."
+
+# A repeater in one vertical channel whose wire leads to a pin in another,
+# with an engine between them at both heights, goes straight down or up
+# into the nearest horizontal channel. Left in its channel, its wire can
+# only cross the engine on the layers that the engine blocks, and the global
+# router took such wires across it rather than round it: T55's clock
+# repeater in channel B feeding a leaf buffer in channel C left 247 tracks
+# over engine 6, and T54's detailed route put its shorts where such wires
+# ran.
+proc engine_between {x y px py blocked} {
+  foreach area $blocked {
+    lassign $area x0 y0 x1 y1
+    if {$x0 >= min($x, $px) && $x1 <= max($x, $px) && $y0 <= min($y, $py) && $y1 >= max($y, $py)} {
+      return $area
+    }
+  }
+  return ""
+}
+
+set lifted 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"
+      || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+      || [regexp {^(clkbuf|delaybuf|engine_clock|clock_tap|register_clock)} [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {![in_channel $x $y $blocked]} {
+    continue
+  }
+  set engine ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      lassign [$other getAvgXY] located px py
+      if {[in_channel $px $py $blocked]} {
+        set engine [engine_between $x $y $px $py $blocked]
+        if {$engine ne ""} {
+          break
+        }
+      }
+    }
+    if {$engine ne ""} {
+      break
+    }
+  }
+  if {$engine eq ""} {
+    continue
+  }
+  lassign $engine x0 y0 x1 y1
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set best ""
+  set best_distance 1e18
+  foreach row $rows {
+    lassign $row rx0 ry0 rx1 ry1
+    if {$x < $rx0 || $x + $width > $rx1 || ($ry0 < $y1 && $ry1 > $y0)} {
+      continue
+    }
+    set ny [expr {min(max($y, $ry0), $ry1 - $height)}]
+    if {abs($ny - $y) < $best_distance} {
+      set best_distance [expr {abs($ny - $y)}]
+      set best [list $x $ny]
+    }
+  }
+  if {$best ne ""} {
+    $inst setLocation {*}$best
+    incr lifted
+  }
+}
+utl::info FLW 936 "Moved $lifted repeaters from a vertical channel into a horizontal one, since their wires led across an engine to another vertical channel."

@@ -460,7 +460,13 @@ foreach inst [$::block getInsts] {
 # the APB, the reset reached the collector's token stages at -547.8 ps after
 # T30's global route.
 set counters [flops_matching {^(u_core_regs\.(done_count|failed_count|events|clear_mask_core|clear_seen|clear_ack|outcome_q|returned_q|u_status)|u_resets\.(u_clk_rst_sync|engine_tree_root)|u_collector\.returned)}]
-set span [hold_block $counters [ord::microns_to_dbu 330.0] $row_bottom $row_top]
+#
+# The block stands at x 390 um, between the back-to-back boundary and
+# channel B. At x 330 um (T54) the collector's queue and counter logic
+# gathered round it and filled the row channel's rows between x 300 and
+# 375 um to 33 to 46%, against 8 to 10% east of them, and the local wires
+# there spilled over engines 4 and 5 (509 tracks over).
+set span [hold_block $counters [ord::microns_to_dbu 390.0] $row_bottom $row_top]
 utl::info FLW 945 "Held [llength $counters] core event, counter and reset flops in the row channel, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
 
 set control [flops_matching {^(u_apb_regs\.|u_core_regs\.|u_resets\.u_)}]

@@ -104,7 +104,10 @@ in place of 1,187). Repairs at the tree stage are now moved off the
 engines like the placement's (T50, 2,370), M3 keeps a 15% reserve, and
 channel A's load stage is held over the read pins as the specification
 places it, which a misread bit index had undone since T43 (T54, 1,940
-after thirty rounds, 1,324 at round 20). What is left are single control
+after thirty rounds, 1,324 at round 20). Moving the core event block off
+the crowded part of the row channel and lifting repeaters whose wires cross
+an engine between two vertical channels cleared their own regions, but the
+total stayed at 1,928 to 2,212 (T55, T56). What is left are single control
 wires between repeaters that cross an engine sideways, most of them round
 the collector's queue logic in the row channel between x 300 and 375 um,
 where the cells fill a third to a half of the rows. A detailed route of
