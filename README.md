@@ -118,7 +118,7 @@ stands in the middle of the south edge, the register tree is balanced group
 by group and delayed at its root, and all eight engine pins come within
 10 ps of their target (T48, and 403.8 to 410.5 ps against 407.0 ps in
 T49). The worst setup path after the global route was -51.3 ps in T48 and
--58.8 ps in T50; T54's detours took it to -367.0 ps. On T48's tree
+-58.8 ps in T50; T54's detours took it to -367.0 ps. On T56's tree
 stage the floorplan check, the spare check and the ECO rehearsal pass. The scan enable has a tree of its
 own, through which the spare check stitches every spare flop.
 
@@ -143,7 +143,7 @@ Figures come from main at the commits of the runs named; the run records in
 | engine routing | no overflow, clean detailed route | 0 tracks over, 0 router and deck violations, GDS built | E24, runs/engine_route.rst |
 | top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +13.5 ps, TNS 0 | T54, runs/top_route.rst |
 | top global route overflow | none | 1,940 in a thirty-round route after the tree on E22's final views (T54; T50 2,370 in ten rounds, T48 3,675, T45 4,455, T42 12,137, T32 37,591, T28 69,773), worst setup -367.0 ps (T50 -58.8 ps) | runs/top_route.rst |
-| top channels | at most 12 um | lower row 11.232 um vertical, upper A 9.072 um, upper B 11.124 um, 10.8 um row and south; the 22.14 um strip passes as the collector's placement region | T49, floorplan check |
+| top channels | at most 12 um | lower row 11.232 um vertical, upper A 9.072 um, upper B 11.124 um, 10.8 um row and south; the 22.14 um strip passes as the collector's placement region at 16.0% cell density | T56, floorplan check |
 | engine scan chains | <= 300 flops | 20 of 287 and one of 269, all 6,009 scan flops (160 spares among them) shifted in simulation | E22 placement in CI, `make scan-sim-engine` |
 | top scan chains | <= 300 flops | 23 chains hold all 6,046 scan flops; all 191 chains of the top with its engines shifted in simulation | T28, `make scan-sim-top` |
 | control outputs after reset, four-state RTL | no X | none in 3,057 clk and 378 pclk samples | `make xcheck` |
@@ -156,8 +156,8 @@ Figures come from main at the commits of the runs named; the run records in
 | cells, engine (synthesis) | 56,000 planned, 84,000 allowed | 36,044 (sign-off's count) | E22, runs/signoff.rst |
 | cells, top (synthesis) | 20,000 planned, 30,000 allowed | 15,807 | T28, runs/signoff.rst |
 | top clock tree | balanced against the engines' insertion | all eight engine pins at 384.5 to 403.5 ps against the 393.7 ps target, register median 907.4 ps after the tree stage; hold buffers 3,079 (T32 6,893); port skew 251.7 ps at T28's sign-off | T48, runs/top_route.rst, runs/top_clock.rst |
-| engine spares | 3% of cell area, every cell within 20 um | 3.18% of the routed cell area, every cell within 17.41 um, 160 spare flops clocked and stitched; ECO rehearsal passes | E22, `make check-spares SPARES_STAGE=6_final`, `make eco-rehearsal-engine` |
-| top spares | 3% of cell area, every cell within 20 um | at T48's tree stage 4.69% of the cell area, every cell within 18.15 um, all 188 spare flops stitched through the scan enable tree, the ECO rehearsal passes at the collector site; the routed T28 fails (92-deep enable chain, six INVx2) | T48 and T28, `make check-spares`, `make eco-rehearsal` |
+| engine spares | 3% of cell area, every cell within 20 um | 3.18% of the routed cell area, every cell within 17.41 um, 160 spare flops clocked and stitched; ECO rehearsal passes | E24 (spares), E22 (rehearsal), `make check-spares SPARES_STAGE=6_final`, `make eco-rehearsal-engine` |
+| top spares | 3% of cell area, every cell within 20 um | at T56's tree stage 4.53% of the cell area, every cell within 18.23 um, all 190 spare flops (186 on clk, 4 on pclk) stitched through the scan enable tree, the ECO rehearsal passes at the collector site; the routed T28 fails (92-deep enable chain, six INVx2) | T56 and T28, `make check-spares`, `make eco-rehearsal` |
 | flat timing, top with its engines | met, every corner | setup -453.8 ps at the slow corner, hold -174.1 ps at the fast one, and down to -178.0 ps inside engines 5 and 7 | T28, `make flat-timing`, runs/own_checks.rst |
 | engine sign-off | SIGNOFF PASS | SIGNOFF OPEN on clock port skew alone (97.1 ps at SS against 62.5); 27 checks pass, setup, hold, slew, static drop (0.818%/0.872%), DRC, LVS, equivalence and gate runs among them | E24, runs/engine_route.rst |
 | engine revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN on revision A's port skew alone (97.0 ps at SS); 28 checks pass, equivalence to B's RTL, frozen base, setup, hold, slew, routing, DRC, LVS, power 101.6 mW and drop among them | B2, runs/engine_respin.rst |
