@@ -132,6 +132,8 @@ T55   top    global route -175.3  -803      -88.8   2,212     --     --       --
 T55b  top    global route -1556.0 -259,117  -605.2  2,024     --     --       --       top_route.rst
 T56   top    placed       +15.0   0         -2.2    --        --     24,415   4,833    top_route.rst
 T56   top    global route -2580.4 -327,772  -643.7  1,928     --     --       --       top_route.rst
+T56c  top    global route -85.2   -775      -92.4   2,262     --     --       --       top_route.rst
+T57   top    global route -122.6  -585      -106.0  1,785     --     --       --       top_route.rst
 U1    top    placed       +5.9    0         -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0         -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ========= ======= ========= ====== ======== ======== ====================
@@ -173,7 +175,7 @@ route that stopped with 27,743 violations; its overflow is the global
 route's, and its DRC count is the deck's markers.
 
 T29b to T29g are on views from E22's placement, T30 and T31 on views from
-E22's route before its ECO and T32 to T54 on E22's final views (T34 on T33's placement, T45 on T44's tree with M7 over the engines, T46 to T48 on T44's floorplan, T49 to T54 with the upper row moved, T50 on T49's placement, T52 to T54 with thirty rounds of global route, T54r a detailed route of T54 for ten rounds as a probe, T55 and T56 on E24's views with T55b and T56 at thirty rounds, T41 T38's tree with a 15% reserve on M2 and M3, a probe); T28's placed overflow is the same measure
+E22's route before its ECO and T32 to T54 on E22's final views (T34 on T33's placement, T45 on T44's tree with M7 over the engines, T46 to T48 on T44's floorplan, T49 to T54 with the upper row moved, T50 on T49's placement, T52 to T54 with thirty rounds of global route, T54r a detailed route of T54 for ten rounds as a probe, T55 to T57 on E24's views with T55b and T56 at thirty rounds, T56c and T57 on T56's tree, T41 T38's tree with a 15% reserve on M2 and M3, a probe); T28's placed overflow is the same measure
 on E21's tree-stage views. The E22 rows after the tree and the global route
 are the flow's (placement and global-route parasitics).
 

@@ -8,10 +8,18 @@ source $::env(PIPIT_ROOT)/flow/common/clock_rules.tcl
 # upper channels alone is no use here: a region over the whole die gave M3
 # 16 times its resources and a band over the south channel removed 16 times
 # its share (T52).
+#
+# M4 keeps 10% and M6 5%. Every wire between the west and the east of the
+# die runs in the south channel, the row channel or the strip on M2, M4 and
+# M6, and at channel A's foot the south channel's gcells held 22 to 24
+# tracks for 25 wires (T49 to T56). With 15% and 10% the route after T56's
+# tree left 2,262 over, with 10% and 5% 1,785 (T57).
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5-M7 0.10
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.10
 
 # incremental routes with overflow
 #

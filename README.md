@@ -26,12 +26,11 @@ south and the unload group at the north end.
 
 ![top after its global route](doc/images/pipit_top_global_route.png)
 
-The top of run T54 after its global route on E22's final views
+The top of run T57 after its global route on E24's views
 (`make top-grt top-grt-image`): the power straps over the eight engines,
 the upper row 2.160 um west of the lower one, the notch at the north-east,
-and the route's overflow in magenta, now on control wires that leave
-channel A's foot westward over engine 0, at upper A's foot, and beside the
-collector's queue logic in the row channel at the back-to-back boundary.
+and the route's overflow in magenta, now mostly in the south channel at
+channel A's foot, on wires that leave it over engine 2, and at upper A's foot.
 
 ![routed top](doc/images/pipit_top_route.png)
 
@@ -107,7 +106,10 @@ places it, which a misread bit index had undone since T43 (T54, 1,940
 after thirty rounds, 1,324 at round 20). Moving the core event block off
 the crowded part of the row channel and lifting repeaters whose wires cross
 an engine between two vertical channels cleared their own regions, but the
-total stayed at 1,928 to 2,212 (T55, T56). What is left are single control
+total stayed at 1,928 to 2,212 (T55, T56). A smaller reserve on M4 and M6,
+the horizontal layers that every east-west wire must use in the channels,
+took the route after T56's tree from 2,262 to 1,785 tracks over in ten
+rounds (T57, the flow as it stands). What is left are single control
 wires between repeaters that cross an engine sideways, most of them round
 the collector's queue logic in the row channel between x 300 and 375 um,
 where the cells fill a third to a half of the rows. A detailed route of
@@ -142,7 +144,7 @@ Figures come from main at the commits of the runs named; the run records in
 | engine slack, routed and extracted | 0 at sign-off | setup +40.3 ps at SS and hold +10.0 ps at FF, met at every corner | E24, runs/engine_route.rst |
 | engine routing | no overflow, clean detailed route | 0 tracks over, 0 router and deck violations, GDS built | E24, runs/engine_route.rst |
 | top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +13.5 ps, TNS 0 | T54, runs/top_route.rst |
-| top global route overflow | none | 1,940 in a thirty-round route after the tree on E22's final views (T54; T50 2,370 in ten rounds, T48 3,675, T45 4,455, T42 12,137, T32 37,591, T28 69,773), worst setup -367.0 ps (T50 -58.8 ps) | runs/top_route.rst |
+| top global route overflow | none | 1,785 in the flow's ten-round route after the tree (T57, on E24's views; T54 1,940 in thirty rounds, T50 2,370, T48 3,675, T45 4,455, T42 12,137, T32 37,591, T28 69,773), worst setup -122.6 ps | runs/top_route.rst |
 | top channels | at most 12 um | lower row 11.232 um vertical, upper A 9.072 um, upper B 11.124 um, 10.8 um row and south; the 22.14 um strip passes as the collector's placement region at 16.0% cell density | T56, floorplan check |
 | engine scan chains | <= 300 flops | 20 of 287 and one of 269, all 6,009 scan flops (160 spares among them) shifted in simulation | E22 placement in CI, `make scan-sim-engine` |
 | top scan chains | <= 300 flops | 23 chains hold all 6,046 scan flops; all 191 chains of the top with its engines shifted in simulation | T28, `make scan-sim-top` |
