@@ -134,6 +134,10 @@ T56   top    placed       +15.0   0         -2.2    --        --     24,415   4,
 T56   top    global route -2580.4 -327,772  -643.7  1,928     --     --       --       top_route.rst
 T56c  top    global route -85.2   -775      -92.4   2,262     --     --       --       top_route.rst
 T57   top    global route -122.6  -585      -106.0  1,785     --     --       --       top_route.rst
+T58   top    placed       +8.5    0         -1.7    --        --     23,723   4,705    top_route.rst
+T58   top    global route -97.4   -1,351    -55.6   841       --     --       --       top_route.rst
+T59   top    placed       +5.5    0         -2.5    --        --     23,727   4,691    top_route.rst
+T59   top    global route -39.9   -302      -69.1   942       --     --       --       top_route.rst
 U1    top    placed       +5.9    0         -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0         -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ========= ======= ========= ====== ======== ======== ====================

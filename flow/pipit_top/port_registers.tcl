@@ -363,20 +363,44 @@ foreach inst [$::block getInsts] {
 # A channel's configuration and valid flops go with its load register. Left
 # to the placer, channel C's configuration stood in channel B, beside its
 # source, and its repeaters crossed engine 6 to reach pair 4 (T29d).
+# Synthesis names them three ways: the configuration of channels A and C
+# as channel_config[k] with k counted over all channels, the valid flops as
+# channel_valid[c][e], and channel B's configuration after the net it
+# drives, gen_channel[2].source_config[k], since channel C takes its beat
+# and configuration from B (channel_source in pipit_pkg). Up to T57 B's
+# configuration matched none of these and stood free, between x 236 and
+# 294 um, and every valid flop went with channel A.
 array unset stage_flops
-foreach inst [flops_matching {^u_distribution\.channel_(config|valid)\\\[}] {
-  regexp {^u_distribution\.channel_(config|valid)\\\[([0-9]+)\\\]} [$inst getName] -> kind index
-  set channel [expr {$index / ($kind eq "config" ? $config_bits : $engine_count)}]
+foreach inst [flops_matching {^u_distribution\.(channel_(config|valid)|gen_channel\\\[[0-9]+\\\]\.source_config)\\\[}] {
+  set name [$inst getName]
+  if {[regexp {^u_distribution\.channel_config\\\[([0-9]+)\\\]} $name -> index]} {
+    set channel [expr {$index / $config_bits}]
+  } elseif {[regexp {^u_distribution\.channel_valid\\\[([0-9]+)\\\]} $name -> index]} {
+    set channel $index
+  } elseif {[regexp {^u_distribution\.gen_channel\\\[([0-9]+)\\\]\.source_config} $name -> index]} {
+    set channel [expr {$index - 1}]
+  } else {
+    utl::error FLW 949 "Cannot tell the channel of configuration or valid flop $name."
+  }
   lappend stage_flops($channel) $inst
 }
 
+# The load register of channels B and C ends at the west edge of its
+# channel. The beat arrives from the west and leaves north up the channel
+# and, for B, east to C, so each bit's wires cross each cut of the south
+# channel once. Centred on channel B (up to T57), the register's east half
+# took each bit in from the west and sent it back to the channel, and the
+# south channel at x 455 um carried 479 nets against about 450 tracks.
+set stage_first [expr {($::halo + $::row_height - 1) / $::row_height}]
+set stage_rows [expr {($::south_top - $::halo) / $::row_height - $stage_first}]
 for {set channel 1} {$channel < [llength $::gaps]} {incr channel} {
   lassign [lindex $::gaps $channel] west east
   set flops [flops_matching "^u_distribution\\.gen_channel\\\\\\\[$channel\\\\\\\]\\.u_beat\\."]
   if {[info exists stage_flops($channel)]} {
     lappend flops {*}$stage_flops($channel)
   }
-  set span [hold_block $flops [expr {($west + $east) / 2}] 0 $::south_top]
+  set half [expr {2 * (([llength $flops] + $stage_rows - 1) / $stage_rows) * $::slot_width}]
+  set span [hold_block $flops [expr {$west - $half}] 0 $::south_top]
   utl::info FLW 942 "Held [llength $flops] flops of channel $channel's load stage at its foot, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
 }
 
@@ -437,11 +461,15 @@ set span [hold_block $flops [expr {$read_west - [ord::microns_to_dbu 2.0] - $hal
 set ::control_east [lindex $span 0]
 utl::info FLW 942 "Held [llength $flops] configuration and valid flops of channel 0's load stage at its foot, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
 
-# The core side's events, counters, clear mask and outcome stay beside the
-# collector, whose outcome they count, since the top's respin adds a flag
-# there. The collector's own outcome flops join them: left free, they moved
-# 100 um west of the spare groups placed beside them (T38), and the
-# rehearsal found four INVx2 within reach of the site against eight needed. The APB side and the configuration go west beside their pins.
+# The collector's outcome flops stand in the row channel: left free, they
+# moved 100 um west of the spare groups placed beside them (T38), and the
+# rehearsal found four INVx2 within reach of the site against eight needed.
+# The core side's events, counters and status register go west with the
+# APB registers that read them. Held beside the collector up to T57, their
+# 36 status bits ran from the row channel across engine 2 and west along
+# the south channel at channel A's foot: 51 nets crossed x 175 um there,
+# and their jogs over engine 2 left 246 tracks over. Now only the outcome
+# (three bits) crosses the die.
 set row_bottom 1e12
 set row_top 1e12
 foreach inst [$::block getInsts] {
@@ -459,7 +487,7 @@ foreach inst [$::block getInsts] {
 # stand there too, in the middle of what they reset. Under engine 0, beside
 # the APB, the reset reached the collector's token stages at -547.8 ps after
 # T30's global route.
-set counters [flops_matching {^(u_core_regs\.(done_count|failed_count|events|clear_mask_core|clear_seen|clear_ack|outcome_q|returned_q|u_status)|u_resets\.(u_clk_rst_sync|engine_tree_root)|u_collector\.returned)}]
+set counters [flops_matching {^(u_resets\.(u_clk_rst_sync|engine_tree_root)|u_collector\.returned)}]
 #
 # The block stands at x 390 um, between the back-to-back boundary and
 # channel B. At x 330 um (T54) the collector's queue and counter logic
@@ -467,7 +495,7 @@ set counters [flops_matching {^(u_core_regs\.(done_count|failed_count|events|cle
 # 375 um to 33 to 46%, against 8 to 10% east of them, and the local wires
 # there spilled over engines 4 and 5 (509 tracks over).
 set span [hold_block $counters [ord::microns_to_dbu 390.0] $row_bottom $row_top]
-utl::info FLW 945 "Held [llength $counters] core event, counter and reset flops in the row channel, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
+utl::info FLW 945 "Held [llength $counters] outcome and reset flops in the row channel, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
 
 set control [flops_matching {^(u_apb_regs\.|u_core_regs\.|u_resets\.u_)}]
 set half [expr {2 * (([llength $control] + $rows - 1) / $rows) * $::slot_width}]
