@@ -328,6 +328,21 @@ engine's tracks over the decision bank.
        by this review.
      - this document
 
+P6's placement was changed after T57. With the core events, counters and
+status register in the row channel, the 36 status bits ran from there to
+the APB under engine 0, across engine 2 and along the south channel at
+channel A's foot, where they were 51 of the 522 nets across x 175 um
+(runs/top_route.rst, section T58 and T59). From T58 the core registers
+stand with the APB again, and only the collector's outcome flops and the
+reset root stay in the row channel. This brings back what P6 found: the
+respin's late flag runs about 500 um from the collector's outcome to its
+core register, as the respin's ``limit`` bits already do in the other
+direction, since the configuration's core copy stood under engine 0 in
+both placements. The spare groups are placed after the registers and
+follow them, so the second half of P6 still holds. The top respin must
+repeat those wires with spare buffers along their path; this has not been
+built or timed.
+
 Upper row
 ---------
 

@@ -490,17 +490,20 @@ read and channel A load     south channel over the ``rd_`` pins at channel A's
                             foot, each bit's read and stage flops in the
                             column above its pin, channel A's configuration
                             and valid flops west of them
-channel load, B and C       south channel, at the foot of each channel, with
-                            the channel's configuration and valid flops
+channel load, B and C       south channel, ending at the west edge of each
+                            channel's foot, with the channel's configuration
+                            and valid flops
 channel A unload            row channel, at the head of channel A
 collector                   strip, one bit slice per beat bit for channel B's
                             and C's unload registers, the merge register, the
                             queue and the output register
-APB and configuration       south channel under engine 0, beside their pins,
-                            with the ``pclk`` and ``presetn`` synchronizers
-core events and counters    row channel, beside the collector's outcome, with
-                            the core reset's synchronizer and the root of the
-                            engines' reset tree
+APB, configuration and      south channel under engine 0, beside their pins,
+core events and counters    with the ``pclk`` and ``presetn`` synchronizers,
+                            so that the status register's bits stay beside
+                            the APB that reads them
+collector outcome           row channel at x 390 um, with the core reset's
+                            synchronizer and the root of the engines' reset
+                            tree
 engines' reset tree, pairs  each pair's flop among the engine reset flops that
                             it drives
 =========================== ==================================================

@@ -138,6 +138,9 @@ T58   top    placed       +8.5    0         -1.7    --        --     23,723   4,
 T58   top    global route -97.4   -1,351    -55.6   841       --     --       --       top_route.rst
 T59   top    placed       +5.5    0         -2.5    --        --     23,727   4,691    top_route.rst
 T59   top    global route -39.9   -302      -69.1   942       --     --       --       top_route.rst
+T60   top    global route -121.6  -2,728    -70.8   280       --     --       --       top_route.rst
+T61   top    global route -151.3  -2,410    -326.6  249       --     --       --       top_route.rst
+T62   top    global route -117.3  -2,421    -48.1   246       --     --       --       top_route.rst
 U1    top    placed       +5.9    0         -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0         -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ========= ======= ========= ====== ======== ======== ====================

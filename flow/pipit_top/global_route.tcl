@@ -2,24 +2,29 @@ source $::env(PIPIT_ROOT)/flow/common/clock_rules.tcl
 
 # routing reserve
 #
-# M3 keeps 15% where M2 keeps 25%. Upper A's foot holds 570 tracks after the
-# straps against 490 nets, which the 25% reserve cut to 475 (design review,
-# Upper row, U2). The regional adjustment that the review proposed for the
-# upper channels alone is no use here: a region over the whole die gave M3
-# 16 times its resources and a band over the south channel removed 16 times
+# Upper A's foot is the one way into upper A: 451 nets cross it (pair 1's
+# load bus up, its unload bus down, configuration, clocks, resets, scan)
+# inside 9.072 um, which held about 430 tracks with M3 at 15%, M5 at 10%
+# and M7 at 10% (T58). M3 keeps 10%, M5 5% and M7 nothing; M7 carries only
+# the top's vertical trunks over the channels and engines (4% used). The
+# regional adjustment that the design review proposed for the upper
+# channels alone is no use here: a region over the whole die gave M3 16
+# times its resources and a band over the south channel removed 16 times
 # its share (T52).
 #
-# M4 keeps 10% and M6 5%. Every wire between the west and the east of the
-# die runs in the south channel, the row channel or the strip on M2, M4 and
-# M6, and at channel A's foot the south channel's gcells held 22 to 24
-# tracks for 25 wires (T49 to T56). With 15% and 10% the route after T56's
-# tree left 2,262 over, with 10% and 5% 1,785 (T57).
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M6 0.05
-set_global_routing_layer_adjustment M7 0.10
+# M2 keeps 20%, M4 and M6 nothing. Every wire between the west and the
+# east of the die runs in the south channel, the row channel or the strip
+# on M2, M4 and M6, and the strip's west end takes channel A's and channel
+# B's unload buses in and the output bus out (862 nets across x 480 um in
+# T58). From T57 to T62 the horizontal reserve went from 25/15/10% to
+# 20/0/0% and upper A's as above: 1,785 over (T57, before the status bits
+# left the south channel), 841 (T58), 280 (T60), 246 (T62).
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M4 0.0
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.0
 
 # incremental routes with overflow
 #
