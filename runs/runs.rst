@@ -141,6 +141,8 @@ T59   top    global route -39.9   -302      -69.1   942       --     --       --
 T60   top    global route -121.6  -2,728    -70.8   280       --     --       --       top_route.rst
 T61   top    global route -151.3  -2,410    -326.6  249       --     --       --       top_route.rst
 T62   top    global route -117.3  -2,421    -48.1   246       --     --       --       top_route.rst
+T62r  top    routed       --      --        --      246       3,814  --       --       top_route.rst
+T63   top    global route -93.8   -1,371    -38.7   74        --     --       --       top_route.rst
 U1    top    placed       +5.9    0         -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0         -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ========= ======= ========= ====== ======== ======== ====================

@@ -32,7 +32,16 @@ proc mean_arrival {pins} {
 # Over a hard block only its top layer is free, which runs north to south,
 # so a tap must be reachable by an L whose horizontal leg crosses no block.
 # Taps across engine 2 in T35 put their clock wires over it.
-proc open_path {x0 y0 x1 y1 blocks} {
+proc open_path {x0 y0 x1 y1 blocks {cuts {}}} {
+  # A cut is a channel's mouth that its own wires fill (y, left, right): a
+  # path from a tap across it is closed.
+  foreach cut $cuts {
+    lassign $cut cut_y left right
+    if {($y0 - $cut_y) * ($y1 - $cut_y) < 0
+        && (($x0 >= $left && $x0 <= $right) || ($x1 >= $left && $x1 <= $right))} {
+      return 0
+    }
+  }
   foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
     lassign $corner corner_x y
     set clear 1
@@ -50,7 +59,7 @@ proc open_path {x0 y0 x1 y1 blocks} {
   return 0
 }
 
-proc balance_register_clocks {clock tolerance reach delay_cells protected} {
+proc balance_register_clocks {clock tolerance reach delay_cells protected {cuts {}}} {
   set block [ord::get_db_block]
 
   # groups by the pin that clocks them
@@ -213,7 +222,7 @@ proc balance_register_clocks {clock tolerance reach delay_cells protected} {
     set best_arrival -1e9
     foreach tap $taps {
       lassign $tap inst net tap_x tap_y arrival
-      if {![open_path $tap_x $tap_y $x $y $blocks]} {
+      if {![open_path $tap_x $tap_y $x $y $blocks $cuts]} {
         continue
       }
       set arrival [expr {$arrival + $tap_delay + $wire_delay * (abs($tap_x - $x) + abs($tap_y - $y))}]

@@ -157,11 +157,20 @@ if {$count} {
 # The groups are balanced after the root delay, so that none hangs on a
 # net ahead of it. A second pass catches groups that the first one's taps
 # moved. The engine trunk is left to the engines.
+#
+# No group is moved to a tap across the mouth of an upper channel: every
+# wire to the pins of engines 1 and 3 crosses upper A's foot, which T62 left
+# full (451 nets in 9.072 um), and T62's taps in upper A clocked groups in
+# the row channel and lower A through it.
+set upper_bottom [ord::dbu_to_microns [[engine_box 1] yMin]]
+set mouths [list \
+  [list $upper_bottom [ord::dbu_to_microns [[engine_box 1] xMax]] [ord::dbu_to_microns [[engine_box 3] xMin]]] \
+  [list $upper_bottom [ord::dbu_to_microns [[engine_box 5] xMax]] $notch_west]]
 source $::env(PIPIT_ROOT)/flow/common/clock_balance.tcl
 for {set pass 0} {$pass < 2} {incr pass} {
   balance_register_clocks clk 10.0 300.0 \
     {HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} \
-    {engine_clock_* register_clock_delay_*}
+    {engine_clock_* register_clock_delay_*} $mouths
 }
 detailed_placement
 estimate_parasitics -placement
