@@ -85,7 +85,7 @@ signoff-engine:
 
 signoff-top:
 	$(MAKE) --no-print-directory -j1 engine-views
-	$(MAKE) --no-print-directory -j1 top-final
+	$(MAKE) --no-print-directory -j1 top-eco
 	$(SIGNOFF) run signoff/pipit_top.toml -j $(FLOW_THREADS)
 
 own-checks-final:

@@ -459,3 +459,90 @@ foreseen: covering the whole head, they stopped the power grid (PDN-0179).
 Upper B's corner went from 1,187 tracks over to 115 (T49), and upper A's
 foot took 137, then 49 with the 15% reserve (T54). U10's drop run waits for
 a routed top.
+
+Upper row, second split
+-----------------------
+
+After T63 the last overflow of the top's global route lay beside upper A's
+foot, where every wire to the pins of engines 1 and 3 enters. A change was
+proposed in three parts: the upper row 1.728 um west of the lower one in
+place of 2.160 um (upper A 9.504 um, upper B 10.692 um), the ``out_`` pins
+on every M4 and every M6 track from the notch's corner up, and a buffer in
+a horizontal channel for a net that leads from one vertical channel across
+an engine to another. The change, the requirements and the specification's
+floorplan were reviewed by counting nets and free tracks at every cut of
+both upper channels on the databases of T63 (present flow), T64 (the first
+two parts) and T65 (all three), with read-only scripts. Nothing was routed
+in detail for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With a pin on every track, the approach to 42 ``out_`` pins is
+       blocked by the M4 via pads under the M5 supply pair at x 448.44 um
+       or by the M6 supply pair at y 243.64 to 244.31 um, and no
+       neighbouring track is free for a jog. About 24 pins would have no
+       legal path.
+     - serious
+     - Every second M4 and every second M6 track, none under the M6 pair.
+       The 147 pins span 8.7 um in place of 14 um.
+     - detailed route, no ``out_`` pin without access
+   * - R2
+     - Upper B's binding cut is the notch's corner, which every output net
+       crosses however the pins are spread: 583 nets against 595 tracks
+       with the change (T64), 587 against 621 before.
+     - serious
+     - Kept, since T64 and T66 show no overflow in upper B. Taking the M5
+       pair at x 448.44 um out of the last micron before the notch would
+       add about 18 tracks there and needs a new drop run.
+     - global and detailed route of T66
+   * - R3
+     - Upper A's foot goes from 481 nets on 507 tracks to 488 on 526; part
+       of the gain is T64's new placement.
+     - minor
+     - None.
+     - detailed route of T66
+   * - R4
+     - The buffer pass, run at global placement, buffered a gated clock
+       (collector pair 4), whose net was still a signal net then.
+     - serious
+     - Nets that reach a clock pin or leave a clock gate are skipped.
+     - FLW-0939 lists every bridged net
+   * - R5
+     - The pass acted on positions before legalization, and a cell that
+       moved later left a detour.
+     - minor
+     - The pass runs once, on legal positions, in the detailed placement
+       stage (flow/pipit_top/bridges.tcl), before the tree and its repairs.
+     - FLW-0939 in the 3_5 log
+   * - R6
+     - The new net's name was not checked, and loads on both sides of a
+       driver shared one buffer.
+     - minor
+     - Both names are checked, and each side gets its own buffer.
+     - reading the script
+   * - R7
+     - Comments, the specification and a test case's comment still gave
+       2.160, 9.072 and 11.124 um.
+     - minor
+     - Updated with the change.
+     - reading the diff
+   * - R8
+     - route_cuts.tcl still used the router's old reserve and understated
+       the supply by about 10%.
+     - minor
+     - It takes the present reserve.
+     - ``make top-cuts``
+   * - R9
+     - No effect on the spare groups or the respins' sites was found; the
+       worst row site was 19.8 um from a spare group against 20 um.
+     - minor
+     - None.
+     - the spare check and the ECO rehearsal on the routed top

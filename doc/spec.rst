@@ -443,10 +443,13 @@ south channel and the row channel make the height, so
 tracks. Channel C lies between the fourth and fifth columns, and engine 7
 is placed R0 facing it. The notch's west edge falls inside channel B, so
 in line with the lower row the part of B above the strip would be only
-8.964 um wide, while 578 nets cross it at the notch's corner. Engines 3 and
-5 therefore stand 2.160 um west of the lower row (five columns of the
-grid), which makes upper A 9.072 um and upper B, up to the notch, 11.124 um
-(design review, section Upper row). The strip is then
+8.964 um wide, while about 580 nets cross it at the notch's corner. Engines 3
+and 5 therefore stand 1.728 um west of the lower row (four columns of the
+grid), which makes upper A 9.504 um and upper B, up to the notch, 10.692 um.
+The split follows the two cuts that every upper wire must pass: about 490
+nets enter upper A at its foot, and about 580 cross upper B at the notch's
+corner (design review, sections Upper row and Upper row, second split). The
+strip is then
 ``0.55 (2 h + 21.6) - 10.8 - h``, or 22.14 um once the notch is on the row
 grid.
 
@@ -465,7 +468,8 @@ The read stream enters on the south edge across the foot of channel A, in
 bit order, 0.432 um apart, on both sides of the lower engines' chain pins.
 Channel A's copy of each beat then stays above its pin, and only channel
 B's runs along the south channel. The
-output leaves on the notch's west edge. ``clk`` enters in the middle of the
+output leaves on the notch's west edge, from its corner up, on every second M4
+and every second M6 track. ``clk`` enters in the middle of the
 south edge, below the abutment of engines 2 and 4, where the engine trunk to
 the farthest engine pins (5 and 7) is shortest. ``pclk``, the resets, APB
 and ``scan_en`` enter on the west edge within the south channel, because the

@@ -25,7 +25,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(PIPIT_ROOT)/flow/pipit_top/config.mk WORK_HOM
 
 .PHONY: engine-synth engine-floorplan engine-place engine-views engine-congestion engine-image
 .PHONY: engine-cts engine-grt engine-route engine-final engine-eco
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-congestion top-cuts top-image top-grt-image
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-congestion top-cuts top-image top-grt-image
 .PHONY: check-floorplan check-floorplan-cases early early-engine early-top
 
 engine-synth:
@@ -63,10 +63,22 @@ engine-final:
 # parasitics. A last run only reports the extracted result of the last
 # round (6_eco_check.log).
 ECO_ROUNDS ?= 3
+
+# closing step's rounds: flow command, results folder
+define eco_final_rounds
+	rm -f $(2)/6_eco_final_clean
+	for round in 1 2 3; do \
+		$(1) run RUN_SCRIPT=$(PIPIT_ROOT)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final_fast_$$round ECO_CORNER=fast || exit 1; \
+		$(1) run RUN_SCRIPT=$(PIPIT_ROOT)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final_$$round ECO_CORNER=slow || exit 1; \
+		if [ -e $(2)/6_eco_final_clean ]; then break; fi; \
+		$(1) do-6_report || exit 1; \
+	done
+	$(1) do-gds
+endef
 engine-eco: $(ENGINE_RESULTS)/6_eco.done
 
 $(ENGINE_RESULTS)/6_eco.done: $(ENGINE_RESULTS)/5_route.odb $(PIPIT_ROOT)/flow/pipit_engine/eco.tcl \
-		$(PIPIT_ROOT)/flow/pipit_engine/eco_final.tcl
+		$(PIPIT_ROOT)/flow/common/eco_final.tcl
 	$(ENGINE_FLOW) finish
 	rm -f $(ENGINE_RESULTS)/6_eco_clean
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
@@ -77,14 +89,7 @@ $(ENGINE_RESULTS)/6_eco.done: $(ENGINE_RESULTS)/5_route.odb $(PIPIT_ROOT)/flow/p
 	if [ ! -e $(ENGINE_RESULTS)/6_eco_clean ]; then \
 		$(ENGINE_FLOW) run RUN_SCRIPT=$(PIPIT_ROOT)/flow/pipit_engine/eco.tcl RUN_LOG_NAME_STEM=6_eco_check ECO_CHECK_ONLY=1; \
 	fi
-	rm -f $(ENGINE_RESULTS)/6_eco_final_clean
-	for round in 1 2 3; do \
-		$(ENGINE_FLOW) run RUN_SCRIPT=$(PIPIT_ROOT)/flow/pipit_engine/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final_fast_$$round ECO_CORNER=fast || exit 1; \
-		$(ENGINE_FLOW) run RUN_SCRIPT=$(PIPIT_ROOT)/flow/pipit_engine/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final_$$round ECO_CORNER=slow || exit 1; \
-		if [ -e $(ENGINE_RESULTS)/6_eco_final_clean ]; then break; fi; \
-		$(ENGINE_FLOW) do-6_report || exit 1; \
-	done
-	$(ENGINE_FLOW) do-gds
+	$(call eco_final_rounds,$(ENGINE_FLOW),$(ENGINE_RESULTS))
 	touch $@
 
 # abstract and timing views for the top, one corner a session
@@ -128,6 +133,17 @@ top-route: engine-views
 
 top-final: engine-views
 	$(TOP_FLOW) finish
+
+# closing step on the routed top, as on the engine: flow/common/eco_final.tcl
+# lists the hold endpoints at the fast corner and mends them, with the slew
+# pins, at the slow one, one corner a session, for at most three rounds,
+# routing only the nets it touched; the GDS follows the last round.
+top-eco: $(TOP_RESULTS)/6_eco.done
+
+$(TOP_RESULTS)/6_eco.done: $(TOP_RESULTS)/5_route.odb $(PIPIT_ROOT)/flow/common/eco_final.tcl
+	$(TOP_FLOW) finish
+	$(call eco_final_rounds,$(TOP_FLOW),$(TOP_RESULTS))
+	touch $@
 
 # global route of the placed database, for congestion only
 engine-congestion:

@@ -143,6 +143,12 @@ T61   top    global route -151.3  -2,410    -326.6  249       --     --       --
 T62   top    global route -117.3  -2,421    -48.1   246       --     --       --       top_route.rst
 T62r  top    routed       --      --        --      246       3,814  --       --       top_route.rst
 T63   top    global route -93.8   -1,371    -38.7   74        --     --       --       top_route.rst
+T63r  top    routed       --      --        --      74        145    --       --       top_route.rst
+T64   top    placed       +1.0    0         -2.2    --        --     23,680   4,697    top_route.rst
+T64   top    global route -132.0  -3,706    -29.0   257       --     --       --       top_route.rst
+T65   top    global route -164.0  -3,985    -43.0   14        --     --       --       top_route.rst
+T66   top    placed       +0.4    0         -2.3    --        --     23,685   4,698    top_route.rst
+T66   top    global route -81.1   -1,391    -43.3   11        --     --       --       top_route.rst
 U1    top    placed       +5.9    0         -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0         -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ========= ======= ========= ====== ======== ======== ====================

@@ -46,7 +46,7 @@ proc um {dbu} {
 }
 
 # the global router's reserve (flow/pipit_top/global_route.tcl)
-set reserve {M2 0.25 M3 0.25 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
+set reserve {M2 0.20 M3 0.10 M4 0.0 M5 0.05 M6 0.0 M7 0.0}
 set vertical_layers {M3 M5 M7}
 set horizontal_layers {M2 M4 M6}
 

@@ -88,14 +88,13 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 #
-# The placement still overflows (131,460 at T23), so the global route keeps
-# its overflow and the detailed route stops after a few rounds, to show how
-# far the channels are short.
-#
-# Past ten rounds the rounds of T26 took three to five minutes each, and the
-# overflow stays in the tens of thousands whatever their number. The detours
-# of an overflowed route make its parasitics unfit for repair, so timing is
-# repaired after the tree and again after detailed routing, not here.
+# The global route keeps what little overflow it has left (11 tracks in
+# T66, in gcells beside upper A's foot) for the detailed route to settle,
+# rather than stop. Thirty rounds in place of ten did not
+# lower it and lengthened the detours (T56, T61). The detours of an
+# overflowed route make its parasitics unfit for repair, so timing is
+# repaired after the tree and mended after detailed routing (top-eco), not
+# here.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 
@@ -104,7 +103,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # the stage stopped at its next step (EST-0005, T26).
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
-export DETAILED_ROUTE_END_ITERATION = 5
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report.tcl

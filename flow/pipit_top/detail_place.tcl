@@ -5,6 +5,8 @@ repair_design
 repair_timing_helper -setup -skip_last_gasp
 source $::env(PIPIT_ROOT)/flow/pipit_top/onto_rows.tcl
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+source $::env(PIPIT_ROOT)/flow/pipit_top/bridges.tcl
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 
 # Buffers moved off the engines leave some wires longer than repair saw.
 # Size for them without new buffers, which would land on the engines again.

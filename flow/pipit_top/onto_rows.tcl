@@ -194,6 +194,27 @@ proc engine_between {x y px py blocked} {
   return ""
 }
 
+# nearest point at x on a row that does not share the engine's heights
+proc row_beside {x y master engine rows} {
+  lassign $engine x0 y0 x1 y1
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set best ""
+  set best_distance 1e18
+  foreach row $rows {
+    lassign $row rx0 ry0 rx1 ry1
+    if {$x < $rx0 || $x + $width > $rx1 || ($ry0 < $y1 && $ry1 > $y0)} {
+      continue
+    }
+    set ny [expr {min(max($y, $ry0), $ry1 - $height)}]
+    if {abs($ny - $y) < $best_distance} {
+      set best_distance [expr {abs($ny - $y)}]
+      set best [list $x $ny]
+    }
+  }
+  return $best
+}
+
 set lifted 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"
@@ -230,22 +251,7 @@ foreach inst [$block getInsts] {
   if {$engine eq ""} {
     continue
   }
-  lassign $engine x0 y0 x1 y1
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  set best ""
-  set best_distance 1e18
-  foreach row $rows {
-    lassign $row rx0 ry0 rx1 ry1
-    if {$x < $rx0 || $x + $width > $rx1 || ($ry0 < $y1 && $ry1 > $y0)} {
-      continue
-    }
-    set ny [expr {min(max($y, $ry0), $ry1 - $height)}]
-    if {abs($ny - $y) < $best_distance} {
-      set best_distance [expr {abs($ny - $y)}]
-      set best [list $x $ny]
-    }
-  }
+  set best [row_beside $x $y [$inst getMaster] $engine $rows]
   if {$best ne ""} {
     $inst setLocation {*}$best
     incr lifted

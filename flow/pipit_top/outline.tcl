@@ -10,10 +10,12 @@ proc notch_box {block} {
 }
 
 # The upper row east of channel A (engines 3 and 5, back to back) stands
-# 2.160 um west of the lower row, five placement columns of 0.432 um, so
-# that the two upper channels share their 20.196 um as 9.072 um (A) and
-# 11.124 um (B, up to the notch's west edge). Lined up with the lower row,
-# upper B held 8.964 um, and the 578 nets that cross it at the notch's
-# corner had 447 tracks after the straps and the router's reserve (design
-# review, section Upper row, U1 and U2).
-set ::upper_row_shift 2.160
+# 1.728 um west of the lower row, four placement columns of 0.432 um, so
+# that the two upper channels share their 20.196 um as 9.504 um (A) and
+# 10.692 um (B, up to the notch's west edge). Every wire to the pins of
+# engines 1 and 3 enters upper A at its foot, and every output net crosses
+# upper B at the notch's corner. At 2.160 um (T49 to T63) upper A's foot was
+# the one that overflowed, with about 480 nets against 507 tracks, while the
+# corner held 587 against 621 (design review, sections Upper row and Upper
+# row, second split).
+set ::upper_row_shift 1.728

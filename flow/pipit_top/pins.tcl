@@ -35,16 +35,32 @@ foreach pin $pins {
 
 # output stream on the west edge of the notch, just above the collector
 #
-# The pins go two M4 tracks apart, so that the output bus shares the part of
-# channel B above the strip with engine 5's load and unload buses for 12 um
-# rather than 25 um. At the notch's corner the three and the rest of that part
-# of the channel cross with 578 nets (T44), the cut that the upper row's
-# shift widens.
+# The pins take every second M4 track and every second M6 track, so that
+# each keeps a free track beside it for the router and the bus climbs
+# upper B for about 8 um rather than 14 um. M6 tracks under the channel's
+# M6 supply pair (pdn.tcl: 0.672 um from 0.513 um in every 5.4 um) are
+# left out. Every output net crosses the notch's corner, where upper B holds
+# 583 nets against 595 tracks (T64).
 set pins [sorted_ports {out_valid out_ready out_last out_tag* out_status* out_data*}]
-set y [expr {0.012 + 0.048 * ceil(($notch_y + 1.0) / 0.048)}]
-foreach pin $pins {
-  place_pin -pin_name $pin -layer M4 -location [list [expr {$notch_x - 0.1}] $y] -pin_size {0.2 0.024}
-  set y [expr {$y + 0.096}]
+set bottom [expr {$notch_y + 0.3}]
+set slots {}
+for {set k [expr {int(ceil(($bottom - 0.012) / 0.096))}]} {[llength $slots] < [llength $pins]} {incr k} {
+  lappend slots [list [expr {0.012 + 0.096 * $k}] M4]
+}
+set first [expr {int(ceil(($bottom - 0.016) / 0.128))}]
+for {set k $first} {$k < $first + [llength $pins]} {incr k} {
+  set y [expr {0.016 + 0.128 * $k}]
+  set strap [expr {fmod($y - 0.513 + 0.08, 5.4)}]
+  if {$strap < 0.832} {
+    continue
+  }
+  lappend slots [list $y M6]
+}
+set slots [lrange [lsort -real -index 0 $slots] 0 [expr {[llength $pins] - 1}]]
+foreach pin $pins slot $slots {
+  lassign $slot y layer
+  place_pin -pin_name $pin -layer $layer -location [list [expr {$notch_x - 0.1}] $y] \
+    -pin_size [list 0.2 [expr {$layer eq "M4" ? 0.024 : 0.032}]]
 }
 
 # clk in the middle of the south edge, below the abutment of engines 2 and

@@ -1,5 +1,5 @@
 # Engines 3 and 5 3.888 um west of the lower engines of their columns, a
-# further 1.728 um past the row shift, so upper B is 12.852 um wide.
+# further 2.160 um past the row shift, so upper B is 12.852 um wide.
 foreach {index below} {3 2 5 4} {
   set inst [$block findInst "gen_engine\\\[$index\\\].u_engine"]
   set x [lindex [[$block findInst "gen_engine\\\[$below\\\].u_engine"] getLocation] 0]

@@ -1,3 +1,4 @@
+# closing step of a routed level (engine or top), after its ECO rounds
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # Sign-off times one corner a session, and so does this script. With both
@@ -22,7 +23,7 @@ proc read_constraints {signoff} {
   set ::clock_tree_built 1
   set here [pwd]
   cd $::env(PIPIT_ROOT)
-  read_sdc $::env(PIPIT_ROOT)/constraints/pipit_engine.func.sdc
+  read_sdc $::env(PIPIT_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
   cd $here
   set_propagated_clock [all_clocks]
 }

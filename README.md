@@ -26,11 +26,11 @@ south and the unload group at the north end.
 
 ![top after its global route](doc/images/pipit_top_global_route.png)
 
-The top of run T57 after its global route on E24's views
+The top of run T66 after its global route on E24's views
 (`make top-grt top-grt-image`): the power straps over the eight engines,
-the upper row 2.160 um west of the lower one, the notch at the north-east,
-and the route's overflow in magenta, now mostly in the south channel at
-channel A's foot, on wires that leave it over engine 2, and at upper A's foot.
+the upper row 1.728 um west of the lower one, the notch at the north-east,
+and the route's overflow in magenta, now 11 tracks in four gcells beside
+upper A's foot.
 
 ![routed top](doc/images/pipit_top_route.png)
 
@@ -44,13 +44,14 @@ routed top.
 Neither level is signed off. Both are built at full size from RTL by
 `make`. The engine E24 is routed clean and its whole `signoff run` is open
 on clock port skew alone; the top has been placed and routed globally on
-E22's views (T30 to T54), whose abstract E24 keeps, but not routed in detail
-since T28 (runs/signoff.rst, runs/top_route.rst).
+E24's views with 11 tracks over (T66), and its detailed route has been
+tried again (T62r, T63r) but has not yet ended clean, so its sign-off
+figures are still T28's (runs/signoff.rst, runs/top_route.rst).
 
 The engine E22 moves its `ul_` pins to the north end of the pin edge, as
 the top's cut counts asked, after a review of the change (doc/design
 review, P1 to P8). It routed clean. E24 is E22 after a final closing step
-(`flow/pipit_engine/eco_final.tcl`, run by `make engine-eco`), which times
+(`flow/common/eco_final.tcl`, run by `make engine-eco`), which times
 one corner a session as sign-off does, puts delay cells at the last hold
 endpoints, resizes three slow repair buffers, gives a slow clock leaf a
 second driver of the same size, and routes only the nets it touched
@@ -106,21 +107,27 @@ places it, which a misread bit index had undone since T43 (T54, 1,940
 after thirty rounds, 1,324 at round 20). Moving the core event block off
 the crowded part of the row channel and lifting repeaters whose wires cross
 an engine between two vertical channels cleared their own regions, but the
-total stayed at 1,928 to 2,212 (T55, T56). A smaller reserve on M4 and M6,
-the horizontal layers that every east-west wire must use in the channels,
-took the route after T56's tree from 2,262 to 1,785 tracks over in ten
-rounds (T57, the flow as it stands). What is left are single control
-wires between repeaters that cross an engine sideways, most of them round
-the collector's queue logic in the row channel between x 300 and 375 um,
-where the cells fill a third to a half of the rows. A detailed route of
-T54 for ten rounds, as a probe, ended with 1,460 violations (1,051 shorts)
-in the same places, so the top's detailed route waits for a global route
-without overflow. The `clk` pin
+total stayed at 1,928 to 2,212 (T55, T56). A count of the nets across each cut of the south channel then showed the
+status register's bits running from the core event block in the row
+channel to the APB under engine 0: the core registers now stand with the
+APB, each channel's configuration flops with its own load register, and
+channels B's and C's load registers end at their channel's west edge (T58,
+841 tracks over, the south channel from 788 to 78). The router's reserve
+was set to the cuts that remain (T62, 246), the register tree's balancing
+keeps its taps on their side of an upper channel's mouth (T63, 74), and the
+upper row now stands 1.728 um west, so that upper A is 9.504 um and upper
+B 10.692 um, with the output pins packed lower on every second M4 and M6
+track and a buffer in a horizontal channel for any net that would cross an
+engine between two vertical channels, after a second review of the split
+(doc/design review, section Upper row, second split). The flow's route
+after the tree now leaves 11 tracks over (T66). T63's detailed route fell
+from 19,259 violations to 145 in 28 rounds and then stalled, and was
+stopped. The `clk` pin
 stands in the middle of the south edge, the register tree is balanced group
 by group and delayed at its root, and all eight engine pins come within
 10 ps of their target (T48, and 403.8 to 410.5 ps against 407.0 ps in
 T49). The worst setup path after the global route was -51.3 ps in T48 and
--58.8 ps in T50; T54's detours took it to -367.0 ps. On T56's tree
+-58.8 ps in T50; T54's detours took it to -367.0 ps. On T66's tree
 stage the floorplan check, the spare check and the ECO rehearsal pass. The scan enable has a tree of its
 own, through which the spare check stitches every spare flop.
 
@@ -143,9 +150,9 @@ Figures come from main at the commits of the runs named; the run records in
 | engine placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +84.6 ps, TNS 0 | E22, runs/engine_route.rst |
 | engine slack, routed and extracted | 0 at sign-off | setup +40.3 ps at SS and hold +10.0 ps at FF, met at every corner | E24, runs/engine_route.rst |
 | engine routing | no overflow, clean detailed route | 0 tracks over, 0 router and deck violations, GDS built | E24, runs/engine_route.rst |
-| top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +13.5 ps, TNS 0 | T54, runs/top_route.rst |
-| top global route overflow | none | 1,785 in the flow's ten-round route after the tree (T57, on E24's views; T54 1,940 in thirty rounds, T50 2,370, T48 3,675, T45 4,455, T42 12,137, T32 37,591, T28 69,773), worst setup -122.6 ps | runs/top_route.rst |
-| top channels | at most 12 um | lower row 11.232 um vertical, upper A 9.072 um, upper B 11.124 um, 10.8 um row and south; the 22.14 um strip passes as the collector's placement region at 16.0% cell density | T56, floorplan check |
+| top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +0.4 ps, TNS 0 | T66, runs/top_route.rst |
+| top global route overflow | none | 11 in the flow's ten-round route after the tree (T66, on E24's views; T63 74, T58 841, T57 1,785, T48 3,675, T42 12,137, T32 37,591, T28 69,773), worst setup -81.1 ps, hold -43.3 ps | runs/top_route.rst |
+| top channels | at most 12 um | lower row 11.232 um vertical, upper A 9.504 um, upper B 10.692 um, 10.8 um row and south; the 22.14 um strip passes as the collector's placement region at 15.9% cell density | T66, floorplan check |
 | engine scan chains | <= 300 flops | 20 of 287 and one of 269, all 6,009 scan flops (160 spares among them) shifted in simulation | E22 placement in CI, `make scan-sim-engine` |
 | top scan chains | <= 300 flops | 23 chains hold all 6,046 scan flops; all 191 chains of the top with its engines shifted in simulation | T28, `make scan-sim-top` |
 | control outputs after reset, four-state RTL | no X | none in 3,057 clk and 378 pclk samples | `make xcheck` |
@@ -159,7 +166,7 @@ Figures come from main at the commits of the runs named; the run records in
 | cells, top (synthesis) | 20,000 planned, 30,000 allowed | 15,807 | T28, runs/signoff.rst |
 | top clock tree | balanced against the engines' insertion | all eight engine pins at 384.5 to 403.5 ps against the 393.7 ps target, register median 907.4 ps after the tree stage; hold buffers 3,079 (T32 6,893); port skew 251.7 ps at T28's sign-off | T48, runs/top_route.rst, runs/top_clock.rst |
 | engine spares | 3% of cell area, every cell within 20 um | 3.18% of the routed cell area, every cell within 17.41 um, 160 spare flops clocked and stitched; ECO rehearsal passes | E24 (spares), E22 (rehearsal), `make check-spares SPARES_STAGE=6_final`, `make eco-rehearsal-engine` |
-| top spares | 3% of cell area, every cell within 20 um | at T56's tree stage 4.53% of the cell area, every cell within 18.23 um, all 190 spare flops (186 on clk, 4 on pclk) stitched through the scan enable tree, the ECO rehearsal passes at the collector site; the routed T28 fails (92-deep enable chain, six INVx2) | T56 and T28, `make check-spares`, `make eco-rehearsal` |
+| top spares | 3% of cell area, every cell within 20 um | at T66's tree stage 4.63% of the cell area, every cell within 18.03 um, all 188 spare flops (184 on clk, 4 on pclk) stitched through the scan enable tree, the ECO rehearsal passes at its three sites (collector in the row channel, core events and APB under engine 0); the routed T28 fails (92-deep enable chain, six INVx2) | T66 and T28, `make check-spares`, `make eco-rehearsal` |
 | flat timing, top with its engines | met, every corner | setup -453.8 ps at the slow corner, hold -174.1 ps at the fast one, and down to -178.0 ps inside engines 5 and 7 | T28, `make flat-timing`, runs/own_checks.rst |
 | engine sign-off | SIGNOFF PASS | SIGNOFF OPEN on clock port skew alone (97.1 ps at SS against 62.5); 27 checks pass, setup, hold, slew, static drop (0.818%/0.872%), DRC, LVS, equivalence and gate runs among them | E24, runs/engine_route.rst |
 | engine revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN on revision A's port skew alone (97.0 ps at SS); 28 checks pass, equivalence to B's RTL, frozen base, setup, hold, slew, routing, DRC, LVS, power 101.6 mW and drop among them | B2, runs/engine_respin.rst |
