@@ -150,6 +150,7 @@ T65   top    global route -164.0  -3,985    -43.0   14        --     --       --
 T66   top    placed       +0.4    0         -2.3    --        --     23,685   4,698    top_route.rst
 T66   top    global route -81.1   -1,391    -43.3   11        --     --       --       top_route.rst
 T66r  top    routed       --      --        --      11        237    --       --       top_route.rst
+T66p  top    routed       --      --        --      11        246    --       --       top_route.rst
 U1    top    placed       +5.9    0         -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0         -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ========= ======= ========= ====== ======== ======== ====================

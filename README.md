@@ -120,9 +120,11 @@ B 10.692 um, with the output pins packed lower on every second M4 and M6
 track and a buffer in a horizontal channel for any net that would cross an
 engine between two vertical channels, after a second review of the split
 (doc/design review, section Upper row, second split). The flow's route
-after the tree now leaves 11 tracks over (T66). T63's detailed route fell
-from 19,259 violations to 145 in 28 rounds and then stalled, and was
-stopped. The `clk` pin
+after the tree now leaves 11 tracks over (T66). The detailed route still
+stalls: T63's fell from 19,259 violations to 145 in 28 rounds and T66's
+from 14,828 to 237 in 14, and of T66's 246 after round 12, 109 lie at the
+notch's corner among the output nets and 127 at the engines' pin edges,
+where some pins are reached across the abstract's obstruction (T66p). The `clk` pin
 stands in the middle of the south edge, the register tree is balanced group
 by group and delayed at its root, and all eight engine pins come within
 10 ps of their target (T48, and 403.8 to 410.5 ps against 407.0 ps in
