@@ -546,3 +546,77 @@ in detail for the review.
      - minor
      - None.
      - the spare check and the ECO rehearsal on the routed top
+
+Engine pin margin and the notch's supply pair
+---------------------------------------------
+
+After T66p two changes were proposed for the places where the top's
+detailed route stalled: an engine abstract that shows the engine's own
+M4 to M6 shapes in its 2.16 um pin margin in place of one obstruction from
+the pin edge (flow/pipit_engine/abstract.py), and the M5 supply pair beside
+the notch's west edge cut over the output pins.
+The change, the requirements and the specification were reviewed by reading
+both engine revisions' routed databases, T66's tree stage and T66p's route
+with read-only scripts. Nothing was routed, extracted or analysed for drop
+for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The path walk leaves out the router's patches. One M4 patch in the
+       margin reached 0.023 um past its obstruction, where a legal top wire
+       would stand 0.017 um from the real metal.
+     - serious
+     - Patches are read as the respin's router script reads them, from a
+       shared module (flow/common/wire_patches.py).
+     - the flat DRC of the routed top
+   * - M2
+     - A second run on a rewritten abstract doubled the cut obstructions,
+       and an unknown OBS statement was dropped silently.
+     - minor
+     - The script stops on an abstract that is already rewritten and on any
+       OBS line other than LAYER or RECT.
+     - seen to fail on a rewritten abstract
+   * - M3
+     - The margin of revision B equals revision A's (30,928 shapes), but
+       the respin's view step wrote the flow's abstract, and nothing kept a
+       later respin out of the margin.
+     - serious
+     - The respin's view step runs the script with the base's abstract and
+       stops when the obstructions differ.
+     - seen to fail on a placed engine against the routed base
+   * - M4
+     - The specification said that a top wire crosses an engine only on
+       M7, which was already untrue of the north and back margins in T66p.
+     - minor
+     - The engine and top sections describe the margins.
+     - reading the diff
+   * - M5
+     - The first version opened the south and north margins too, beside
+       engine M6 wires of about 110 um that neither parasitics file couples
+       to the top's wires.
+     - serious
+     - Only the pin margin is opened. The coupling of up to 2.16 um there is
+       stated in the specification as not extracted.
+     - reading the script
+   * - M6
+     - The cut leaves about 60 rails above the corner with one feed, up to
+       6.05 um away (about 164 ohm of M1 and M2), and M6 stubs of 3.9 um
+       beside the pins. No cell stood east of x 446.2 um in T66.
+     - moderate
+     - The cut was dropped: on T66's tree stage it left 166 violations at
+       the notch's corner after twelve rounds where T66p had 110 (T67r).
+     - detailed route of T67r
+   * - M7
+     - Engines back to back leave a 4.32 um strip open on every layer, in
+       both abstracts, which no channel count includes.
+     - minor
+     - Stated in the specification. The engine has no shape there.
+     - reading the abstract

@@ -15,7 +15,9 @@ are placed in the SSD controller, one for each group of eight flash channels.
 file                            contents
 =============================== ==============================================
 ``<level>.gds``                 layout, the engines' GDS merged into the top's
-``<level>.lef``                 abstract, from the routed database
+``<level>.lef``                 abstract, from the routed database; the
+                                engine's shows its own shapes in its pin
+                                margin on M4 to M6 and V3 to V5
 ``<level>_<corner>.lib``        timing model at slow, typical and fast, each
                                 written in a session of its own
 ``<level>.v``                   routed netlist

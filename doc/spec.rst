@@ -419,6 +419,16 @@ leaves at the head of its channel in the top.
 Signals use M1 to M6. The grid ends on M6 straps, which are the engine's
 supply pins.
 
+The engine's abstract obstructs M1 to M3 from its pin edge to the end of
+its core, and M4 to M6 over the core alone. In the 2.16 um pin margin it
+shows the engine's own M4 to M6 wires and their V3 to V5 cuts as they are,
+so that the top can route beside the pins on M5 and M6 and between the pin
+stubs on M4. Each pin's M4 wire along its own track in the margin belongs
+to the pin's shape, so the top may land on it anywhere up to the core.
+Those shapes are part of the engine's interface, and a respin must leave
+them as they are. The back margin holds no engine shape and is open on
+every layer.
+
 Top
 ~~~
 
@@ -426,7 +436,7 @@ The top is an L in a 1.7 to 1 box, notched 40% of the width by 45% of the
 height at the northeast corner for the buffer manager. Eight engines fill it
 in five columns: the three west columns with two engines each over the full
 height, and the two east columns with one engine each under the notch.
-Engines are placed R0, MY or MX. Neighbours face a common vertical pin
+Engines are placed R0 or MY. Neighbours face a common vertical pin
 channel. A row channel of 10.8 um separates the lower and upper engines of
 each west column, and a south channel of 10.8 um runs along the south edge
 under every column and carries the read trunk. Every channel is at most
@@ -468,8 +478,8 @@ The read stream enters on the south edge across the foot of channel A, in
 bit order, 0.432 um apart, on both sides of the lower engines' chain pins.
 Channel A's copy of each beat then stays above its pin, and only channel
 B's runs along the south channel. The
-output leaves on the notch's west edge, from its corner up, on every second M4
-and every second M6 track. ``clk`` enters in the middle of the
+output leaves on the notch's west edge, from its corner up over about
+16 um, on every fourth M4 and every fourth M6 track. ``clk`` enters in the middle of the
 south edge, below the abutment of engines 2 and 4, where the engine trunk to
 the farthest engine pins (5 and 7) is shortest. ``pclk``, the resets, APB
 and ``scan_en`` enter on the west edge within the south channel, because the
@@ -514,6 +524,11 @@ engines' reset tree, pairs  each pair's flop among the engine reset flops that
 
 A top wire can cross an engine only from north to south on M7, so every
 east-west wire uses the south channel, the row channel or the collector strip.
+Inside an engine's outline the top also routes in its pin margin on M4 to
+M6, beside the engine's own wires there, and in its back margin, where two
+engines back to back leave a strip of 4.32 um. Neither parasitics file holds
+the coupling between a top wire and an engine wire in the pin margin, where
+the engine's wires run at most 2.16 um from the pins.
 
 Signals use M1 to M7, with M7 over the engines. The grid is M8 and M9, with
 stacks from M9 onto the engines' M6 straps. The static drop limit of 2.5% per

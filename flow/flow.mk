@@ -101,10 +101,13 @@ ENGINE_VIEW_SOURCE ?= 6_final
 
 engine-views: $(ENGINE_RESULTS)/pipit_engine_fast.lib
 
-$(ENGINE_RESULTS)/pipit_engine_fast.lib: $(ENGINE_RESULTS)/$(ENGINE_VIEW_SOURCE).odb $(if $(filter 6_final,$(ENGINE_VIEW_SOURCE)),$(ENGINE_RESULTS)/6_eco.done)
+$(ENGINE_RESULTS)/pipit_engine_fast.lib: $(ENGINE_RESULTS)/$(ENGINE_VIEW_SOURCE).odb \
+		$(PIPIT_ROOT)/flow/pipit_engine/abstract.py $(if $(filter 6_final,$(ENGINE_VIEW_SOURCE)),$(ENGINE_RESULTS)/6_eco.done)
 	$(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=slow
 	$(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=typical
 	$(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=fast
+	ABSTRACT_DB=$(ENGINE_RESULTS)/$(ENGINE_VIEW_SOURCE).odb ABSTRACT_LEF=$(ENGINE_RESULTS)/pipit_engine.lef \
+		$(OPENROAD) -python -no_init -exit $(PIPIT_ROOT)/flow/pipit_engine/abstract.py
 
 $(ENGINE_RESULTS)/5_route.odb:
 	$(ENGINE_FLOW) route

@@ -151,6 +151,10 @@ T66   top    placed       +0.4    0         -2.3    --        --     23,685   4,
 T66   top    global route -81.1   -1,391    -43.3   11        --     --       --       top_route.rst
 T66r  top    routed       --      --        --      11        237    --       --       top_route.rst
 T66p  top    routed       --      --        --      11        246    --       --       top_route.rst
+T67   top    global route --      --        --      5         --     --       --       top_route.rst
+T67r  top    routed       --      --        --      5         290    --       --       top_route.rst
+T68   top    placed       +1.2    0         -2.3    --        --     22,785   4,530    top_route.rst
+T68   top    global route -108.2  -2,054    -25.3   0         --     --       --       top_route.rst
 U1    top    placed       +5.9    0         -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0         -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ========= ======= ========= ====== ======== ======== ====================

@@ -149,10 +149,13 @@ respin-engine-clean:
 # revision B's abstract and timing views, one corner a session, and its hand-off
 respin-engine-views: $(RESPIN_B)/pipit_engine_fast.lib
 
-$(RESPIN_B)/pipit_engine_fast.lib: $(RESPIN_B)/6_final.gds
+$(RESPIN_B)/pipit_engine_fast.lib: $(RESPIN_B)/6_final.gds $(PIPIT_ROOT)/flow/pipit_engine/abstract.py
 	$(RESPIN_STEP) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow
 	$(RESPIN_STEP) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=typical
 	$(RESPIN_STEP) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=fast
+	ABSTRACT_DB=$(RESPIN_B)/6_final.odb ABSTRACT_LEF=$(RESPIN_B)/pipit_engine.lef \
+		ABSTRACT_BASE_LEF=$(RESPIN_BASE)/pipit_engine.lef \
+		$(OPENROAD) -python -no_init -exit $(PIPIT_ROOT)/flow/pipit_engine/abstract.py
 
 handoff-engine-b: respin-engine-views
 	$(call handoff_copy,pipit_engine_b,$(RESPIN_B),pipit_engine)

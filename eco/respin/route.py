@@ -3,15 +3,16 @@
 # detailed route of the whole block passed 16 GB.
 import os
 import re
+import sys
 
 import odb
 from openroad import Design, Tech
 
-WOP_OPCODE_MASK = 0x0F
-WOP_RECT = 14
 TILE_UM = 10.0
 
 env = os.environ
+sys.path.insert(0, f"{env['PIPIT_ROOT']}/flow/common")
+from wire_shapes import boxes, patches  # noqa: E402
 results = env["RESULTS_DIR"]
 tech = Tech()
 design = Design(tech)
@@ -31,30 +32,9 @@ with open(f"{env['REPORTS_DIR']}/6_respin_nets.txt") as stream:
     touched = {line.strip() for line in stream if line.strip()}
 
 
-def rects(wire):
-    """Patches (RECT) of a wire, which the path walk leaves out, with their layer."""
-    raw = [index for index in range(wire.length()) if wire.getOpcode(index) & WOP_OPCODE_MASK == WOP_RECT]
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    point = None
-    found = []
-    while True:
-        opcode = decoder.next()
-        if opcode == odb.dbWireDecoder.END_DECODE:
-            break
-        if opcode == odb.dbWireDecoder.POINT:
-            point = decoder.getPoint()[:2]
-        elif opcode == odb.dbWireDecoder.POINT_EXT:
-            point = decoder.getPoint_ext()[:2]
-        elif opcode == odb.dbWireDecoder.RECT:
-            index = raw[len(found)]
-            found.append((decoder.getLayer(), point, [wire.getData(index + offset) for offset in range(4)]))
-    return found
-
-
 def steps_of(wire):
     """A wire as steps for the database's wire encoder."""
-    patches = iter(rects(wire))
+    pending = iter(patches(wire))
     steps = []
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
@@ -79,32 +59,11 @@ def steps_of(wire):
         elif opcode == odb.dbWireDecoder.VIA:
             steps.append(f"via {decoder.getJunctionId()} {decoder.getVia().getName()}")
         elif opcode == odb.dbWireDecoder.RECT:
-            steps.append("rect " + " ".join(str(delta) for delta in next(patches)[2]))
+            steps.append("rect " + " ".join(str(delta) for delta in next(pending)[2]))
         elif opcode in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM, odb.dbWireDecoder.RULE,
                         odb.dbWireDecoder.VWIRE):
             raise SystemExit(f"net {wire.getNet().getName()}: wire step {opcode} is not carried over")
     return steps
-
-
-def boxes(wire):
-    """The wire's shapes, patches included, as a special box takes them: a layer and corners, or a via and its place."""
-    found = []
-    walk = odb.dbWirePathItr()
-    walk.begin(wire)
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    while walk.getNextPath(path):
-        while walk.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                x, y = shape.getViaXY()
-                found.append((via, x, y))
-            else:
-                found.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-    for layer, (x, y), (x1, y1, x2, y2) in rects(wire):
-        found.append((layer, x + min(x1, x2), y + min(y1, y2), x + max(x1, x2), y + max(y1, y2)))
-    return found
 
 
 def route():

@@ -35,21 +35,21 @@ foreach pin $pins {
 
 # output stream on the west edge of the notch, just above the collector
 #
-# The pins take every second M4 track and every second M6 track, so that
-# each keeps a free track beside it for the router and the bus climbs
-# upper B for about 8 um rather than 14 um. M6 tracks under the channel's
-# M6 supply pair (pdn.tcl: 0.672 um from 0.513 um in every 5.4 um) are
-# left out. Every output net crosses the notch's corner, where upper B holds
-# 583 nets against 595 tracks (T64).
+# The pins take every fourth M4 track and every fourth M6 track, leaving
+# M6 tracks under the channel's M6 supply pair (pdn.tcl: 0.672 um from
+# 0.513 um in every 5.4 um) out. Every output net crosses the notch's
+# corner and turns onto its pin within a micron of the edge: with every
+# second track the 147 pins spanned 8.7 um, and 110 of the 246 violations
+# after twelve rounds of T66's detailed route lay among them.
 set pins [sorted_ports {out_valid out_ready out_last out_tag* out_status* out_data*}]
 set bottom [expr {$notch_y + 0.3}]
 set slots {}
-for {set k [expr {int(ceil(($bottom - 0.012) / 0.096))}]} {[llength $slots] < [llength $pins]} {incr k} {
-  lappend slots [list [expr {0.012 + 0.096 * $k}] M4]
+for {set k [expr {int(ceil(($bottom - 0.012) / 0.192))}]} {[llength $slots] < [llength $pins]} {incr k} {
+  lappend slots [list [expr {0.012 + 0.192 * $k}] M4]
 }
-set first [expr {int(ceil(($bottom - 0.016) / 0.128))}]
+set first [expr {int(ceil(($bottom - 0.016) / 0.256))}]
 for {set k $first} {$k < $first + [llength $pins]} {incr k} {
-  set y [expr {0.016 + 0.128 * $k}]
+  set y [expr {0.016 + 0.256 * $k}]
   set strap [expr {fmod($y - 0.513 + 0.08, 5.4)}]
   if {$strap < 0.832} {
     continue
