@@ -184,7 +184,7 @@ top-grt-image:
 	LAYOUT_DB=$(TOP_RESULTS)/5_1_grt.odb LAYOUT_SHAPES=$(TOP_REPORTS)/5_1_grt.shapes \
 		$(OPENROAD) -no_init -exit flow/common/layout_dump.tcl > /dev/null
 	$(KLAYOUT) -zz -r flow/common/layout_image.py -rd shapes=$(TOP_REPORTS)/5_1_grt.shapes \
-		-rd congestion=$(TOP_REPORTS)/congestion.rpt -rd image=doc/images/pipit_top_global_route.png -rd width=1700 -rd height=1000
+		-rd congestion=$(wildcard $(TOP_REPORTS)/congestion.rpt) -rd image=doc/images/pipit_top_global_route.png -rd width=1700 -rd height=1000
 
 check-floorplan:
 	LEVEL=pipit_engine RESULTS_DIR=$(ENGINE_RESULTS) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl

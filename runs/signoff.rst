@@ -347,3 +347,86 @@ reset terms (``pipit_gated_bank.sv:18``, twice), the unloader's queue tag
 (``pipit_unloader.sv:56``) and a histogram valid flag
 (``pipit_histogram.sv:141``); the engine's own run left the same unloader
 line and two histogram lines alive. No test was added for them yet.
+
+Top, T68
+--------
+
+T68 is the first top routed to a handful of violations (runs/top_route.rst),
+judged with E24's final views and GDS before its closing step, which has
+not yet run on a routed top. The flow's final report stopped in its drop
+analysis on the cut-off top row of upper A (PSM-0069), after writing the
+database, netlist and parasitics; the GDS was merged on its own. The first
+whole run, ``signoff run signoff/pipit_top.toml -j 14 --out
+build/signoff/pipit_top_t68``, took 31 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pipit_top (not signed off): 18 passed; failed: crossings,
+   macros, grid, record; open: routing, ir, drc, lvs, slack, clocks,
+   electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Macros failed on its pending row, which had nothing left to cover, since
+the top is now routed on the final engine's abstract; the row was removed.
+Record failed on T28's recorded figures. Crossings and grid are new misses
+of T68, listed in signoff/pending: the scan stitch ended a chain on the
+``presetn`` synchronizer's first stage, which also drives ``scan_out[22]``,
+and the top row of upper A has its VDD rail on the die's north edge with
+no via.
+
+With those rows in place, a second whole run on the same database and GDS
+(``-j 14 --record``, 31 minutes) ended open and wrote its figures to
+runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pipit_top (not signed off): 19 passed; open: crossings, grid,
+   routing, ir, drc, lvs, slack, clocks, electrical, levels; not applicable:
+   frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T68
+     - T28
+   * - cell area (the top's own), wire length
+     - 5,051 um2, 805,510 um
+     - 5,384 um2, 987,917 um
+   * - router violations
+     - 15
+     - 28,011
+   * - setup slack, SS
+     - -310.3 ps (57 endpoints), ``u_collector.outstanding[1]`` to
+       ``outstanding[2]``
+     - -453.8 ps (178 endpoints)
+   * - hold slack, worst corner
+     - -138.0 ps (shift, SS, ``scan_in[8]``); -65.2 ps at FF in func on
+       193 endpoints
+     - -280.5 ps; -160.5 ps at FF on 1,055 endpoints
+   * - port skew (SS), clock slew (TT)
+     - 95.2 ps (8 of 491 port registers), 276.0 ps (34 pins)
+     - 251.7 ps (320), 288.1 ps (194)
+   * - signal slew over 0.32 ns, SS
+     - 265 pins, worst 2.288 ns on a collector flop's scan input
+     - 1,408 pins, worst 2.907 ns
+   * - static drop, VSS
+     - 3.22% against 1.5%, at engine 7; VDD not in one piece
+     - 3.21%; VDD 175.9% through shorts
+   * - LVS
+     - 2 shorts (the route's M6 shorts at two engines' core edges), VDD
+       open at one row
+     - 209 shorts
+   * - DRC deck
+     - 2 markers (M6.AUX.3, at engine 1's core edge)
+     - 3,424 markers
+   * - power
+     - 810.5 mW
+     - 808.8 mW
+   * - mutants, coverage, gate runs, equivalence, RTL comparison
+     - pass
+     - pass
+
+The route's two kinds of leftover violation explain the routing, LVS and
+DRC misses. The slack misses were read before the closing step, which
+mends hold and slew only; the setup path and the scan inputs' slew were
+not traced further.

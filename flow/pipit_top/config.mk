@@ -88,9 +88,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 #
-# The global route keeps what little overflow it has left (11 tracks in
-# T66, in gcells beside upper A's foot) for the detailed route to settle,
-# rather than stop. Thirty rounds in place of ten did not
+# The global route keeps any overflow it has left (11 tracks in T66, none
+# since T68) for the detailed route to settle, rather than stop. Thirty rounds in place of ten did not
 # lower it and lengthened the detours (T56, T61). The detours of an
 # overflowed route make its parasitics unfit for repair, so timing is
 # repaired after the tree and mended after detailed routing (top-eco), not
@@ -103,6 +102,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # the stage stopped at its next step (EST-0005, T26).
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+
+# T68's detailed route reached 15 violations in round 12 and kept them to
+# round 16, so it ends there, and the nets that are left are routed again
+# on their own.
+export DETAILED_ROUTE_END_ITERATION = 16
+export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/route_fix.tcl
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report.tcl

@@ -26,27 +26,30 @@ south and the unload group at the north end.
 
 ![top after its global route](doc/images/pipit_top_global_route.png)
 
-The top of run T66 after its global route on E24's views
+The top of run T68 after its global route on E24's views
 (`make top-grt top-grt-image`): the power straps over the eight engines,
-the upper row 1.728 um west of the lower one, the notch at the north-east,
-and the route's overflow in magenta, now 11 tracks in four gcells beside
-upper A's foot.
+the upper row 1.728 um west of the lower one and the notch at the
+north-east. The route has no overflow, which would show in magenta.
 
 ![routed top](doc/images/pipit_top_route.png)
 
 The routed top of run T28, from the flow's final report (`make top-final`):
 the detailed router's markers in white, crowded in the vertical channels
-beside the lower engines and along the south edge. T28 is still the only
-routed top.
+beside the lower engines and along the south edge. T68 is routed too, but
+its final report stopped in the drop analysis before it drew the layout
+(runs/top_route.rst, T68's finish).
 
 ## Status
 
 Neither level is signed off. Both are built at full size from RTL by
 `make`. The engine E24 is routed clean and its whole `signoff run` is open
-on clock port skew alone; the top has been placed and routed globally on
-E24's views with 11 tracks over (T66), and its detailed route has been
-tried again (T62r, T63r) but has not yet ended clean, so its sign-off
-figures are still T28's (runs/signoff.rst, runs/top_route.rst).
+on clock port skew alone. The top T68 is routed on E24's views: its global
+route after the tree has no overflow, and its detailed route ends with 15
+violations in two small places. Its first whole sign-off run since T28,
+made before the top's closing step, passes 17 checks and leaves the route's
+last violations, the supply of one row, a scan chain that ends on a
+synchronizer, timing, slew and the drop open (runs/signoff.rst,
+runs/top_route.rst).
 
 The engine E22 moves its `ul_` pins to the north end of the pin edge, as
 the top's cut counts asked, after a review of the change (doc/design
@@ -120,22 +123,33 @@ B 10.692 um, with the output pins packed lower on every second M4 and M6
 track and a buffer in a horizontal channel for any net that would cross an
 engine between two vertical channels, after a second review of the split
 (doc/design review, section Upper row, second split). The flow's route
-after the tree now leaves 11 tracks over (T66). The detailed route still
-stalls: T63's fell from 19,259 violations to 145 in 28 rounds and T66's
-from 14,828 to 237 in 14, and of T66's 246 after round 12, 109 lie at the
+after the tree then left 11 tracks over (T66), but the detailed route
+stalled: T63's fell from 19,259 violations to 145 in 28 rounds and T66's
+from 14,828 to 237 in 14, and of T66's 246 after round 12, 109 lay at the
 notch's corner among the output nets and 127 at the engines' pin edges,
-where some pins are reached across the abstract's obstruction (T66p). The `clk` pin
+where some pins were reached across the abstract's obstruction (T66p).
+Cutting the M5 supply pair beside the output pins made the corner worse
+(T67r). The engine's abstract now shows its own wires in its 2.16 um pin
+margin in place of one obstruction from the pin edge, with each pin's wire
+along its track as part of the pin, and the output pins take every fourth
+M4 and M6 track (doc/design review, section Engine pin margin): the route
+after the tree has no overflow, and the detailed route falls from 17,861
+violations to 15 in twelve rounds and keeps them to round 16 (T68). The
+`clk` pin
 stands in the middle of the south edge, the register tree is balanced group
 by group and delayed at its root, and all eight engine pins come within
 10 ps of their target (T48, and 403.8 to 410.5 ps against 407.0 ps in
 T49). The worst setup path after the global route was -51.3 ps in T48 and
--58.8 ps in T50; T54's detours took it to -367.0 ps. On T66's tree
-stage the floorplan check, the spare check and the ECO rehearsal pass. The scan enable has a tree of its
+-58.8 ps in T50; T54's detours took it to -367.0 ps, and T68's was
+-108.2 ps, on `rd_valid` through a hold buffer. On T68's routed database
+the spare check and the ECO rehearsal pass, and flat timing fails (setup
+-310.3 ps at SS, hold -65.2 ps at FF). The scan enable has a tree of its
 own, through which the spare check stitches every spare flop.
 
 `make signoff`, which rebuilds both levels to GDS and runs the command and
 the own checks, has not been run end to end as one target; its pieces
-were run one by one. The top's sign-off figures below are still T28's.
+were run one by one. The top's figures below are T68's, before its
+closing step (`make top-eco`), which has not yet run on a routed top.
 Open items stand in `signoff/pending`.
 
 The RTL is frozen at 9b4990a, the last commit that changed `rtl/`. Coverage
@@ -152,8 +166,8 @@ Figures come from main at the commits of the runs named; the run records in
 | engine placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +84.6 ps, TNS 0 | E22, runs/engine_route.rst |
 | engine slack, routed and extracted | 0 at sign-off | setup +40.3 ps at SS and hold +10.0 ps at FF, met at every corner | E24, runs/engine_route.rst |
 | engine routing | no overflow, clean detailed route | 0 tracks over, 0 router and deck violations, GDS built | E24, runs/engine_route.rst |
-| top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +0.4 ps, TNS 0 | T66, runs/top_route.rst |
-| top global route overflow | none | 11 in the flow's ten-round route after the tree (T66, on E24's views; T63 74, T58 841, T57 1,785, T48 3,675, T42 12,137, T32 37,591, T28 69,773), worst setup -81.1 ps, hold -43.3 ps | runs/top_route.rst |
+| top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +1.2 ps, TNS 0 | T68, runs/top_route.rst |
+| top global route overflow | none | none in the flow's route after the tree (T68, on E24's views; T66 11, T63 74, T58 841, T57 1,785, T48 3,675, T42 12,137, T32 37,591, T28 69,773), worst setup -108.2 ps, hold -25.3 ps | runs/top_route.rst |
 | top channels | at most 12 um | lower row 11.232 um vertical, upper A 9.504 um, upper B 10.692 um, 10.8 um row and south; the 22.14 um strip passes as the collector's placement region at 15.9% cell density | T66, floorplan check |
 | engine scan chains | <= 300 flops | 20 of 287 and one of 269, all 6,009 scan flops (160 spares among them) shifted in simulation | E22 placement in CI, `make scan-sim-engine` |
 | top scan chains | <= 300 flops | 23 chains hold all 6,046 scan flops; all 191 chains of the top with its engines shifted in simulation | T28, `make scan-sim-top` |
@@ -166,14 +180,14 @@ Figures come from main at the commits of the runs named; the run records in
 | top SLVT share | <= 32% | 4.3% of cells, floorplan check | T28 |
 | cells, engine (synthesis) | 56,000 planned, 84,000 allowed | 36,044 (sign-off's count) | E22, runs/signoff.rst |
 | cells, top (synthesis) | 20,000 planned, 30,000 allowed | 15,807 | T28, runs/signoff.rst |
-| top clock tree | balanced against the engines' insertion | all eight engine pins at 384.5 to 403.5 ps against the 393.7 ps target, register median 907.4 ps after the tree stage; hold buffers 3,079 (T32 6,893); port skew 251.7 ps at T28's sign-off | T48, runs/top_route.rst, runs/top_clock.rst |
+| top clock tree | balanced against the engines' insertion | all eight engine pins at 384.5 to 403.5 ps against the 393.7 ps target, register median 907.4 ps after the tree stage; hold buffers 3,079 (T32 6,893); port skew 95.2 ps at SS on 8 of 491 port registers and clock slew 276.0 ps at TT on 34 pins at T68's sign-off (T28 251.7 ps) | T48, T68, runs/top_route.rst, runs/top_clock.rst |
 | engine spares | 3% of cell area, every cell within 20 um | 3.18% of the routed cell area, every cell within 17.41 um, 160 spare flops clocked and stitched; ECO rehearsal passes | E24 (spares), E22 (rehearsal), `make check-spares SPARES_STAGE=6_final`, `make eco-rehearsal-engine` |
-| top spares | 3% of cell area, every cell within 20 um | at T66's tree stage 4.63% of the cell area, every cell within 18.03 um, all 188 spare flops (184 on clk, 4 on pclk) stitched through the scan enable tree, the ECO rehearsal passes at its three sites (collector in the row channel, core events and APB under engine 0); the routed T28 fails (92-deep enable chain, six INVx2) | T66 and T28, `make check-spares`, `make eco-rehearsal` |
-| flat timing, top with its engines | met, every corner | setup -453.8 ps at the slow corner, hold -174.1 ps at the fast one, and down to -178.0 ps inside engines 5 and 7 | T28, `make flat-timing`, runs/own_checks.rst |
+| top spares | 3% of cell area, every cell within 20 um | on the routed T68 4.86% of the cell area, every cell within 17.94 um, all 188 spare flops (184 on clk, 4 on pclk) stitched through the scan enable tree, and the ECO rehearsal passes at its three sites (collector in the row channel, core events and APB under engine 0) | T68, `make check-spares SPARES_STAGE=6_final`, `make eco-rehearsal` |
+| flat timing, top with its engines | met, every corner | setup -310.3 ps at the slow corner, hold -65.2 ps at the fast one, down to -40.8 ps inside engines 1, 3 and 5, and -143.4 ps in shift; before the top's closing step | T68, `make flat-timing`, runs/own_checks.rst |
 | engine sign-off | SIGNOFF PASS | SIGNOFF OPEN on clock port skew alone (97.1 ps at SS against 62.5); 27 checks pass, setup, hold, slew, static drop (0.818%/0.872%), DRC, LVS, equivalence and gate runs among them | E24, runs/engine_route.rst |
 | engine revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN on revision A's port skew alone (97.0 ps at SS); 28 checks pass, equivalence to B's RTL, frozen base, setup, hold, slew, routing, DRC, LVS, power 101.6 mW and drop among them | B2, runs/engine_respin.rst |
 | metal-only change, engine revision B | no cell added, removed, resized or moved, nothing below M1 | passes: 97,231 instances on each side unchanged, front-end layers unchanged, M1 to M6 and V1 to V5 changed | B2, `make respin-engine-metal-only` |
-| top routing, IR drop, DRC, LVS | as locked | 27,743 router violations after six rounds, 209 LVS shorts (VDD to VSS among them), drop 175.9% on VDD, 3,424 deck markers; gate runs, equivalence, RTL comparison, crossings and power pass | T28, runs/signoff.rst |
+| top routing, IR drop, DRC, LVS | as locked | 15 router violations after 16 rounds (8 M6 shorts at two engines' core edges, 7 M2 line ends at the notch's edge), 2 LVS shorts and VDD open at one row, drop 3.22% on VSS, 2 deck markers; sign-off OPEN with 19 checks passed, gate runs, equivalence, RTL comparison, mutants, coverage and power among them | T68, runs/signoff.rst |
 
 ## Layout of the repository
 
