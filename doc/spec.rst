@@ -442,7 +442,10 @@ each west column, and a south channel of 10.8 um runs along the south edge
 under every column and carries the read trunk. Every channel is at most
 12 um wide. The strip between the east engines and the notch holds the
 collector and the output register next to the ``out_`` pins, and it joins
-the row channel at the notch's west edge.
+the row channel at the notch's west edge. Placement rows start one row above
+the south edge and end one row below the north edge, so that both outer
+rails lie inside the die and take vias, and they end four sites (0.216 um)
+short of the notch's west edge.
 
 The engine's outline sets the box. Five engines of width ``w`` and three
 channels of width ``c`` make the width, and two engines of height ``h``, the
@@ -487,6 +490,9 @@ west edge above it faces engine 0. The lower engines' chains enter and leave on
 the south edge at the foot of the channel their pins face, and the upper
 engines' chains on the north edge at its head, so that no chain runs the
 length of a lower channel. The top's own chains sit east of the read stream.
+Each of them starts at a buffer beside its ``scan_in`` pin, and the two flops
+of a synchronizer stay next to each other in one chain, so that no chain
+ends on a first stage.
 
 The registers of the stages are placed before global placement and held
 there, so that the logic between them follows
@@ -526,7 +532,10 @@ A top wire can cross an engine only from north to south on M7, so every
 east-west wire uses the south channel, the row channel or the collector strip.
 Inside an engine's outline the top also routes in its pin margin on M4 to
 M6, beside the engine's own wires there, and in its back margin, where two
-engines back to back leave a strip of 4.32 um. Neither parasitics file holds
+engines back to back leave a strip of 4.32 um. The top obstructs M2 and M3
+over every back margin, so that wires there run on M5 at about half M3's
+resistance per micron, and its clock nets route on M4 to M7, the layers for
+whose resistance the tree is built. Neither parasitics file holds
 the coupling between a top wire and an engine wire in the pin margin, where
 the engine's wires run at most 2.16 um from the pins.
 

@@ -64,12 +64,15 @@ engine-final:
 # round (6_eco_check.log).
 ECO_ROUNDS ?= 3
 
-# closing step's rounds: flow command, results folder
+# closing step's rounds: flow command, results folder, and "shift" where
+# the shift mode's hold endpoints are listed and mended too
+ECO_FINAL_ROUNDS ?= 3
 define eco_final_rounds
 	rm -f $(2)/6_eco_final_clean
-	for round in 1 2 3; do \
+	for round in $$(seq 1 $(ECO_FINAL_ROUNDS)); do \
 		$(1) run RUN_SCRIPT=$(PIPIT_ROOT)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final_fast_$$round ECO_CORNER=fast || exit 1; \
-		$(1) run RUN_SCRIPT=$(PIPIT_ROOT)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final_$$round ECO_CORNER=slow || exit 1; \
+		$(if $(3),$(1) run RUN_SCRIPT=$(PIPIT_ROOT)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final_shift_$$round ECO_CORNER=fast ECO_MODE=shift || exit 1;) \
+		$(1) run RUN_SCRIPT=$(PIPIT_ROOT)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final_$$round ECO_CORNER=slow $(if $(3),ECO_SHIFT=1) || exit 1; \
 		if [ -e $(2)/6_eco_final_clean ]; then break; fi; \
 		$(1) do-6_report || exit 1; \
 	done
@@ -138,14 +141,15 @@ top-final: engine-views
 	$(TOP_FLOW) finish
 
 # closing step on the routed top, as on the engine: flow/common/eco_final.tcl
-# lists the hold endpoints at the fast corner and mends them, with the slew
-# pins, at the slow one, one corner a session, for at most three rounds,
-# routing only the nets it touched; the GDS follows the last round.
+# lists the hold endpoints at the fast corner, in the functional and the
+# shift mode, and mends them, with the slew pins, at the slow one, one
+# corner a session, for at most three rounds, routing only the nets it
+# touched; the GDS follows the last round.
 top-eco: $(TOP_RESULTS)/6_eco.done
 
 $(TOP_RESULTS)/6_eco.done: $(TOP_RESULTS)/5_route.odb $(PIPIT_ROOT)/flow/common/eco_final.tcl
 	$(TOP_FLOW) finish
-	$(call eco_final_rounds,$(TOP_FLOW),$(TOP_RESULTS))
+	$(call eco_final_rounds,$(TOP_FLOW),$(TOP_RESULTS),shift)
 	touch $@
 
 # global route of the placed database, for congestion only

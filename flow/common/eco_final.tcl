@@ -14,16 +14,24 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(RESULTS_DIR)/6_final.odb
 set block [ord::get_db_block]
 
-proc read_constraints {signoff} {
+set mode func
+if {[info exists ::env(ECO_MODE)]} {
+  set mode $::env(ECO_MODE)
+}
+if {$mode ni {func shift} || ($mode eq "shift" && $::env(CORNERS) ne "fast")} {
+  utl::error FLW 965 "ECO: mode $mode at the $::env(CORNERS) corner; shift is listed at the fast corner only."
+}
+
+proc read_constraints {signoff {mode func}} {
   if {$signoff} {
-    set ::env(SIGNOFF_MODE) func
+    set ::env(SIGNOFF_MODE) $mode
   } else {
     unset -nocomplain ::env(SIGNOFF_MODE)
   }
   set ::clock_tree_built 1
   set here [pwd]
   cd $::env(PIPIT_ROOT)
-  read_sdc $::env(PIPIT_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
+  read_sdc $::env(PIPIT_ROOT)/constraints/$::env(DESIGN_NAME).$mode.sdc
   cd $here
   set_propagated_clock [all_clocks]
 }
@@ -43,18 +51,28 @@ proc hold_endpoints {margin} {
 # The port budgets count from the tree's mean arrival, so the parasitics go
 # in ahead of the constraints, and again after them, as sign-off reads them.
 read_spef $::env(RESULTS_DIR)/6_final.spef
-read_constraints 1
+read_constraints 1 $mode
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 read_spef $::env(RESULTS_DIR)/6_final.spef
-utl::info FLW 970 "ECO: $::env(CORNERS) corner setup [ps [sta::worst_slack_cmd max]] ps, hold [ps [sta::worst_slack_cmd min]] ps."
+utl::info FLW 970 "ECO: $mode mode, $::env(CORNERS) corner setup [ps [sta::worst_slack_cmd max]] ps, hold [ps [sta::worst_slack_cmd min]] ps."
 
 # The hold margin covers the reroute of the mended nets and a new reference
 # register for the port budgets once the tree has changed.
 set hold_margin 10
 set hold_file $::env(RESULTS_DIR)/6_eco_final_hold.txt
+set shift_hold_file $::env(RESULTS_DIR)/6_eco_final_hold_shift.txt
+if {$mode eq "shift"} {
+  set hold_file $shift_hold_file
+}
 
 # fast corner
+#
+# The flow's own constraints hold scan_en at 0, so its hold repair never
+# sees a shift path. With ECO_MODE=shift the fast corner lists them too,
+# from the shift mode's constraints (T68: -138.0 ps at scan_in[8] in
+# sign-off's shift mode); their endpoints are scan inputs, which the slow
+# corner's functional setup leaves free.
 if {$::env(CORNERS) eq "fast"} {
   set endpoints [hold_endpoints $hold_margin]
   set out [open $hold_file w]
@@ -62,7 +80,7 @@ if {$::env(CORNERS) eq "fast"} {
     puts $out [list $pin $slack]
   }
   close $out
-  utl::info FLW 971 "ECO: [dict size $endpoints] endpoints under $hold_margin ps hold slack at the fast corner."
+  utl::info FLW 971 "ECO: [dict size $endpoints] endpoints under $hold_margin ps hold slack at the fast corner in $mode mode."
   exit
 }
 if {![file exists $hold_file]} {
@@ -134,11 +152,19 @@ dict for {driver limit} $data_drivers {
 # to spare. The flow bars HB cells from repair; they are placed here by name.
 set setup_room 100
 set endpoints [hold_endpoints $hold_margin]
-set in [open $hold_file]
-while {[gets $in line] >= 0} {
-  dict set endpoints {*}$line
+foreach file [list $hold_file $shift_hold_file] {
+  if {$file eq $shift_hold_file && ![info exists ::env(ECO_SHIFT)]} {
+    continue
+  }
+  if {![file exists $file]} {
+    utl::error FLW 966 "ECO: [file tail $file] is missing; run with ECO_CORNER=fast ECO_MODE=shift first."
+  }
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    dict set endpoints {*}$line
+  }
+  close $in
 }
-close $in
 set hold_pins {}
 dict for {name slack} $endpoints {
   set pin [get_pins -quiet $name]

@@ -30,13 +30,29 @@ foreach {clock chains} $scan_chains {
   }
 
   # synchronizer pairs
+  #
+  # A synchronizer's first flop is named stage1 and its second takes the
+  # name of the signal it drives (sync_out, sync_rst_n), so the pair is the
+  # two flops of one instance. Pairing stage1 with stage2 by name found
+  # none of the top's nine, and one chain ended on a first stage.
   set second {}
   foreach name $names {
-    if {[regexp {^(.*)stage2(.*)$} $name -> prefix suffix]
-        && [lsearch -exact $names ${prefix}stage1$suffix] >= 0} {
-      dict set second ${prefix}stage1$suffix $name
+    if {![regexp {^(.*\.)stage1(\$.*)?$} $name -> prefix]} {
+      continue
     }
+    set others {}
+    foreach other $names {
+      if {$other ne $name && [string first $prefix $other] == 0
+          && [string first . [string range $other [string length $prefix] end]] < 0} {
+        lappend others $other
+      }
+    }
+    if {[llength $others] != 1} {
+      utl::error FLW 905 "Synchronizer flop $name has [llength $others] partners in its instance: $others."
+    }
+    dict set second $name [lindex $others 0]
   }
+  utl::info FLW 906 "Chains on $clock: [dict size $second] synchronizer pairs kept together."
   set paired {}
   foreach name $names {
     if {[lsearch -exact [dict values $second] $name] >= 0} {
@@ -54,7 +70,7 @@ foreach {clock chains} $scan_chains {
     set end [expr {min($start + $length, [llength $paired]) - 1}]
     if {$chain eq [lindex $chains end]} {
       set end [expr {[llength $paired] - 1}]
-    } elseif {[string match *stage1* [lindex $paired $end]]} {
+    } elseif {[dict exists $second [lindex $paired $end]]} {
       incr end
     }
     set members [lrange $paired $start $end]
@@ -69,7 +85,8 @@ foreach {clock chains} $scan_chains {
       for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
         set name [lindex $members $index]
         set candidate [[[$block findInst $name] findITerm QN] getNet]
-        if {[regexp {\.stage[12]} $name] || ($candidate ne "NULL" && [$candidate getBTermCount] > 0)} {
+        if {[dict exists $second $name] || $name in [dict values $second]
+            || ($candidate ne "NULL" && [$candidate getBTermCount] > 0)} {
           continue
         }
         set members [lreplace $members $index $index [lindex $members $last]]

@@ -104,10 +104,11 @@ export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 
 # T68's detailed route reached 15 violations in round 12 and kept them to
-# round 16, so it ends there, and the nets that are left are routed again
-# on their own.
+# round 16, so it ends there. Routing the nets that were left again on
+# their own went from 15 violations to 134 and then 49 in six rounds of ten
+# minutes (T68, runs/top_route.rst), so the route's last violations are left
+# to the closing step.
 export DETAILED_ROUTE_END_ITERATION = 16
-export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/route_fix.tcl
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report.tcl

@@ -21,3 +21,34 @@ set scan_bands columns
 source $::env(PIPIT_ROOT)/flow/common/scan_stitch.tcl
 
 source $::env(PIPIT_ROOT)/flow/pipit_top/onto_rows.tcl
+
+# The top's own scan inputs have no load until the chains are stitched, so
+# the flow's port buffering, which runs before, leaves them as they are, and
+# the design repair, which only mends nets that a cell drives, never sees
+# them. In T68 the port drove the chain's first flop over up to 589 um of
+# M2 and M3: 2.288 ns of slew at SS, and scan_in[20] and [21] over their
+# capacitance. Each now drives one buffer at the pin.
+set buffered 0
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set block [ord::get_db_block]
+for {set chain 0} {$chain < 23} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getITermCount] == 0} {
+    utl::error FLW 928 "scan_in\[$chain\] drives no scan flop after stitching."
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set buffered_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMax]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+global_connect
+utl::info FLW 929 "Buffered $buffered scan inputs at their pins."

@@ -43,15 +43,21 @@ set_global_routing_layer_adjustment M7 0.0
 # guides inside an engine outline). M8 joins the range with no capacity
 # for the routes only, so that M7 over the engines is counted, and the range
 # goes back to M7 for every later step.
+#
+# Clock nets take M4 to M7. The platform's clock range (M4 up) is set only
+# in the floorplan's session, and T68's global route ran the tree's nets on
+# M2 and M3: clknet_3_6_2_clk_regs took 141.7 um of M3 down upper B to the
+# strip, and the collector's flops there saw 276 ps of clock slew at TT in
+# sign-off, against 60. The tree was built for M5's resistance (rc.tcl).
 if {[info commands ::pipit_global_route] eq ""} {
   rename ::global_route ::pipit_global_route
   proc ::global_route {args} {
     if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
       lappend args -allow_congestion -congestion_iterations 3
     }
-    set_routing_layers -signal M2-M8
+    set_routing_layers -signal M2-M8 -clock M4-M8
     set_global_routing_layer_adjustment M8 1.0
     ::pipit_global_route {*}$args
-    set_routing_layers -signal M2-M7
+    set_routing_layers -signal M2-M7 -clock M4-M7
   }
 }

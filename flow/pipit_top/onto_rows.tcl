@@ -124,32 +124,69 @@ proc channel_sides {inst blocked} {
   return [list $sides $engine]
 }
 
-set moved 0
-set straight 0
-foreach inst [$block getInsts] {
-  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
-    continue
+# A cell over an engine that goes straight up or down ends on the side that
+# holds more of its other pins, counted over nets of up to 16 pins once all
+# cells have left the engines, in sweeps until no cell changes side. Taken
+# each to the nearer side, T68's outstanding count in the collector was
+# split between the south and the row channel, and its path crossed engine 2
+# three times (-310.3 ps at SS in sign-off). A vote before the neighbours
+# had moved, and one that moved every group of connected cells over an
+# engine together, still split such paths (T69's first placements, -309.2
+# and -347.8 ps at placement).
+proc side_vote {inst engine} {
+  lassign $engine x0 y0 x1 y1
+  set vote 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 16} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      lassign [$other getAvgXY] located px py
+      if {$py >= $y1} {
+        incr vote
+      } elseif {$py <= $y0} {
+        incr vote -1
+      }
+    }
   }
+  return $vote
+}
+
+# nearest place at x on a row wholly above (side 1) or below (side -1) the
+# engine
+proc vertical_spot {x y width height engine side rows} {
+  lassign $engine ex0 ey0 ex1 ey1
+  set best ""
+  set best_distance 1e18
+  foreach row $rows {
+    lassign $row x0 y0 x1 y1
+    if {$x < $x0 || $x + $width > $x1 || ($side > 0 && $y0 < $ey1) || ($side < 0 && $y1 > $ey0)} {
+      continue
+    }
+    set ny [expr {min(max($y, $y0), $y1 - $height)}]
+    if {abs($ny - $y) < $best_distance} {
+      set best_distance [expr {abs($ny - $y)}]
+      set best [list $x $ny]
+    }
+  }
+  return $best
+}
+
+proc move_onto_row {inst blocked rows} {
   set box [$inst getBBox]
   set x [$box xMin]
   set y [$box yMin]
   set width [$box getDX]
   set height [$box getDY]
-  set inside 0
-  foreach area $blocked {
-    lassign $area x0 y0 x1 y1
-    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
-      set inside 1
-      break
-    }
-  }
-  if {!$inside} {
-    continue
-  }
   lassign [channel_sides $inst $blocked] sides engine
   set vertical [expr {[passage_only $inst $blocked] || [llength $sides] == 2}]
   set best ""
   set best_distance 1e18
+  set best_row {}
   foreach row $rows {
     lassign $row x0 y0 x1 y1
     if {$vertical && ($x < $x0 || $x + $width > $x1)} {
@@ -166,15 +203,66 @@ foreach inst [$block getInsts] {
     if {$distance < $best_distance} {
       set best_distance $distance
       set best [list $nx $ny]
+      set best_row $row
     }
   }
   if {$best ne ""} {
     $inst setLocation {*}$best
-    incr moved
-    incr straight $vertical
+    incr ::onto_rows_moved
+    incr ::onto_rows_straight $vertical
+    if {$engine ne "" && [lindex $best 0] == $x} {
+      lappend ::onto_rows_vertical [list $inst $engine $x $y $width $height]
+    }
   }
 }
-utl::info FLW 930 "Moved $moved cells from the notch and the engines onto rows, $straight of them straight up or down."
+
+set inside_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set width [$box getDX]
+  set height [$box getDY]
+  foreach area $blocked {
+    lassign $area x0 y0 x1 y1
+    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+      lappend inside_cells $inst
+      break
+    }
+  }
+}
+set ::onto_rows_moved 0
+set ::onto_rows_straight 0
+set ::onto_rows_vertical {}
+foreach inst $inside_cells {
+  move_onto_row $inst $blocked $rows
+}
+set sided 0
+for {set sweep 0} {$sweep < 8} {incr sweep} {
+  set flipped 0
+  foreach entry $::onto_rows_vertical {
+    lassign $entry inst engine x y width height
+    set vote [side_vote $inst $engine]
+    set above [expr {[lindex [$inst getLocation] 1] >= [lindex $engine 3]}]
+    if {($vote > 0 && !$above) || ($vote < 0 && $above)} {
+      set spot [vertical_spot $x $y $width $height $engine [expr {$vote > 0 ? 1 : -1}] $rows]
+      if {$spot ne ""} {
+        $inst setLocation {*}$spot
+        incr flipped
+      }
+    }
+  }
+  incr sided $flipped
+  if {!$flipped} {
+    break
+  }
+}
+set moved $::onto_rows_moved
+set straight $::onto_rows_straight
+utl::info FLW 930 "Moved $moved cells from the notch and the engines onto rows, $straight of them straight up or down, $sided moves to the other side in [expr {$sweep + 1}] sweeps."
 
 # A repeater in one vertical channel whose wire leads to a pin in another,
 # with an engine between them at both heights, goes straight down or up

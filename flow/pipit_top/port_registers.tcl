@@ -487,7 +487,15 @@ foreach inst [$::block getInsts] {
 # stand there too, in the middle of what they reset. Under engine 0, beside
 # the APB, the reset reached the collector's token stages at -547.8 ps after
 # T30's global route.
-set counters [flops_matching {^(u_resets\.(u_clk_rst_sync|engine_tree_root)|u_collector\.returned)}]
+#
+# The collector's queue control (fill count, pointers, valid flags and the
+# outstanding count) stands with them. Left free, it followed wherever the
+# placer left its gates over engines 2 and 4, and legalization took those
+# to the south channel or the row channel, whichever was nearer: T68's
+# outstanding count crossed engine 2 three times (-310.3 ps at SS in
+# sign-off), and a placement of T69 put the fill count south of engine 4
+# and its gates north of it (-257.9 ps at placement).
+set counters [flops_matching {^(u_resets\.(u_clk_rst_sync|engine_tree_root)|u_collector\.(returned|returned_outcome|fill|queue_filled|write_pointer|read_pointer|out_valid|merge_valid|channel_valid|pair_valid|outstanding|started)\M)}]
 #
 # The block stands at x 390 um, between the back-to-back boundary and
 # channel B. At x 330 um (T54) the collector's queue and counter logic
@@ -495,7 +503,7 @@ set counters [flops_matching {^(u_resets\.(u_clk_rst_sync|engine_tree_root)|u_co
 # 375 um to 33 to 46%, against 8 to 10% east of them, and the local wires
 # there spilled over engines 4 and 5 (509 tracks over).
 set span [hold_block $counters [ord::microns_to_dbu 390.0] $row_bottom $row_top]
-utl::info FLW 945 "Held [llength $counters] outcome and reset flops in the row channel, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
+utl::info FLW 945 "Held [llength $counters] outcome, queue control and reset flops in the row channel, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
 
 set control [flops_matching {^(u_apb_regs\.|u_core_regs\.|u_resets\.u_)}]
 set half [expr {2 * (([llength $control] + $rows - 1) / $rows) * $::slot_width}]
