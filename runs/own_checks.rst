@@ -323,3 +323,48 @@ over in all, 9,696 horizontal and 9,741 vertical over the engines, 1,239
 vertical in channel A, 2,011 in channel B, 1,638 in the south channel, 421
 and 283 in the notch and 2 in the collector strip. The flow's own global
 route after the tree left 69,773 (runs/top_route.rst).
+
+Routed top, T69
+---------------
+
+The own checks on T69's routed database (6_final, before the closing
+step), each with its spoiled cases:
+
+================ ========================================================== ==========================
+check            result                                                     command
+================ ========================================================== ==========================
+channels         passes on the flow's global route after the tree: no       ``make top-channels``
+                 overflow in any region; all five spoiled cases rejected
+scan shift       all 191 chains of the top with its engines shift, 6,046    ``make scan-sim-top``
+                 of 6,046 top scan flops (T69's placed netlist); the broken
+                 chain case rejected
+spares           4.82% of the cell area, every cell within 18.97 um, 182    ``make check-spares
+                 spare flops on clk and 4 on pclk clocked and stitched      SPARES_STAGE=6_final``
+ECO rehearsal    passes at its three sites                                  ``make eco-rehearsal-top``
+flat timing      fails, see below                                           ``make flat-timing``
+================ ========================================================== ==========================
+
+The channel check now reads the flow's own global route after the tree
+(5_1_grt.log, and congestion.rpt where the router writes one). The route
+of the placed database that it read before (``make top-congestion``) gives
+M7 over the engines no capacity, since it leaves M8 out of the range (see
+the top's global route hook): on T69's placed database it reports 779
+tracks over the engines and 1,234 in all, where the flow's route after the
+tree has none. That congested route still serves as the input of the
+spoiled cases.
+
+Flat timing on T69, each mode and corner with its own SPEF:
+
+======== ======= ============ ============ =======================================
+mode     corner  setup ps     hold ps      hold inside the engines, worst
+======== ======= ============ ============ =======================================
+func     slow    -129.0       -75.7        +18.3 (all eight)
+func     fast    +50.8        -155.4       -2.4 (engine 1), -0.7 (engine 3)
+shift    slow    +798.9       -302.9       +3.7 (engine 5)
+shift    fast    +966.9       -239.1       -18.4 (engine 1), -17.7 (engine 5)
+======== ======= ============ ============ =======================================
+
+The worst hold inside an engine in the functional mode is -2.4 ps, against
+T68's -40.8 ps at the fast corner inside engines 1, 3 and 5. The top's own misses are the
+register tree's skew and the scan inputs' first flops (runs/signoff.rst,
+Top, T69).

@@ -430,3 +430,90 @@ The route's two kinds of leftover violation explain the routing, LVS and
 DRC misses. The slack misses were read before the closing step, which
 mends hold and slew only; the setup path and the scan inputs' slew were
 not traced further.
+
+Top, T69
+--------
+
+T69 (runs/top_route.rst, T69 to T69's finish) was judged on E24's final
+views and GDS, on its routed database before the closing step, whose first
+round was set aside. The whole run, ``signoff run signoff/pipit_top.toml -j
+12 --record``, took 32 minutes, wrote its figures to runs/signoff.csv and
+ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pipit_top (not signed off): 19 passed; failed: crossings,
+   grid; open: routing, ir, drc, lvs, slack, clocks, electrical, levels;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Crossings and grid failed only on their pending rows, T68's misses, which
+T69 no longer has: the chains keep each synchronizer's two flops together,
+and every shape of both rails is connected. The rows were removed, and
+``signoff run signoff/pipit_top.toml --only crossings,grid`` on the same
+database then passed both (6 of 6 and 7 of 7 items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T69
+     - T68
+   * - cell area (the top's own), wire length
+     - 5,039 um2, 766,866 um
+     - 5,051 um2, 805,510 um
+   * - router violations
+     - 6 (2 M6 shorts at the core edges of engines 4 and 5, each read
+       twice, 1 M3 short at the notch's corner, 1 M2 spacing at its west
+       edge)
+     - 15
+   * - setup slack, SS
+     - -196.3 ps (20 endpoints), ``rd_valid`` to
+       ``u_dispatcher.credits[1][3]``; -70.4 ps at TT
+     - -310.3 ps (57 endpoints)
+   * - hold slack, worst corner
+     - -206.1 ps (shift, SS, ``scan_in[7]``); -155.4 ps at FF in func on
+       254 endpoints, ``spare_11`` to ``spare_64``'s scan input
+     - -138.0 ps (shift); -65.2 ps at FF on 193 endpoints
+   * - port skew (SS), clock slew (TT)
+     - 101.8 ps (45 of 491 port registers, ``u_dispatcher.credits[0][3]``),
+       159.6 ps (62 pins)
+     - 95.2 ps (8), 276.0 ps (34)
+   * - signal slew over 0.32 ns, SS
+     - 304 pins, worst 1.751 ns on a chain's first scan input; 170 ports
+       with no buffer
+     - 265 pins, worst 2.288 ns; 192 ports
+   * - static drop
+     - VSS 3.22% at engine 7, VDD 11.54% at (566.0, 242.46) um in the
+       strip's top row under the notch
+     - VSS 3.22%, VDD not in one piece
+   * - LVS
+     - 1 short (VDD to the three nets of the route's shorts)
+     - 2 shorts, VDD open at one row
+   * - DRC deck
+     - 2 markers (M6.AUX.3, at engine 5's core edge), in the 675 windows
+       the deck ran on
+     - 2 markers
+   * - crossings, grid
+     - pass
+     - open
+   * - power
+     - 810.4 mW
+     - 810.5 mW
+   * - mutants, coverage, gate runs, equivalence, RTL comparison
+     - pass
+     - pass
+
+T68's worst setup path, the outstanding count, is not among the misses
+of the SS report, whose worst are the read port's input paths
+(``credits[1][3]`` -196.3 ps, ``codeword_engine[7]`` -187.3 ps), with hold
+buffers on them and their flops clocked up to 102 ps off the mean arrival,
+the collector's ``u_finish_queue.head_select[6]`` (-129.0 ps) and a clock
+gate's enable in the distribution (-90.1 ps). The rest comes from the
+register tree, whose leaves spread over 342 ps
+at FF (runs/top_route.rst, T69's finish): the hold misses, the port skew
+and the shift-mode misses at the chains' first flops follow from it. The
+new buffers at the top's ``scan_in`` pins drive their chain's first flop
+over up to 591 um, which the design repair left unbuffered, so the slew
+moved from the ports' wires to the buffers' wires rather than away. The
+VDD drop was not readable on T68; its peak lies in the strip's top row
+under the notch, over which no strap runs, and was not traced further.

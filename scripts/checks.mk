@@ -70,15 +70,27 @@ check-spares-cases:
 		echo "$$case: rejected"; grep -E -m 2 -f $$case/expect $$log; \
 	done
 
-# global-route overflow of the placed top in each channel, and spoiled copies of the report and log, which must fail
+# overflow in each channel of the flow's global route after the tree, and
+# spoiled copies of a congested report and log, which must fail
+#
+# The flow's route lets M8 into the range so that M7 over the engines gets
+# capacity (pipit_top/global_route.tcl). The route of the placed database
+# (make top-congestion) has no such step and counts none there (T69: 779
+# tracks over the engines against none in the flow's route), so it serves
+# only as the congested input that the spoiled cases start from.
 CHANNELS_DB ?= $(TOP_RESULTS)/3_place.odb
-CHANNELS_REPORT ?= $(TOP_REPORTS)/3_congestion.rpt
-CHANNELS_LOG ?= $(TOP_REPORTS)/3_congestion.log
+CHANNELS_REPORT ?= $(TOP_REPORTS)/congestion.rpt
+CHANNELS_LOG ?= $(TOP_WORK)/logs/asap7/pipit_top/base/5_1_grt.log
+CHANNELS_CASE_REPORT ?= $(TOP_REPORTS)/3_congestion.rpt
+CHANNELS_CASE_LOG ?= $(TOP_REPORTS)/3_congestion.log
 CHANNELS_WORK = $(OWN_CHECKS)/channels
 channels_check = PLACED_DB=$(CHANNELS_DB) CONGESTION_REPORT=$(1) CONGESTION_LOG=$(2) \
 	$(OPENROAD) -no_init -exit -threads 1 scripts/check_channels.tcl
 
 .PHONY: top-channels top-channels-cases
+
+$(CHANNELS_CASE_LOG):
+	$(MAKE) --no-print-directory top-congestion
 
 top-channels:
 	$(call channels_check,$(CHANNELS_REPORT),$(CHANNELS_LOG))
@@ -86,10 +98,10 @@ top-channels:
 
 # The control is the same log with its final table at zero and no report,
 # which is what GRT leaves after a clean route. It must pass.
-top-channels-cases:
+top-channels-cases: $(CHANNELS_CASE_LOG)
 	rm -rf $(CHANNELS_WORK)
 	mkdir -p $(CHANNELS_WORK)
-	sed -E '/GRT-0096/,/^Total/ s@[0-9]+ +/ +[0-9]+ +/ +[0-9]+$$@0 /  0 /  0@' $(CHANNELS_LOG) > $(CHANNELS_WORK)/clean.log
+	sed -E '/GRT-0096/,/^Total/ s@[0-9]+ +/ +[0-9]+ +/ +[0-9]+$$@0 /  0 /  0@' $(CHANNELS_CASE_LOG) > $(CHANNELS_WORK)/clean.log
 	if ! $(call channels_check,$(CHANNELS_WORK)/none.rpt,$(CHANNELS_WORK)/clean.log) > $(CHANNELS_WORK)/clean_route.log 2>&1; then \
 		echo "clean route: rejected"; grep "^FAIL" $(CHANNELS_WORK)/clean_route.log; exit 1; \
 	fi
@@ -98,7 +110,7 @@ top-channels-cases:
 		out=$(CHANNELS_WORK)/$$(basename $$case); \
 		log=$$out.log; \
 		mkdir -p $$out; \
-		REPORT=$(CHANNELS_REPORT) LOG=$(CHANNELS_LOG) CLEAN_LOG=$(CHANNELS_WORK)/clean.log OUT=$$out bash $$case/case.sh; \
+		REPORT=$(CHANNELS_CASE_REPORT) LOG=$(CHANNELS_CASE_LOG) CLEAN_LOG=$(CHANNELS_WORK)/clean.log OUT=$$out bash $$case/case.sh; \
 		if $(call channels_check,$$out/3_congestion.rpt,$$out/3_congestion.log) > $$log 2>&1 \
 			|| ! grep -q "channel checks failed" $$log || ! grep -Eq -f $$case/expect $$log; then \
 			echo "$$case: not rejected"; exit 1; \

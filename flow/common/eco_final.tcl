@@ -100,7 +100,12 @@ foreach line [split $report \n] {
   if {![regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name limit]} {
     continue
   }
-  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    utl::warn FLW 984 "ECO: $name is a port with slow slew; left as it is."
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   set driver [[$net getFirstOutput] getInst]
   if {[$net getSigType] eq "CLOCK"} {
