@@ -534,8 +534,8 @@ Inside an engine's outline the top also routes in its pin margin on M4 to
 M6, beside the engine's own wires there, and in its back margin, where two
 engines back to back leave a strip of 4.32 um. The top obstructs M2 and M3
 over every back margin, so that wires there run on M5 at about half M3's
-resistance per micron, and its clock nets route on M4 to M7, the layers for
-whose resistance the tree is built. Neither parasitics file holds
+resistance per micron, and its global route gives clock nets M4 to M7, the
+layers for whose resistance the tree is built. Neither parasitics file holds
 the coupling between a top wire and an engine wire in the pin margin, where
 the engine's wires run at most 2.16 um from the pins.
 

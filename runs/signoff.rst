@@ -514,6 +514,11 @@ at FF (runs/top_route.rst, T69's finish): the hold misses, the port skew
 and the shift-mode misses at the chains' first flops follow from it. The
 new buffers at the top's ``scan_in`` pins drive their chain's first flop
 over up to 591 um, which the design repair left unbuffered, so the slew
-moved from the ports' wires to the buffers' wires rather than away. The
+moved from the ports' wires to the buffers' wires rather than away. Chain
+12's first flop stands at (441.1, 418.2) um, 589 um from its pin, and its
+wire had no repeater at any stage from placement to route. The flow's
+constraints hold scan_en at 0, as the functional mode does, which is
+likely why the repair passes over the scan wires and never sees shift
+hold; that was not tested. The
 VDD drop was not readable on T68; its peak lies in the strip's top row
 under the notch, over which no strap runs, and was not traced further.
