@@ -62,6 +62,7 @@ include flow/handoff.mk
 -include eco/eco.mk
 -include scripts/respin_checks.mk
 -include eco/respin/respin.mk
+-include eco/respin_top/respin_top.mk
 
 # sign-off: both levels rebuilt to GDS, the command on each, then the own checks
 #

@@ -490,7 +490,8 @@ west edge above it faces engine 0. The lower engines' chains enter and leave on
 the south edge at the foot of the channel their pins face, and the upper
 engines' chains on the north edge at its head, so that no chain runs the
 length of a lower channel. The top's own chains sit east of the read stream.
-Each of them starts at a buffer beside its ``scan_in`` pin, and the two flops
+Each of them starts at a buffer beside its ``scan_in`` pin and enters its
+stretch of flops at the end nearer the pin, and the two flops
 of a synchronizer stay next to each other in one chain, so that no chain
 ends on a first stage.
 
@@ -542,7 +543,35 @@ the engine's wires run at most 2.16 um from the pins.
 Signals use M1 to M7, with M7 over the engines. The grid is M8 and M9, with
 stacks from M9 onto the engines' M6 straps. The static drop limit of 2.5% per
 rail is split as 1.0% in the engine and 1.5% at the top. SRAM power is taken
-as 2.0 mW for each 256x128 macro and 0.8 mW for each 64x64 macro.
+as 2.0 mW for each 256x128 macro and 0.8 mW for each 64x64 macro. The M8
+and M9 straps stand every 10.8 um for each rail, and the top row under the
+notch ends short of it like the rows inside it, so that no rail lies on the
+notch's edge, where the straps stop.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+``clk`` feeds two trunks from the middle of the south edge. The engine trunk
+runs BUFx24 buffers about 100 um apart along the south channel and up the
+three channels to the engines' pins. The register trunk runs beside it along
+the south channel, up the lower and upper channels, and along the row
+channel and the strip, with a tap every 35 to 75 um. Each register and clock
+gate takes the nearest tap that it reaches without crossing an engine, and
+the tree builder makes only the local trees below the taps and the gates.
+Taps whose registers come early take BUFx24 buffers at their input rather
+than delay cells, whose delay falls faster from the slow to the fast corner
+than the trunk's. Register groups are then balanced to the median with
+delay cells.
+
+The targets follow from the engines. An engine's flops are clocked its
+insertion (513 ps at SS in the E24 views) after its pin, and the top's port
+registers must stand within 5% of the period (62.5 ps) of the mean arrival
+at every corner. The register tree is therefore delayed at its root until
+its median is the latest engine pin's arrival plus that insertion, about
+900 ps at SS, and each engine pin is delayed to the median less the
+insertion. Every register group is held within 10 ps of the median at the
+tree stage, so that the port window keeps about 40 ps for the route and
+the corners. Clock pin slew is at most 60 ps at TT.
 
 Budgets
 -------

@@ -159,6 +159,9 @@ T68r  top    routed       -310.3  -3,462    -138.0  0         2      --       5,
 T69   top    placed       -3.3    -3        -2.2    --        --     22,871   4,542    top_route.rst
 T69   top    global route -125.7  -1,563    -52.5   0         --     --       --       top_route.rst
 T69r  top    routed       -196.3  -1,088    -206.1  0         2      --       5,039    signoff.rst
+T70   top    placed       +0.4    0         -2.3    --        --     23,144   4,577    top_route.rst
+T70   top    global route -31.3   -60       +10.0   0         --     --       --       top_route.rst
+T70b  top    global route -12.7   -28       +10.0   0         --     --       --       top_route.rst
 U1    top    placed       +5.9    0         -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0         -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ========= ======= ========= ====== ======== ======== ====================

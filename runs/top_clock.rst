@@ -466,3 +466,66 @@ bank hung on the tap beside it, and each engine's pair registers balanced
 against that engine's pin plus its insertion rather than one median. That
 tree was not built in this round; T29 and T30 keep T28's tree, with the
 scan enable's own tree new (flow/pipit_top/cts.tcl).
+
+T70: a register trunk
+---------------------
+
+T69's register tree was still the tree builder's H-tree. Its root stood in
+the row channel at (368.6, 221.4) um, 213 um from the ``clk`` pin, and its
+branches ran twelve BUFx24 deep down and up channel A before a 255 um net
+(``clknet_3_5_2_clk_regs``) reached the south channel's east end. The
+registers there came up to 164 ps after the median at the tree stage and
+242 ps after it once routed, and the balancer had no earlier tap within its reach
+for them. Clock arrivals at every top register clock pin, read with each
+stage's parasitics in sessions of their own (one corner loaded):
+
+========= ======== ======= ======= ======= ======= =========== ==========
+run       stage    corner  p1 (ps) median  p99     p99 - p1    max - min
+========= ======== ======= ======= ======= ======= =========== ==========
+T69       tree     SS      902.7   933.0   1,020.8 118.0       253.8
+T69       tree     FF      561.0   578.0   685.5   124.6       220.9
+T69       route    SS      922.6   965.4   1,057.4 134.8       267.9
+T69       final    SS      948.0   987.4   1,145.7 197.7       340.0
+T69       final    FF      598.5   631.9   807.5   209.0       303.1
+T70       tree     SS      860.8   898.8   912.8   52.0        201.4
+T70       tree     FF      513.7   556.0   578.3   64.6        150.1
+T70       route    SS      894.0   928.2   958.8   64.8        238.5
+T70       route    FF      530.4   575.7   600.1   69.7        174.7
+========= ======== ======= ======= ======= ======= =========== ==========
+
+T70 builds the tree of the specification's section Top clock tree
+(flow/pipit_top/register_trunk.tcl before the tree builder, the tap balance
+in cts.tcl after it): 29 trunk nodes, 43 taps, 878 sinks on the taps (849
+registers and 29 clock gates, 1 to 118 a tap), and the tree builder on the
+taps, the 34 gated nets and ``pclk`` only. Its ``-clk_nets`` list goes in as
+one string: as a Tcl list, the names with brackets kept their braces and
+were not found (CTS-0056).
+
+A first trial on T69's placement padded the early taps with HB delay cells
+(221 of them). It balanced the taps at SS (means 826.1 to 857.4 ps) but not
+at FF, where the registers' 5th to 95th percentiles spread over 87.3 ps
+against 38.2 ps at SS, and hold repair at the tree stage found 3,374 endpoints (worst -191.4 ps) and
+inserted 2,706 buffers. The kit's tables explain it: from SS to FF an
+RVT cell's delay falls to 0.51 (HB4) or 0.52 (BUFx2) of its SS value, an
+LVT BUFx24's to 0.62, and the trunk's nodes to 0.64 with their wire. T70
+pads with BUFx24 (425 of them, about 38 ps each at SS):
+
+.. code-block:: text
+
+   [INFO FLW-0909] Register trunk: 29 nodes, 43 taps, 878 sinks, 1 to 118 a tap.
+   [INFO FLW-0907] Register taps: 425 delay buffers, tap means 715.3 to 744.1 ps.
+   [INFO FLW-0956] Register clock groups 151 around 897.6 ps, 71 off by more than 10 ps: 53 moved, 3 moves taken back, 16 delay cells, 40 buffers removed.
+   [INFO FLW-0956] Register clock groups 151 around 898.2 ps, 66 off by more than 10 ps: 24 moved, 17 moves taken back, 2 delay cells, 24 buffers removed.
+   [INFO FLW-0952] Register median 898.8 ps, engine insertion 513.2 ps, engine pin target 385.7 ps.
+
+Hold repair at the tree stage then started at -177.8 ps (T69 -152.3 ps) and
+ended clean with 333 buffers, where T69's stopped at -34.4 ps (RSZ-0064).
+The earliest registers are a minority: the collector's finish queue and
+completion stages (737 to 740 ps at SS) on tap ``row_2``, whose free-running
+flops sit directly below the tap while its gated banks add their gates' depth.
+66 of 151 register groups stay more than 10 ps off after the balancer's two
+passes, so the groups' own balance is the next work on this tree. A group
+moves to a tap within 100 um, where T69's balance hung groups on up to
+291 um of unbuffered wire (``clock_tap_74``). The tap buffers themselves
+were legalized up to 62 um from their nodes in the full channels
+(``register_tap_b_1`` at y 136.9 um for a node at y 75 um).

@@ -126,16 +126,25 @@ set touched {}
 #
 # The drivers are resized where they stand, so the extracted parasitics
 # still hold and each size is judged by its slew and its hold slack here.
-# A fifth of the limit is kept for the reroute.
+# A fifth of the limit is kept for the reroute. Only delay cells and buffers
+# weaker than BUFx4f are sized up: a stronger buffer on a slow net needs a
+# repeater, and on T70 this step had taken the scan enable's BUFx16f root
+# down to a BUFx4f.
+set sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
 dict for {driver limit} $data_drivers {
   set name [$driver getName]
   set old [[$driver getMaster] getName]
-  if {![regexp {^(BUF|HB)} $old]} {
-    utl::warn FLW 973 "ECO: $name ($old) drives a slow net and is no buffer; left as it is."
+  if {![regexp {^(HB|BUFx2_|BUFx3_)} $old]} {
+    utl::warn FLW 973 "ECO: $name ($old) drives a slow net and is no delay cell or small buffer; left as it is."
     continue
   }
   set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"]
-  foreach size {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R} {
+  switch -glob $old {
+    BUFx2_* {set first 1}
+    BUFx3_* {set first 2}
+    default {set first 0}
+  }
+  foreach size [lrange $sizes $first end] {
     $driver swapMaster [[ord::get_db] findMaster $size]
     set slew 0
     foreach load $loads {

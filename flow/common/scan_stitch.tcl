@@ -76,6 +76,34 @@ foreach {clock chains} $scan_chains {
     set members [lrange $paired $start $end]
     set start [expr {$end + 1}]
 
+    # chain heads
+    #
+    # Where scan_heads is pins, a chain starts from whichever end of its
+    # stretch stands nearer its scan_in pin. T69's chain 12 began 589 um
+    # from its pin. A synchronizer keeps its order.
+    if {[info exists scan_heads] && $scan_heads eq "pins"} {
+      set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set reach {}
+      foreach name [list [lindex $members 0] [lindex $members end]] {
+        lassign [[$block findInst $name] getLocation] x y
+        lappend reach [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      }
+      if {[lindex $reach 1] < [lindex $reach 0]} {
+        set units {}
+        for {set index 0} {$index < [llength $members]} {incr index} {
+          set name [lindex $members $index]
+          if {[dict exists $second $name]} {
+            lappend units [lrange $members $index [incr index]]
+          } else {
+            lappend units [list $name]
+          }
+        }
+        set members [concat {*}[lreverse $units]]
+      }
+    }
+
     # A flop that drives an output port cannot end a chain, because its
     # scan_out would share the port's net. Swap it with the nearest flop
     # before it that drives no port and belongs to no synchronizer.

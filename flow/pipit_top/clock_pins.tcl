@@ -16,3 +16,5 @@ foreach pin $::engine_clock_pins {
   [[$block findInst $name] findITerm $terminal] disconnect
 }
 utl::info FLW 950 "Took [llength $::engine_clock_pins] engine clock pins off [$clock_net getName]."
+
+source $::env(PIPIT_ROOT)/flow/pipit_top/register_trunk.tcl

@@ -15,7 +15,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(PIPIT_ROOT)/flow/common/synth.tcl
 export SYNTH_BLACKBOXES = pipit_engine
 export SYNTH_CANONICALIZE_TCL = $(BLOCK_DIR)/canonicalize.tcl
-export SDC_FILE = $(PIPIT_ROOT)/constraints/pipit_top.func.sdc
+export SDC_FILE = $(PIPIT_ROOT)/constraints/pipit_top.flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -89,13 +89,13 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 #
 # The global route keeps any overflow it has left (11 tracks in T66, none
-# since T68) for the detailed route to settle, rather than stop. Thirty rounds in place of ten did not
-# lower it and lengthened the detours (T56, T61). The detours of an
-# overflowed route make its parasitics unfit for repair, so timing is
-# repaired after the tree and mended after detailed routing (top-eco), not
-# here.
+# since T68) for the detailed route to settle, rather than stop. Thirty
+# rounds in place of ten did not lower it and lengthened the detours (T56,
+# T61). With no overflow, timing is repaired again on the route's
+# parasitics, which saw T69's routed clock arrivals within 24 ps at the
+# median where the tree stage's estimate was 56 ps off (global_route.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # The platform has no diode cell and its rules no antenna ratios. With the
 # route overflowed, the repair's own rerouting dropped the global routes, and

@@ -79,6 +79,79 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 
+# register taps
+#
+# The taps stand one to nine trunk nodes from the pin, over local trees of
+# different depths. A tap whose registers come early against the latest
+# tap's mean takes buffers at its input, about 38 ps each at the slow
+# corner, and is checked again after each round. They are BUFx24 like the
+# trunk, whose delay at the fast corner is 0.62 of the slow one's: HB delay
+# cells (0.51) balanced a first trial at the slow corner, and at the fast
+# one left the padded taps up to 150 ps early, with 3,374 hold endpoints.
+source $::env(PIPIT_ROOT)/flow/common/clock_balance.tcl
+proc tap_arrivals {} {
+  set tap_pins [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "pipit_engine"} {
+      continue
+    }
+    set driver [clock_driver $pin]
+    while {$driver ne ""} {
+      set cell [get_cells -of_objects $driver]
+      if {[string match register_tap_* [get_full_name $cell]]} {
+        dict lappend tap_pins [get_full_name $cell] $pin
+        break
+      }
+      set master [get_property $cell ref_name]
+      if {[string match ICG* $master]} {
+        set driver [clock_driver [get_pins -of_objects $cell -filter "name == CLK"]]
+      } elseif {[tree_buffer $master]} {
+        set driver [clock_driver [get_pins -of_objects $cell -filter "name == A"]]
+      } else {
+        break
+      }
+    }
+  }
+  set arrivals [dict create]
+  dict for {tap pins} $tap_pins {
+    dict set arrivals $tap [mean_arrival $pins]
+  }
+  return $arrivals
+}
+
+set tap_delay 38.0
+set tap_tolerance 10.0
+set tap_delay_count 0
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [tap_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set changed 0
+  dict for {tap arrival} $arrivals {
+    set inst [$block findInst $tap]
+    lassign [$inst getLocation] x y
+    for {set early [expr {$latest - $arrival}]} {$early > $tap_delay / 2 + $tap_tolerance} \
+      {set early [expr {$early - $tap_delay}]} {
+      set name register_tap_delay_$tap_delay_count
+      insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [get_pins $tap/A] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $name -net_name ${name}_net
+      incr tap_delay_count
+      incr changed
+    }
+  }
+  estimate_parasitics -placement
+  if {!$changed} {
+    break
+  }
+}
+set arrivals [tap_arrivals]
+set values [lsort -real [dict values $arrivals]]
+utl::info FLW 907 [format "Register taps: %d delay buffers, tap means %.1f to %.1f ps." \
+  $tap_delay_count [lindex $values 0] [lindex $values end]]
+detailed_placement
+estimate_parasitics -placement
+
 # engine delays
 #
 # Each engine's pin is delayed until the pin's arrival plus the engine's own
@@ -161,16 +234,16 @@ if {$count} {
 # No group is moved to a tap across the mouth of an upper channel: every
 # wire to the pins of engines 1 and 3 crosses upper A's foot, which T62 left
 # full (451 nets in 9.072 um), and T62's taps in upper A clocked groups in
-# the row channel and lower A through it.
+# the row channel and lower A through it. A group moves to a tap within
+# 100 um: T69's moves hung groups on up to 291 um of unbuffered wire.
 set upper_bottom [ord::dbu_to_microns [[engine_box 1] yMin]]
 set mouths [list \
   [list $upper_bottom [ord::dbu_to_microns [[engine_box 1] xMax]] [ord::dbu_to_microns [[engine_box 3] xMin]]] \
   [list $upper_bottom [ord::dbu_to_microns [[engine_box 5] xMax]] $notch_west]]
-source $::env(PIPIT_ROOT)/flow/common/clock_balance.tcl
 for {set pass 0} {$pass < 2} {incr pass} {
-  balance_register_clocks clk 10.0 300.0 \
+  balance_register_clocks clk 10.0 100.0 \
     {HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} \
-    {engine_clock_* register_clock_delay_*} $mouths
+    {engine_clock_* register_clock_delay_* register_tap_delay_*} $mouths
 }
 detailed_placement
 estimate_parasitics -placement
@@ -216,19 +289,19 @@ estimate_parasitics -placement
 # The port budgets count from the mean clock arrival, which exists only once
 # the tree is built. Read the constraints again before the repair.
 set ::clock_tree_built 1
-read_sdc $::env(PIPIT_ROOT)/constraints/pipit_top.func.sdc
+read_sdc $::env(PIPIT_ROOT)/constraints/pipit_top.flow.sdc
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
 # scan enable tree
 #
-# The functional constraints hold scan_en low, so the resizer leaves its
-# net of 6,089 pins unbuffered (about 330 ns of slew at the SE pins in T25).
-# Buffered by the resizer alone, the net became a chain 92 buffers deep
-# (T28). It gets a tree instead: a leaf buffer for every 40 um square's
-# enables, at most 32 each, a branch buffer for every 160 um square's
-# leaves, and a root beside the pin. The resizer then repeats the long
-# branch wires, with the case lifted.
+# The constraints hold scan_en low, so the resizer leaves its net of 6,089
+# pins unbuffered (about 330 ns of slew at the SE pins in T25). Buffered by
+# the resizer alone, the net became a chain 92 buffers deep (T28). It gets
+# a tree instead: a leaf buffer for every 40 um square's enables, at most 32
+# each, a branch buffer for every 160 um square's leaves, and a root beside
+# the pin. The resizer then repeats the long branch wires, with the case
+# lifted. Without that, T70's root drove its branches at 5.4 ns of slew.
 proc enable_groups {iterms size limit} {
   set groups {}
   foreach iterm $iterms {

@@ -18,6 +18,7 @@ for {set chain 0} {$chain < 22} {incr chain} {
 }
 set scan_chains [list clk $clk_chains pclk {22}]
 set scan_bands columns
+set scan_heads pins
 source $::env(PIPIT_ROOT)/flow/common/scan_stitch.tcl
 
 source $::env(PIPIT_ROOT)/flow/pipit_top/onto_rows.tcl

@@ -61,3 +61,23 @@ if {[info commands ::pipit_global_route] eq ""} {
     set_routing_layers -signal M2-M7 -clock M4-M7
   }
 }
+
+# repair on the global route
+#
+# Hold repair takes the HB delay cells, as after the tree, and the flow's
+# stage bars them again just before. Repair puts its buffers on the Steiner
+# points of wires over the engines, so every legalization of the stage
+# starts with the move onto the rows.
+if {[info commands ::repair_timing_helper] ne "" && [info commands ::pipit_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::pipit_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R \
+      */HB4xp67_ASAP7_75t_R}]
+    ::pipit_repair_timing_helper -max_buffer_percent 40 {*}$args
+  }
+  rename ::detailed_placement ::pipit_detailed_placement
+  proc ::detailed_placement {args} {
+    source $::env(PIPIT_ROOT)/flow/pipit_top/onto_rows.tcl
+    ::pipit_detailed_placement {*}$args
+  }
+}

@@ -96,6 +96,9 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 # The row whose top is the die's north edge goes: its VDD rail on that edge
 # had no via to the grid, and the flow's drop analysis stopped on it
 # (PSM-0069, T68's final report). Only end caps and fillers stood on it.
+# The row whose top is the notch's south edge ends short of the notch too:
+# its VDD rail there lay on the obstruction's edge, where the straps stop,
+# and sign-off read 11.54% of drop on it at (566.0, 242.46) um (T69).
 set site_width [ord::microns_to_dbu 0.054]
 set notch_left [expr {[lindex $dbu_box 0] - 4 * $site_width}]
 set notch_bottom [lindex $dbu_box 1]
@@ -106,7 +109,7 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
     continue
   }
-  if {[$box yMin] < $notch_bottom || [$box xMax] <= $notch_left} {
+  if {[$box yMax] < $notch_bottom || [$box xMax] <= $notch_left} {
     continue
   }
   set name [$row getName]

@@ -26,10 +26,11 @@ south and the unload group at the north end.
 
 ![top after its global route](doc/images/pipit_top_global_route.png)
 
-The top of run T69 after its global route on E24's views
+The top of run T70b after its global route on E24's views
 (`make top-grt top-grt-image`): the power straps over the eight engines,
-the upper row 1.728 um west of the lower one and the notch at the
-north-east. The route has no overflow, which would show in magenta.
+every 10.8 um on M8 and M9, the upper row 1.728 um west of the lower one and
+the notch at the north-east. The route has no overflow, which would show in
+magenta.
 
 ![routed top](doc/images/pipit_top_route.png)
 
