@@ -368,3 +368,43 @@ The worst hold inside an engine in the functional mode is -2.4 ps, against
 T68's -40.8 ps at the fast corner inside engines 1, 3 and 5. The top's own misses are the
 register tree's skew and the scan inputs' first flops (runs/signoff.rst,
 Top, T69).
+
+Routed top, T70b
+----------------
+
+The own checks on T70b's routed database (6_final, before the closing
+step), each with its spoiled cases:
+
+================ ========================================================== ==========================
+check            result                                                     command
+================ ========================================================== ==========================
+channels         passes on the flow's global route after the tree (no       ``make top-channels``
+                 overflow, no report written); all five spoiled cases and
+                 the clean control as expected
+scan shift       all 191 chains of the top with its engines shift, 6,048    ``make scan-sim-top``
+                 of 6,048 top scan flops; the broken chain case rejected
+spares           4.66% of the cell area, every cell within 17.94 um, 184    ``make check-spares
+                 spare flops on clk and 4 on pclk clocked and stitched;     SPARES_STAGE=6_final``
+                 the four spoiled cases rejected
+ECO rehearsal    passes at its three sites                                  ``make eco-rehearsal-top``
+flat timing      fails, see below                                           ``make flat-timing``
+================ ========================================================== ==========================
+
+Flat timing on T70b, each mode and corner with its own SPEF:
+
+======== ======= ============ ============ =======================================
+mode     corner  setup ps     hold ps      hold inside the engines, worst
+======== ======= ============ ============ =======================================
+func     slow    -73.3        -17.5        +18.3 (all eight)
+func     fast    +42.3        -26.6        -15.0 (engine 5), -5.3 (engine 7)
+shift    slow    +768.3       -48.0        +19.8 (engine 5)
+shift    fast    +941.9       -33.7        -22.6 (engine 5), -5.5 (engine 3)
+======== ======= ============ ============ =======================================
+
+Against T69 (-129.0 ps of setup, -155.4 ps of hold at the fast corner and
+-302.9 ps in shift) the top's own misses are small, and the worst now lie
+inside engines 5 and 7 at the fast corner, which E24's own run passes with
++10.0 ps of hold. Those paths were not traced. The engine pins are
+balanced against the register trunk at the slow corner with one or two HB
+delay cells each, whose delay falls further from SS to FF than the trunk's
+(runs/top_clock.rst, T70), which is the likely cause.

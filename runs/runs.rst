@@ -162,6 +162,7 @@ T69r  top    routed       -196.3  -1,088    -206.1  0         2      --       5,
 T70   top    placed       +0.4    0         -2.3    --        --     23,144   4,577    top_route.rst
 T70   top    global route -31.3   -60       +10.0   0         --     --       --       top_route.rst
 T70b  top    global route -12.7   -28       +10.0   0         --     --       --       top_route.rst
+T70br top    routed       -117.3  -409      -16.7   0         2      --       5,274    signoff.rst
 U1    top    placed       +5.9    0         -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0         -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ========= ======= ========= ====== ======== ======== ====================

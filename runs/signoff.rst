@@ -522,3 +522,84 @@ likely why the repair passes over the scan wires and never sees shift
 hold; that was not tested. The
 VDD drop was not readable on T68; its peak lies in the strip's top row
 under the notch, over which no strap runs, and was not traced further.
+
+Top, T70b
+---------
+
+T70 and T70b (runs/top_route.rst, T70; runs/top_clock.rst, T70) were
+judged on E24's final views and GDS, on their routed databases before the
+closing step. T70's run (``-D top=`` its copy, ``--out
+build/signoff/pipit_top_t70``) found the scan enable's tree unrepaired and,
+since the engine's GDS had been merged again by make and so matched no run
+of the engine, counted no power for the engines (17.4 mW in all) and no
+level. The engine's whole run was then made again on that GDS (SIGNOFF OPEN,
+28 checks passed, open on port skew alone: 97.1, 88.2 and 82.0 ps at SS, TT
+and FF, 99.59 mW, as E24's first run). T70b's run, ``signoff run
+signoff/pipit_top.toml -j 10 --record``, took 42 minutes, wrote its
+figures to runs/signoff.csv and ended with every failed check on the
+pending list:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pipit_top (not signed off): 21 passed; open: routing, ir,
+   drc, lvs, slack, clocks, electrical, levels; not applicable: frozen,
+   antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T70b
+     - T69
+   * - router violations
+     - 5 (2 M6 shorts at the core edges of engines 4 and 5, each read
+       twice, 1 M2 spacing at the notch's west edge); sign-off reads 6 M6
+       short items and 1 M2 spacing
+     - 6
+   * - setup slack, SS
+     - -117.3 ps (6 endpoints), ``rd_valid`` to
+       ``u_dispatcher.credits[1][5]``; -19.2 ps at TT
+     - -196.3 ps (20 endpoints); -70.4 ps at TT
+   * - hold slack, worst corner
+     - -16.7 ps at SS (2 endpoints); -13.3 ps at FF on 55 endpoints, engine
+       0's ``ul_data[20]`` into the collector; -13.3 ps in shift at FF
+     - -206.1 ps (shift, SS); -155.4 ps at FF on 254 endpoints
+   * - port skew, every corner
+     - within 62.5 ps at SS, TT and FF
+     - 101.8 ps at SS on 45 of 491 port registers
+   * - clock slew, TT
+     - 194.6 ps on 43 of 6,048 pins
+     - 159.6 ps on 62 pins
+   * - signal slew over 0.32 ns
+     - 260 pins at SS, 11 at TT and FF, worst 0.548 ns; 1 port with no
+       buffer (``scan_out[6]``)
+     - 304 pins, worst 1.751 ns; 170 ports
+   * - static drop
+     - VDD 2.55%, VSS 2.25%, both inside engine 1
+     - VSS 3.22% at engine 7, VDD 11.54% at the notch's edge
+   * - LVS
+     - 2 shorts (the router's two M6 shorts)
+     - 1 short
+   * - DRC deck
+     - 2 markers (M6.AUX.3, at engine 5's core edge, the router's short there),
+       in the windows the deck ran on
+     - 2 markers
+   * - power
+     - 814.1 mW
+     - 810.4 mW
+   * - crossings, grid, mutants, coverage, gate runs, equivalence, RTL
+       comparison
+     - pass
+     - pass
+
+The register trunk brought every port register within the port skew limit
+and the top's hold from -155.4 ps to -13.3 ps at FF. The worst setup path is
+the read port's: its capture group hangs on a tap that the balancer moved
+it to, with a delay cell, and is clocked about 124 ps before the mean
+arrival at SS with the derates, and its data path runs one 237 ps wire
+between two repair buffers (``wire12587`` to ``wire12586``). The clock
+slew is on the leaves of the collector's gated pair banks, whose leaf
+buffers stand in upper B beside the clock gate and reach the flops in the
+strip over up to 143 um, most of it on M2 and M3. The drop now lies inside
+the engines rather than on the top's rails: each engine is fed from M7 onto
+its M6 straps, and the worst point is the middle of engine 1.

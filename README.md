@@ -34,27 +34,28 @@ magenta.
 
 ![routed top](doc/images/pipit_top_route.png)
 
-The routed top of run T69, from the flow's final report (`make top-final`):
+The routed top of run T70b, from the flow's final report (`make top-final`):
 the top's wires in the south channel, the row channel, the strip and the
 vertical channels, its M7 wires over the lower engines, and the detailed
-router's last six markers in white at four places, the notch's corner and
-west edge and the core edges of engines 4 and 5 (runs/top_route.rst, T69r).
+router's last five markers in white at three places, the notch's west edge
+and the core edges of engines 4 and 5 (runs/top_route.rst, T70).
 
 ## Status
 
 Neither level is signed off. Both are built at full size from RTL by
 `make`. The engine E24 is routed clean and its whole `signoff run` is open
-on clock port skew alone. The top T69 is routed on E24's views: its global
-route after the tree has no overflow, and its detailed route ends with 6
-violations at four places. Its whole sign-off run, made before the top's
-closing step, passes 19 checks; it failed two more only on pending rows
-whose misses T69 no longer has (crossings and grid, which pass on their
-own since), and leaves the route's last violations, timing, clock skew and
-slew, signal slew and the drop open (runs/signoff.rst, runs/top_route.rst).
-The closing step's first round on a top (`make top-eco`) put 564 delay
-cells at hold endpoints, and its route of the 1,217 nets it touched held at
-1,736 violations; it was set aside. The hold it met comes from the register
-tree, whose leaves spread over 342 ps at FF after the route.
+on clock port skew alone. The top T70b is routed on E24's views with a
+register trunk of its own from the `clk` pin along the channels, its
+global route after the tree has no overflow, and timing is repaired again
+on that route; its detailed route ends with 5 violations at three places.
+Its whole sign-off run, made before the top's closing step, ends SIGNOFF
+OPEN with 21 checks passed: every check that fails is on the pending list.
+Port skew is within its limit at every corner and hold is -16.7 ps at
+worst, -13.3 ps at FF (T69 101.8 ps and -206.1 ps); setup (-117.3 ps at SS on the read port),
+clock and signal slew, the drop inside the engines (2.55%), the route's
+two M6 shorts and the levels stay open (runs/signoff.rst, runs/top_route.rst,
+runs/top_clock.rst). The top's closing step (`make top-eco`) was not run
+on T70b.
 
 The engine E22 moves its `ul_` pins to the north end of the pin edge, as
 the top's cut counts asked, after a review of the change (doc/design
@@ -81,8 +82,13 @@ The project's metal-only check finds no cell added, removed, resized or
 moved and nothing changed below M1, and its own sign-off run passes
 equivalence to B's RTL, B's bench and gate-level runs, setup and hold
 (+36.3 ps at SS, +10.1 ps at FF), slew, routing, DRC, LVS, power and drop.
-It is open on revision A's port skew alone (97.0 ps). The top's respin has
-not been built.
+It is open on revision A's port skew alone (97.0 ps). Revision B of the
+top is built by `make respin-top` on revision B of the engine
+(runs/top_respin.rst). Rehearsed on T69's routed base, it connects 92
+spares and routes the 159 nets it touches clean; the metal-only check and
+its cases, equivalence to B's RTL, the frozen base, B's bench, the
+gate-level runs and the crossings pass. Its whole sign-off run and a run on
+T70b were not made.
 
 The top's routing was traced to its cause with a count of demand against
 supply at every cut (`make top-cuts`, runs/top_route.rst): stage registers
@@ -161,9 +167,8 @@ own, through which the spare check stitches every spare flop.
 
 `make signoff`, which rebuilds both levels to GDS and runs the command and
 the own checks, has not been run end to end as one target; its pieces
-were run one by one. The top's figures below are T69's, before its
-closing step, whose first round was set aside. Open items stand in
-`signoff/pending`.
+were run one by one. The top's figures below are T70b's, before its
+closing step. Open items stand in `signoff/pending`.
 
 The RTL is frozen at 9b4990a, the last commit that changed `rtl/`. Coverage
 joined the checks that CI runs at the freeze. A later RTL change needs a
@@ -179,11 +184,11 @@ Figures come from main at the commits of the runs named; the run records in
 | engine placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +84.6 ps, TNS 0 | E22, runs/engine_route.rst |
 | engine slack, routed and extracted | 0 at sign-off | setup +40.3 ps at SS and hold +10.0 ps at FF, met at every corner | E24, runs/engine_route.rst |
 | engine routing | no overflow, clean detailed route | 0 tracks over, 0 router and deck violations, GDS built | E24, runs/engine_route.rst |
-| top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | -3.3 ps, TNS -3 ps (T68 +1.2 ps) | T69, runs/top_route.rst |
-| top global route overflow | none | none in the flow's route after the tree (T69, on E24's views; T68 none, T66 11, T63 74, T58 841, T57 1,785, T48 3,675, T42 12,137, T32 37,591, T28 69,773), worst setup -125.7 ps, hold -52.5 ps; the channel check passes on it | T69, runs/top_route.rst, `make top-channels` |
+| top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +0.4 ps, TNS 0 (T69 -3.3 ps) | T70, runs/top_route.rst |
+| top global route overflow | none | none in the flow's route after the tree (T70b, on E24's views; T69 none, T66 11, T63 74, T58 841, T57 1,785, T48 3,675, T42 12,137, T32 37,591, T28 69,773), setup -12.7 ps after the route's own repair; the channel check passes on it | T70b, runs/top_route.rst, `make top-channels` |
 | top channels | at most 12 um | lower row 11.232 um vertical, upper A 9.504 um, upper B 10.692 um, 10.8 um row and south; the 22.14 um strip passes as the collector's placement region at 15.9% cell density | T66, floorplan check |
 | engine scan chains | <= 300 flops | 20 of 287 and one of 269, all 6,009 scan flops (160 spares among them) shifted in simulation | E22 placement in CI, `make scan-sim-engine` |
-| top scan chains | <= 300 flops | 23 chains hold all 6,046 scan flops; all 191 chains of the top with its engines shifted in simulation | T69 placement, `make scan-sim-top` |
+| top scan chains | <= 300 flops | 23 chains hold all 6,048 scan flops; all 191 chains of the top with its engines shifted in simulation | T70b, `make scan-sim-top` |
 | control outputs after reset, four-state RTL | no X | none in 3,057 clk and 378 pclk samples | `make xcheck` |
 | cycles per codeword, sustained workload | <= 150 | 150 | `signoff run --only bench` |
 | mean iterations of the workload | >= 4.0 | 4.31 | same |
@@ -193,14 +198,14 @@ Figures come from main at the commits of the runs named; the run records in
 | top SLVT share | <= 32% | 4.3% of cells, floorplan check | T28 |
 | cells, engine (synthesis) | 56,000 planned, 84,000 allowed | 36,044 (sign-off's count) | E22, runs/signoff.rst |
 | cells, top (synthesis) | 20,000 planned, 30,000 allowed | 15,807 | T28, runs/signoff.rst |
-| top clock tree | balanced against the engines' insertion | all eight engine pins at 417.4 to 429.6 ps against the 419.7 ps target, register median 932.9 ps after the tree stage (T69); at T69's sign-off port skew 101.8 ps at SS on 45 of 491 port registers (T68 95.2 ps on 8) and clock slew 159.6 ps at TT on 62 pins (T68 276.0 ps on 34), with the leaves spread over 342 ps at FF | T69, runs/top_route.rst, runs/signoff.rst |
+| top clock tree | balanced against the engines' insertion | a register trunk with 43 taps; register median 898.8 ps at SS after the tree stage, registers' 1st to 99th percentile within 52.0 ps at SS and 64.6 ps at FF (T69 118.0 and 124.6 ps); all eight engine pins at 382.9 to 400.5 ps against 385.7 ps; at sign-off port skew within its limit at every corner, clock slew 194.6 ps at TT on 43 pins | T70b, runs/top_clock.rst, runs/signoff.rst |
 | engine spares | 3% of cell area, every cell within 20 um | 3.18% of the routed cell area, every cell within 17.41 um, 160 spare flops clocked and stitched; ECO rehearsal passes | E24 (spares), E22 (rehearsal), `make check-spares SPARES_STAGE=6_final`, `make eco-rehearsal-engine` |
-| top spares | 3% of cell area, every cell within 20 um | on the routed T69 4.82% of the cell area, every cell within 18.97 um, all 186 spare flops (182 on clk, 4 on pclk) stitched through the scan enable tree, and the ECO rehearsal passes at its three sites | T69, `make check-spares SPARES_STAGE=6_final`, `make eco-rehearsal` |
-| flat timing, top with its engines | met, every corner | setup -129.0 ps at the slow corner, hold -155.4 ps at the fast one on the top's endpoints and down to -2.4 ps inside engine 1 (T68 -40.8 ps), and -302.9 ps in shift; before the top's closing step | T69, `make flat-timing`, runs/own_checks.rst |
+| top spares | 3% of cell area, every cell within 20 um | on the routed T70b 4.66% of the cell area, every cell within 17.94 um, all 188 spare flops (184 on clk, 4 on pclk) stitched through the scan enable tree, and the ECO rehearsal passes at its three sites | T70b, `make check-spares SPARES_STAGE=6_final`, `make eco-rehearsal-top` |
+| flat timing, top with its engines | met, every corner | setup -73.3 ps at the slow corner, hold -26.6 ps at the fast one on the top's endpoints and down to -15.0 ps inside engine 5, and -48.0 ps in shift (T69 -129.0, -155.4 and -302.9 ps); before the top's closing step | T70b, `make flat-timing`, runs/own_checks.rst |
 | engine sign-off | SIGNOFF PASS | SIGNOFF OPEN on clock port skew alone (97.1 ps at SS against 62.5); 27 checks pass, setup, hold, slew, static drop (0.818%/0.872%), DRC, LVS, equivalence and gate runs among them | E24, runs/engine_route.rst |
 | engine revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN on revision A's port skew alone (97.0 ps at SS); 28 checks pass, equivalence to B's RTL, frozen base, setup, hold, slew, routing, DRC, LVS, power 101.6 mW and drop among them | B2, runs/engine_respin.rst |
 | metal-only change, engine revision B | no cell added, removed, resized or moved, nothing below M1 | passes: 97,231 instances on each side unchanged, front-end layers unchanged, M1 to M6 and V1 to V5 changed | B2, `make respin-engine-metal-only` |
-| top routing, IR drop, DRC, LVS | as locked | 6 router violations after 16 rounds (2 M6 shorts at the core edges of engines 4 and 5, 1 M3 short at the notch's corner, 1 M2 spacing at its west edge), 1 LVS short, drop 3.22% on VSS and 11.54% on VDD, 2 deck markers; sign-off FAIL with 19 checks passed, crossings and grid failed on stale pending rows and pass on their own since | T69, runs/signoff.rst |
+| top routing, IR drop, DRC, LVS | as locked | 5 router violations after 16 rounds (2 M6 shorts at the core edges of engines 4 and 5, 1 M2 spacing at the notch's west edge), 2 LVS shorts, drop 2.55% on VDD and 2.25% on VSS inside engine 1, 2 deck markers at engine 5's core edge; sign-off OPEN with 21 checks passed | T70b, runs/signoff.rst |
 
 ## Layout of the repository
 
