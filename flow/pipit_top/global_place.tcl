@@ -51,5 +51,27 @@ for {set chain 0} {$chain < 23} {incr chain} {
   $buffer setPlacementStatus PLACED
   incr buffered
 }
+
+# Each scan output gets a buffer at its pin as well. The stitch drives the
+# port from the chain's last flop, and the design repair adds a buffer only
+# where that wire is long: T70b's scan_out[6] was driven by its flop alone,
+# and sign-off wants a buffer at every port that switches.
+for {set chain 0} {$chain < 23} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getITermCount] == 0} {
+    utl::error FLW 937 "scan_out\[$chain\] has no driver after stitching."
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMax]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
 global_connect
-utl::info FLW 929 "Buffered $buffered scan inputs at their pins."
+utl::info FLW 929 "Buffered $buffered scan inputs and outputs at their pins."

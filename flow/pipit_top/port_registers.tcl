@@ -454,6 +454,20 @@ foreach read $read_flops {
 }
 utl::info FLW 941 "Held [llength $read_flops] read flops and $stage_held flops of channel 0's load stage over the read pins, x [format %.1f [ord::dbu_to_microns $read_west]] to [format %.1f [ord::dbu_to_microns $read_east]] um."
 
+# The read port's framing and ready flops and the dispatcher's credits
+# stand east of the read register, beside the rd_valid and rd_ready pins.
+# rd_valid reaches each of them within the cycle through the accept logic,
+# on the input's port budget, while their other inputs (the third credit
+# return stage, the credits themselves) are register paths of a whole
+# cycle. Left free, the credits followed their return stages toward the
+# engines: T70b's worst setup path ran from rd_valid into
+# u_dispatcher.credits[1][5] through one 237 ps wire between two repair
+# buffers (-117.3 ps at SS in sign-off).
+set framing [concat [flops_matching {^u_dispatcher\.}] [flops_matching {^u_read_port\.}]]
+set half [expr {2 * (([llength $framing] + $rows - 1) / $rows) * $::slot_width}]
+set span [hold_block $framing [expr {$read_east + [ord::microns_to_dbu 2.0] + $half}] 0 $::south_top]
+utl::info FLW 938 "Held [llength $framing] read port and dispatcher flops beside the read pins, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
+
 # channel A's configuration and valid flops west of them, toward their source
 set flops $stage_flops(0)
 set half [expr {2 * (([llength $flops] + $rows - 1) / $rows) * $::slot_width}]
