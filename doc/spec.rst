@@ -490,7 +490,8 @@ west edge above it faces engine 0. The lower engines' chains enter and leave on
 the south edge at the foot of the channel their pins face, and the upper
 engines' chains on the north edge at its head, so that no chain runs the
 length of a lower channel. The top's own chains sit east of the read stream.
-Each of them starts at a buffer beside its ``scan_in`` pin and enters its
+Each of them starts at a buffer beside its ``scan_in`` pin, ends at one
+beside its ``scan_out`` pin, and enters its
 stretch of flops at the end nearer the pin, and the two flops
 of a synchronizer stay next to each other in one chain, so that no chain
 ends on a first stage.
@@ -511,6 +512,11 @@ read and channel A load     south channel over the ``rd_`` pins at channel A's
                             foot, each bit's read and stage flops in the
                             column above its pin, channel A's configuration
                             and valid flops west of them
+read framing and            south channel east of the read register, beside
+dispatcher                  the ``rd_valid`` and ``rd_ready`` pins: the read
+                            port's beat count, framing, valid and ready flops
+                            and the dispatcher's credits, which ``rd_valid``
+                            reaches within the cycle
 channel load, B and C       south channel, ending at the west edge of each
                             channel's foot, with the channel's configuration
                             and valid flops

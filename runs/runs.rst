@@ -163,6 +163,11 @@ T70   top    placed       +0.4    0         -2.3    --        --     23,144   4,
 T70   top    global route -31.3   -60       +10.0   0         --     --       --       top_route.rst
 T70b  top    global route -12.7   -28       +10.0   0         --     --       --       top_route.rst
 T70br top    routed       -117.3  -409      -16.7   0         2      --       5,274    signoff.rst
+T71p0 top    placed       -9.0    -9        -2.3    --        --     24,021   4,748    top_route.rst
+T71p0 top    global route -67.0   -685      --      0         --     --       --       top_route.rst
+T71p  top    placed       +8.4    0         -2.3    --        --     24,092   4,752    top_route.rst
+T71p  top    global route -7.6    -12       --      0         --     --       --       top_route.rst
+T71pr top    routed       --      --        --      0         1      --       --       top_route.rst
 U1    top    placed       +5.9    0         -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0         -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ========= ======= ========= ====== ======== ======== ====================
@@ -207,6 +212,11 @@ T29b to T29g are on views from E22's placement, T30 and T31 on views from
 E22's route before its ECO and T32 to T54 on E22's final views (T34 on T33's placement, T45 on T44's tree with M7 over the engines, T46 to T48 on T44's floorplan, T49 to T54 with the upper row moved, T50 on T49's placement, T52 to T54 with thirty rounds of global route, T54r a detailed route of T54 for ten rounds as a probe, T55 to T57 on E24's views with T55b and T56 at thirty rounds, T56c and T57 on T56's tree, T41 T38's tree with a 15% reserve on M2 and M3, a probe); T28's placed overflow is the same measure
 on E21's tree-stage views. The E22 rows after the tree and the global route
 are the flow's (placement and global-route parasitics).
+
+T71p0 and T71p are probes on the views of the engine's placed database,
+built while the engine was built again from RTL: their engines carry no
+clock tree, so they compare with each other, not with T70. T71pr is T71p's
+detailed route, whose DRC count is the router's.
 
 E24's and B2's rows are sign-off's readings of the engine after its final ECO
 and of revision B on it (setup at SS,
