@@ -802,3 +802,51 @@ E24's abstract is the same as E22's, and its clock insertion in the slow
 view 513.2 ps against 513.8 ps. E24 is now the engine in the build folder,
 and E22 is kept beside it. Port skew, which this step does not touch, is
 the engine's only miss.
+
+E25: E24's flow from RTL on a new machine
+-----------------------------------------
+
+The build folder did not survive the move to a new machine, so ``make
+engine-views`` built the engine again from RTL at 5ea2c48 on 8 threads,
+with the flow that had made E24 (E22's route, its closing ECO rounds and
+the final closing step). E25 is that build. Its synthesis, floorplan,
+placement and tree ran in 15 minutes. Its global route matched E22's to
+the figure (548,280 um, 32.80% of the resources, no overflow), and its
+repair started from the same worst hold endpoint
+(``u_loader.hold_word[0]``, -72.4 ps). The detailed route was not E22's:
+it went from 17,495 violations to none in seven rounds (E22: 16,527 to
+none in eight). The closing ECO's rounds read, from each round's
+extraction against the source constraints:
+
+===== ================================ ================================
+round E25 extracted (setup / hold)     E22 extracted (setup / hold)
+===== ================================ ================================
+1     -59.6 / -15.6 ps                 -59.6 / -15.6 ps
+2     -59.7 / -4.1 ps                  -56.8 / -3.8 ps
+3     -19.6 / +11.2 ps                 -16.3 / -10.1 ps
+===== ================================ ================================
+
+Each round routes every signal net again (47,458, 48,932 and 49,095
+nets), about 40 minutes a round on 8 threads, which with the first route
+puts the engine about four hours from RTL.
+
+A fifth attempt at the engine's port skew was begun beside it and stopped:
+it set ``set_routing_layers -clock M4-M6`` in the engine's global-route hook,
+on a copy of E25's tree, since E24's clock nets run 48% of their wire on M2
+and M3. The global route came out identical to E25's (548,280 um and the
+same usage on every layer), so the floorplan's clock layers (M4 and up,
+the platform's) already hold at that stage, and the share on M2 and M3
+comes from the detailed route. It was not counted as an attempt.
+
+The port registers' clock arrivals on the database after round 2, at SS
+with its extraction (scripts/port_arrivals.tcl, a reading, not a check;
+registers reached from an input port or reaching an output port, 6,024 of
+them, mean 433.6 ps), group by leaf driver as follows. By each leaf's mean,
+24 leaves with 318 flops come 63 to 103 ps after the mean, all of them
+leaves of the pipeline's gated stage2, stage3 and stage4 trees or of the
+loader's hold clock. Before it, 7 leaves of the register tree (90 flops) by
+63 to 72 ps, and 10 groups of one to three flops on the root net's own
+leaves and delay buffers by 106 to 244 ps. The gated trees, which sit one
+to five buffers behind their gates, are the late side of the skew.
+Sign-off counts 196 of 6,009 port registers outside
+its limit on E24; which of these groups it counts was not compared.

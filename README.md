@@ -57,6 +57,15 @@ two M6 shorts and the levels stay open (runs/signoff.rst, runs/top_route.rst,
 runs/top_clock.rst). The top's closing step (`make top-eco`) was not run
 on T70b.
 
+Since T70b the flow holds the read port's framing flops and the
+dispatcher's credits beside the `rd_valid` pin, where the worst setup path
+began, and buffers every scan output at its pin. Two probe tops built on
+the placed engine's views showed the change at global route (setup -67.0 ps
+without it, -7.6 ps with it) and a detailed route of one violation
+(runs/top_route.rst, T71p0 and T71p); no top has yet been routed with it on
+the routed engine's views, so the top's sign-off figures above are still
+T70b's.
+
 The engine E22 moves its `ul_` pins to the north end of the pin edge, as
 the top's cut counts asked, after a review of the change (doc/design
 review, P1 to P8). It routed clean. E24 is E22 after a final closing step
