@@ -845,8 +845,9 @@ them, mean 433.6 ps), group by leaf driver as follows. By each leaf's mean,
 24 leaves with 318 flops come 63 to 103 ps after the mean, all of them
 leaves of the pipeline's gated stage2, stage3 and stage4 trees or of the
 loader's hold clock. Before it, 7 leaves of the register tree (90 flops) by
-63 to 72 ps, and 10 groups of one to three flops on the root net's own
-leaves and delay buffers by 106 to 244 ps. The gated trees, which sit one
-to five buffers behind their gates, are the late side of the skew.
-Sign-off counts 196 of 6,009 port registers outside
-its limit on E24; which of these groups it counts was not compared.
+63 to 72 ps, and the 15 clock gates, on the root net's own leaves and
+delay buffers, by 106 to 244 ps; sign-off's count of 6,009 port registers
+(E24) is this one's less those 15. The gated trees, which sit one to five
+buffers behind their gates, are the late side of the skew, and the
+register tree's early leaves the other. Sign-off counts 196 of its 6,009
+outside the limit on E24; which leaves they hang on was not compared.
