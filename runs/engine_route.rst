@@ -851,3 +851,9 @@ delay buffers, by 106 to 244 ps; sign-off's count of 6,009 port registers
 buffers behind their gates, are the late side of the skew, and the
 register tree's early leaves the other. Sign-off counts 196 of its 6,009
 outside the limit on E24; which leaves they hang on was not compared.
+
+The same reading of E25's tree stage, with placement parasitics and the
+tree builder's M5 resistance for clock wires (4_cts.odb), has its mean at
+402.4 ps and its latest leaf 67.6 ps after it (3 leaves, 40 flops beyond
+62.5 ps), so the gated leaves lose some 35 ps to the route, where the tree
+was built to an estimate that the routed wire does not keep.
