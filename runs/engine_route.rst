@@ -857,3 +857,28 @@ tree builder's M5 resistance for clock wires (4_cts.odb), has its mean at
 402.4 ps and its latest leaf 67.6 ps after it (3 leaves, 40 flops beyond
 62.5 ps), so the gated leaves lose some 35 ps to the route, where the tree
 was built to an estimate that the routed wire does not keep.
+
+After the third round the check read the extraction at setup -26.5 ps and
+hold +12.8 ps, with 4 slew pins over their limit (E22: -12.5 and +13.9 ps,
+9 pins). The final closing step (eco_final.tcl, one corner a session) then
+ran as on E24:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - fast corner (func)
+     - slow corner (setup / hold), mended
+     - route of the touched nets
+   * - 1
+     - hold -6.7 ps, 38 endpoints
+     - +29.8 / -0.8 ps; 38 delay cells, 1 buffer resized, 1 clock leaf split
+     - 74 nets, 397 violations to none in six rounds
+   * - 2
+     - hold -7.2 ps, 24 endpoints
+     - +31.7 / -12.2 ps; 24 delay cells
+     - 48 nets, 58 violations to none in four rounds
+
+E24's closing step ended after its second round. Whether E25's needs a
+third, and E25's GDS, views and whole sign-off run, are not in this
+record; the engine's sign-off figures in runs/signoff.rst are still E24's.

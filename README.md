@@ -82,7 +82,16 @@ route) moved the late stage2 branch, whose wire runs round a syndrome
 memory, and ended worse on every count (setup -104.3 ps, hold -48.6 ps,
 port skew 99.5 ps at sign-off), so it was taken out. Port skew has now
 missed its limit in E20, E21, E22 and E23, each with a different tree or
-balance; the late branch round the memory limits it.
+balance; the late branch round the memory limits it. Read by leaf on a
+later build (scripts/port_arrivals.tcl), the late side is the pipeline's
+gated stage trees, some 35 ps later once routed than the tree stage
+estimates them.
+
+The engine was built again from RTL on a new machine as E25, with E24's
+flow (runs/engine_route.rst): its global route matched E22's and its
+detailed route and closing rounds came out close to E22's and E24's. Its
+whole sign-off run has not been made, so the engine's figures above are
+E24's.
 
 Revision B of the engine, the metal-only respin of revision A, is built by
 `make respin-engine` (runs/engine_respin.rst), now on E24 (B2). It connects
