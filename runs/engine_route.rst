@@ -879,6 +879,9 @@ ran as on E24:
      - +31.7 / -12.2 ps; 24 delay cells
      - 48 nets, 58 violations to none in four rounds
 
-E24's closing step ended after its second round. Whether E25's needs a
-third, and E25's GDS, views and whole sign-off run, are not in this
-record; the engine's sign-off figures in runs/signoff.rst are still E24's.
+E24's closing step ended after its second round. E25's third round read
+the fast corner at +7.3 ps (6 endpoints under the 10 ps margin) and the
+slow one at setup +31.7 ps and hold +11.7 ps, and put in 6 delay cells on
+12 nets; its route, E25's GDS and views and its whole sign-off run are not
+in this record, since the session ended first. The engine's sign-off
+figures in runs/signoff.rst are still E24's.
