@@ -6,6 +6,7 @@ rtl/engine/pipit_lane.sv
 rtl/engine/pipit_histogram.sv
 rtl/engine/pipit_synd_ram.sv
 rtl/engine/pipit_bank_ram.sv
+rtl/engine/pipit_decision_ram.sv
 rtl/engine/pipit_column_pipeline.sv
 rtl/engine/pipit_banks.sv
 rtl/engine/pipit_sequencer.sv

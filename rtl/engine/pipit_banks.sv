@@ -34,7 +34,8 @@ module pipit_banks
   output logic [1:0][Z-1:0] stamp1
 );
 
-  // the sequencer, loader and unloader keep to their own cycles, so at most one of them uses a macro
+  // the sequencer, loader and unloader keep to their own cycles, so at most one of them uses a
+  // single-port macro or the read port of the decision plane
   for (genvar b = 0; b < 2; b++) begin : gen_bank
     logic       channel_read;
     logic       channel_write;
@@ -43,7 +44,7 @@ module pipit_banks
     logic       decision_write;
     logic       stamp_write;
     logic       unload_read;
-    logic [7:0] decision_word;
+    logic [7:0] decision_read_word;
     logic [7:0] stamp_word;
 
     assign channel_read = issue_valid && (issue_bank == 1'(b));
@@ -55,15 +56,7 @@ module pipit_banks
     assign stamp_write = writeback_valid && (writeback_bank == 1'(b));
     assign unload_read = unload_valid && (unload_bank == 1'(b));
 
-    always_comb begin
-      if (state_read) begin
-        decision_word = issue_decision_word;
-      end else if (decision_write) begin
-        decision_word = writeback_word;
-      end else begin
-        decision_word = unload_word;
-      end
-    end
+    assign decision_read_word = state_read ? issue_decision_word : unload_word;
 
     assign stamp_word = stamp_write ? writeback_word : issue_decision_word;
 
@@ -85,13 +78,14 @@ module pipit_banks
       .read_data  (reliability[b])
     );
 
-    pipit_bank_ram u_decision (
-      .clk        (clk),
-      .enable     (state_read || decision_write || unload_read),
-      .write      (decision_write),
-      .address    (decision_word),
-      .write_data (writeback_d),
-      .read_data  (decision[b])
+    pipit_decision_ram u_decision (
+      .clk           (clk),
+      .read_enable   (state_read || unload_read),
+      .read_address  (decision_read_word),
+      .read_data     (decision[b]),
+      .write_enable  (decision_write),
+      .write_address (writeback_word),
+      .write_data    (writeback_d)
     );
 
     pipit_bank_ram u_stamp0 (

@@ -226,7 +226,6 @@ module pipit_engine
     .release_slot   (release_slot),
     .parity         (parity),
     .decoder_reads  (issue_valid && !issue_syndrome),
-    .decoder_writes (writeback_valid && writeback_decision),
     .read_valid     (unload_valid),
     .read_bank      (unload_bank),
     .read_word      (unload_word),

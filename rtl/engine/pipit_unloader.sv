@@ -15,7 +15,6 @@ module pipit_unloader
 
   input  logic              parity,
   input  logic              decoder_reads,
-  input  logic              decoder_writes,
   output logic              read_valid,
   output logic              read_bank,
   output logic [7:0]        read_word,
@@ -78,7 +77,7 @@ module pipit_unloader
   logic       issue;
   logic       beat_taken;
 
-  assign free = (parity == column[0]) ? !decoder_reads : !decoder_writes;
+  assign free = !decoder_reads || (parity != column[0]);
   assign issue = busy && (column != 8'(DATA_COLUMNS)) && ((3'(used) + 3'(inflight)) < 3'(ENTRIES))
                  && (framing || free);
   assign read_valid = issue && !framing;
