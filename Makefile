@@ -43,7 +43,7 @@ TOP_BASE = build/flow/pipit_top/results/asap7/pipit_top/base
 # the engine's floorplan, and its spoiled cases, which must fail
 check-floorplan-engine:
 	LEVEL=pipit_engine RESULTS_DIR=$(CURDIR)/$(ENGINE_BASE) openroad -no_init -exit scripts/check_floorplan.tcl
-	for case in tests/cases/floorplan_rotated_macro tests/cases/floorplan_wide_core tests/cases/floorplan_split_pair tests/cases/floorplan_slvt_swap tests/cases/floorplan_unload_pins_south; do \
+	for case in tests/cases/floorplan_rotated_macro tests/cases/floorplan_wide_core tests/cases/floorplan_split_pair tests/cases/floorplan_split_decision tests/cases/floorplan_slvt_swap tests/cases/floorplan_unload_pins_south; do \
 		log=build/$$(basename $$case).log; \
 		if LEVEL=pipit_engine RESULTS_DIR=$(CURDIR)/$(ENGINE_BASE) CHECK_CASE=$$case/case.tcl \
 			openroad -no_init -exit scripts/check_floorplan.tcl > $$log 2>&1 \

@@ -334,19 +334,26 @@ if {$level eq "pipit_engine"} {
   set keepout_y [setting MACRO_ROWS_HALO_Y]
   set rams {}
   set files {}
+  set decision {}
   foreach inst [$block getInsts] {
     switch [[$inst getMaster] getName] {
       fakeram_256x128 {lappend rams $inst}
-      fakeregfile_64x64 {lappend files $inst}
+      fakeregfile_64x64 {
+        if {[string match *.u_decision.* [$inst getName]]} {
+          lappend decision $inst
+        } else {
+          lappend files $inst
+        }
+      }
     }
   }
-  if {[llength $rams] == 10 && [llength $files] == 8} {
-    pass "memories: ten fakeram_256x128 and eight fakeregfile_64x64"
+  if {[llength $rams] == 8 && [llength $decision] == 12 && [llength $files] == 8} {
+    pass "memories: eight fakeram_256x128, twelve decision and eight syndrome fakeregfile_64x64"
   } else {
-    fail "memories: [llength $rams] fakeram_256x128 and [llength $files] fakeregfile_64x64"
+    fail "memories: [llength $rams] fakeram_256x128, [llength $decision] decision and [llength $files] syndrome fakeregfile_64x64"
   }
   set core [bounds [$block getCoreArea]]
-  foreach inst [concat $rams $files] {
+  foreach inst [concat $rams $decision $files] {
     set name [$inst getName]
     if {[$inst getOrient] ni {R0 MY}} {
       fail "memories: $name is [$inst getOrient], only R0 and MY keep its pins on a vertical edge"
@@ -366,7 +373,7 @@ if {$level eq "pipit_engine"} {
     fail "keep-outs: MACRO_ROWS_HALO_X and _Y must be set to 1 um or more"
   } else {
     set zones {}
-    foreach inst [concat $rams $files] {
+    foreach inst [concat $rams $decision $files] {
       lappend zones [bloat [bounds $inst] [expr {$keepout_x - 0.01}] [expr {$keepout_y - 0.01}]]
     }
     set intruders 0
@@ -388,7 +395,7 @@ if {$level eq "pipit_engine"} {
       pass "keep-outs: no cell within $keepout_x by $keepout_y um of a memory"
     }
   }
-  set all [concat $rams $files]
+  set all [concat $rams $decision $files]
   for {set i 0} {$i < [llength $all]} {incr i} {
     for {set j [expr {$i + 1}]} {$j < [llength $all]} {incr j} {
       if {[overlaps [bounds [lindex $all $i]] [bounds [lindex $all $j]]]} {
@@ -435,10 +442,53 @@ if {$level eq "pipit_engine"} {
       fail "bank pairs: the $plane pair runs along neither the north nor the south edge"
     }
   }
-  if {[llength $channels] == 5} {
-    pass "bank pairs: five planes face channels of {[join $channels {, }]} um"
+  if {[llength $channels] == 4} {
+    pass "bank pairs: four planes face channels of {[join $channels {, }]} um"
   } else {
-    fail "bank pairs: [llength $channels] of five planes face a shared pin channel"
+    fail "bank pairs: [llength $channels] of four planes face a shared pin channel"
+  }
+
+  # decision blocks
+  #
+  # Each block's low and high macro stand at one height, pins facing a
+  # channel of their own, and every block lies along the north edge.
+  set blocks {}
+  foreach inst $decision {
+    if {![regexp {gen_bank\\?\[(\d)\\?\]\.u_decision\.gen_block\\?\[(\d)\\?\]\.u_(low|high)$} [$inst getName] -> bank part half]} {
+      fail "decision blocks: no bank, block and half in the name [$inst getName]"
+      continue
+    }
+    dict set blocks "$bank $part" $half $inst
+  }
+  set faced 0
+  set lowest $cy1
+  dict for {key halves} $blocks {
+    if {![dict exists $halves low] || ![dict exists $halves high]} {
+      fail "decision blocks: bank and block $key lack a low or a high macro"
+      continue
+    }
+    set low [dict get $halves low]
+    set high [dict get $halves high]
+    lassign [bounds $low] lx0 ly0 lx1 ly1
+    lassign [bounds $high] hx0 hy0 hx1 hy1
+    set gap [expr {$hx0 - $lx1}]
+    set lowest [expr {min($lowest, $ly0, $hy0)}]
+    if {[pin_side $low] ne "east" || [pin_side $high] ne "west"} {
+      fail "decision blocks: the halves of bank and block $key do not face each other"
+    } elseif {abs($ly0 - $hy0) > 1e-3} {
+      fail "decision blocks: the halves of bank and block $key stand at two heights"
+    } elseif {$gap > 8.0 + 1e-3 || $gap < 4.0} {
+      fail [format "decision blocks: bank and block $key face a channel of %.2f um" $gap]
+    } else {
+      incr faced
+    }
+  }
+  if {$cy1 - $lowest > 84.0 + 1.0} {
+    fail [format "decision blocks: they reach %.2f um below the north edge" [expr {$cy1 - $lowest}]]
+  } elseif {$faced == 6} {
+    pass [format "decision blocks: six pairs face their channels within %.2f um of the north edge" [expr {$cy1 - $lowest}]]
+  } else {
+    fail "decision blocks: $faced of six pairs face a channel"
   }
 
   # The west strip ends at the first bank macro along the south edge.

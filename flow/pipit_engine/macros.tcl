@@ -17,7 +17,9 @@ proc snap {value step direction} {
 
 # memories by plane and bank
 set bank_pattern {gen_bank\\?\[(\d)\\?\]\.u_([a-z0-9]+)\.}
+set block_pattern {gen_bank\\?\[(\d)\\?\]\.u_decision\.gen_block\\?\[(\d)\\?\]\.u_(low|high)$}
 set planes {}
+set decision {}
 set syndrome {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -29,7 +31,11 @@ foreach inst [$block getInsts] {
       dict set planes $plane $bank $name
     }
     fakeregfile_64x64 {
-      lappend syndrome $name
+      if {[regexp $block_pattern $name -> bank part half]} {
+        dict set decision $bank $part $half $name
+      } else {
+        lappend syndrome $name
+      }
     }
   }
 }
@@ -65,12 +71,17 @@ set rows [list \
   $north 12.0 {decision stamp0 stamp1} \
   $south 8.43 {hard reliability}]
 set strip_right $core_right
+set decision_place {}
 foreach {y channel row} $rows {
   foreach plane $row place [pairs $core_right $ram_width $channel [llength $row]] {
+    lassign $place west east
+    if {$plane eq "decision"} {
+      set decision_place [list $west [expr {$east + $ram_width}]]
+      continue
+    }
     if {![dict exists $planes $plane 0] || ![dict exists $planes $plane 1]} {
       utl::error FLW 911 "Expected an even and an odd bank macro for the $plane plane."
     }
-    lassign $place west east
     place_macro -macro_name [dict get $planes $plane 0] -location [list $west $y] -orientation MY
     place_macro -macro_name [dict get $planes $plane 1] -location [list $east $y] -orientation R0
     if {$y == $south} {
@@ -78,8 +89,41 @@ foreach {y channel row} $rows {
     }
   }
 }
-if {[dict size $planes] != 5} {
-  utl::error FLW 914 "Expected five bank planes, found [dict keys $planes]."
+if {[dict size $planes] != 4} {
+  utl::error FLW 914 "Expected four bank planes of single-port macros, found [dict keys $planes]."
+}
+
+# decision plane
+#
+# Each bank's decision plane is three blocks of a low and a high 1R1W macro,
+# one pair of columns whose pins face a channel of their own. The two banks
+# stand back to back in the footprint of a bank pair of the north row, the
+# blocks stacked from the north edge.
+set file_width 8.36
+set file_height 28.0
+lassign $decision_place decision_west decision_east
+set middle [snap [expr {($decision_west + $decision_east) / 2.0}] 0.432 round]
+set columns [list \
+  0 [snap $decision_west 0.432 ceil] [snap [expr {$middle - $file_width}] 0.432 floor] \
+  1 [snap $middle 0.432 ceil] [snap [expr {$decision_east - $file_width}] 0.432 floor]]
+set y [expr {$core_top + 0.001}]
+set heights {}
+for {set part 2} {$part >= 0} {incr part -1} {
+  set y [snap [expr {$y - $file_height}] 2.16 floor]
+  dict set heights $part $y
+}
+if {[dict get $heights 0] < $north - 1e-3} {
+  utl::error FLW 915 "The decision blocks reach below the north row."
+}
+foreach {bank low_x high_x} $columns {
+  for {set part 0} {$part < 3} {incr part} {
+    if {![dict exists $decision $bank $part low] || ![dict exists $decision $bank $part high]} {
+      utl::error FLW 916 "Expected a low and a high decision macro in block $part of bank $bank."
+    }
+    set y [dict get $heights $part]
+    place_macro -macro_name [dict get $decision $bank $part low] -location [list $low_x $y] -orientation MY
+    place_macro -macro_name [dict get $decision $bank $part high] -location [list $high_x $y] -orientation R0
+  }
 }
 
 # syndrome macros
@@ -92,8 +136,6 @@ if {[dict size $planes] != 5} {
 # The lower row stands on the south edge. With room below it, the placer
 # filled that pocket with logic whose wires crossed the row on M5 to reach
 # the gap and the band, and the global route overflowed at the row's foot.
-set file_width 8.36
-set file_height 28.0
 set names [lsort -dictionary $syndrome]
 if {[llength $names] != 8} {
   utl::error FLW 913 "Expected eight syndrome macros, found [llength $names]."
