@@ -709,12 +709,11 @@ if {$level eq "pipit_engine"} {
     }
     if {$x0 >= $nx0 - 1e-3} {
       set strip [expr {$ny0 - $top}]
-      if {$strip < 10.0 || $strip > 25.0} {
-        fail [format "strip: %.2f um between an east engine and the notch, 10 to 25 expected" $strip]
+      if {$strip > 12.0 + 1e-3} {
+        fail [format "strip: %.2f um between the east engine at x %.1f and the notch, wider than the 12 um of a channel" $strip $x]
       } else {
-        note [format "strip: %.2f um between the east engine at x %.1f and the notch" $strip $x]
+        pass [format "strip: %.2f um between the east engine at x %.1f and the notch, at most 12" $strip $x]
       }
-      set strip_box [list $nx0 $top $nx1 $ny0]
     }
   }
   set south [expr {$engine_bottom - $die_y0}]
@@ -728,30 +727,6 @@ if {$level eq "pipit_engine"} {
     fail "channels: the row channels of the columns differ, {$rows} um"
   }
 
-  # The strip is wider than a channel. It is the collector's placement
-  # region, and passes as such only while the collector's slices fill it:
-  # T28 had 18.4% of its area in cells, and 7.5% once the collector's cells
-  # were taken out (tests/cases/floorplan_empty_strip).
-  if {[info exists strip_box]} {
-    lassign $strip_box sx0 sy0 sx1 sy1
-    set strip_cells 0.0
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
-        continue
-      }
-      lassign [bounds $inst] ix0 iy0 ix1 iy1
-      if {$ix0 >= $sx0 - 1e-3 && $ix1 <= $sx1 + 1e-3 && $iy0 >= $sy0 - 1e-3 && $iy1 <= $sy1 + 1e-3} {
-        set strip_cells [expr {$strip_cells + [area [list $ix0 $iy0 $ix1 $iy1]]}]
-      }
-    }
-    set density [expr {100.0 * $strip_cells / [area $strip_box]}]
-    if {$density >= 10.0} {
-      pass [format "strip: the collector's placement region, %.1f%% of its %.0f um2 in cells, at least 10%%" $density [area $strip_box]]
-    } else {
-      fail [format "strip: %.1f%% of its %.0f um2 in cells, less than the 10%% of the collector's placement region" $density [area $strip_box]]
-    }
-  }
   if {$wide} {
     fail [format "channels: vertical lower {%s} and upper {%s} um, row {[lsort -unique $rows]} um and south %.2f um, at most 12" {*}$widths $south]
   } else {

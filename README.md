@@ -204,7 +204,7 @@ Figures come from main at the commits of the runs named; the run records in
 | engine routing | no overflow, clean detailed route | 0 tracks over, 0 router and deck violations, GDS built | E24, runs/engine_route.rst |
 | top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +0.4 ps, TNS 0 (T69 -3.3 ps) | T70, runs/top_route.rst |
 | top global route overflow | none | none in the flow's route after the tree (T70b, on E24's views; T69 none, T66 11, T63 74, T58 841, T57 1,785, T48 3,675, T42 12,137, T32 37,591, T28 69,773), setup -12.7 ps after the route's own repair; the channel check passes on it | T70b, runs/top_route.rst, `make top-channels` |
-| top channels | at most 12 um | lower row 11.232 um vertical, upper A 9.504 um, upper B 10.692 um, 10.8 um row and south; the 22.14 um strip passes as the collector's placement region at 15.9% cell density | T66, floorplan check |
+| top channels | at most 12 um | not met: the strip between the east engines and the notch is 22.14 um (design review R2); lower row 11.232 um vertical, upper A 9.504 um, upper B 10.692 um, 10.8 um row and south | T66, floorplan check |
 | engine scan chains | <= 300 flops | 20 of 287 and one of 269, all 6,009 scan flops (160 spares among them) shifted in simulation | E22 placement in CI, `make scan-sim-engine` |
 | top scan chains | <= 300 flops | 23 chains hold all 6,048 scan flops; all 191 chains of the top with its engines shifted in simulation | T70b, `make scan-sim-top` |
 | control outputs after reset, four-state RTL | no X | none in 3,057 clk and 378 pclk samples | `make xcheck` |
