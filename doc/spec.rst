@@ -180,27 +180,36 @@ histogram and threshold   cumulative candidate counts, next threshold, and
                           replicated threshold registers next to the lanes
 unloader                  reads the decisions of a finished codeword into an
                           output FIFO and sends them on the ``ul_`` port
-memories                  ten 256x128 single-port macros and eight 64x64
+memories                  eight 256x128 single-port macros and twenty 64x64
                           one-read one-write macros behind wrapper modules
 ========================= ====================================================
 
 Memories
 ~~~~~~~~
 
-The ten ``fakeram_256x128`` macros form an even and an odd column bank. Each
-bank has five planes: hard bits, reliability bits, decisions, stamp bit 0 and
-stamp bit 1. Block column ``j`` lives in bank ``j mod 2`` at word
-``75 * slot + j / 2``. The hard and reliability planes hold channel slots 0 to
-2 (words 0 to 224). The decision and stamp planes hold decision slots 0 and 1
-(words 0 to 149).
+The memories form an even and an odd column bank. Each bank has five planes:
+hard bits, reliability bits, decisions, stamp bit 0 and stamp bit 1. Block
+column ``j`` lives in bank ``j mod 2`` at word ``75 * slot + j / 2``. The
+hard and reliability planes hold channel slots 0 to 2 (words 0 to 224). The
+decision and stamp planes hold decision slots 0 and 1 (words 0 to 149).
 
-The eight ``fakeregfile_64x64`` macros hold the syndrome. Group ``g`` has two,
+The hard, reliability and stamp planes are ``fakeram_256x128`` macros, one
+per plane and bank. The decision plane of a bank is six ``fakeregfile_64x64``
+macros, three blocks of 64 words (word bits 7 and 6 select the block), each
+block a macro for bits 0 to 63 and one for bits 64 to 127. It has a read port
+beside its write port, because the unloader must read one finished codeword
+while the decoder reads and writes the next. A single-port plane has two
+accesses in every two cycles, and a decoder that flips in every column uses
+both, so an unload would wait for iterations with few flips. The read data of
+a bank comes from the block that was read last.
+
+Eight more ``fakeregfile_64x64`` macros hold the syndrome. Group ``g`` has two,
 one for bits 0 to 63 and one for bits 64 to 127 of its rows, and row
 ``5*g + m`` is word ``m``. Words 5 to 63 are unused, because this is the
 smallest one-read one-write macro of the kit.
 
-A bank macro is read only in cycles whose parity equals its bank, and written
-only in the other cycles. The parity comes from a free-running toggle that
+The decoder reads a bank only in cycles whose parity equals the bank, and
+writes it only in the other cycles. The parity comes from a free-running toggle that
 reset clears. The decoder visits column ``j`` in a cycle of parity
 ``j mod 2``, and 150 is even, so iterations follow each other without a gap.
 
@@ -210,9 +219,10 @@ reset clears. The decoder visits column ``j`` in a cycle of parity
 * Decision and stamp write-back has a latency of five cycles, which is odd, so
   it also falls in a write cycle. The stamp planes are written on every visit.
   The decision plane is written only for a column with at least one flip.
-* The unloader reads the decision plane of the finished codeword in the read
-  cycles of a bank that the decoder does not use (during a syndrome pass, and
-  while idle), and in write cycles that carry no decision write.
+* The unloader reads the decision plane of the finished codeword in every
+  cycle in which the decoder does not read that bank's decisions, which
+  includes every write cycle. Its reads follow the columns in order, so after
+  the first it reads one column a cycle, whatever the decoder flips.
 
 Column pipeline
 ~~~~~~~~~~~~~~~
