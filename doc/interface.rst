@@ -62,8 +62,9 @@ or long codeword returns framing status, and the beats of a long codeword
 after its 150th are dropped up to and including the next ``rd_last``.
 
 ``rd_ready`` is low while ``rst_n`` is asserted, until the core holds a
-configuration after a reset of ``rst_n``, and at the first beat of a codeword
-while no engine has a credit. Beats inside a codeword never wait.
+configuration after a reset of ``rst_n``, at the first beat of a codeword
+while no engine has a credit, and for one cycle after a codeword of one beat.
+Beats inside a codeword and the dropped beats of a long one never wait.
 
 Output stream
 ~~~~~~~~~~~~~
@@ -72,7 +73,10 @@ Each codeword returns as 130 beats, columns 0 to 129, with ``out_last`` on
 the last. ``out_tag`` and ``out_status`` hold the codeword's tag and status on
 every beat. The order of codewords is the order in which they finished
 decoding, with ties in engine order. A source that expects the input order
-must use the tag.
+must use the tag. When the cluster holds no other codeword, the first beat of
+a codeword appears at most 30 ``clk`` cycles after the beat that ends it is
+accepted, plus ``150 * (1 + I) + 6`` cycles if it is decoded with ``I``
+iterations.
 
 ========= ========== ==========================================================
 status    field      meaning
@@ -117,15 +121,21 @@ Bits not listed read as zero and ignore writes.
 * ``COUNT.DONE`` counts codewords returned, and ``COUNT.FAILED`` those with
   outcome 1, 2 or 3. Both wrap and are cleared by ``rst_n``.
 
+A codeword counts as returned when its last beat is taken.
+
+A read whose setup phase falls on the fourth ``pclk`` edge after ``rst_n`` is
+asserted, or later while it stays asserted, returns ``CFG_ACTIVE`` and
+``CORE_READY`` as zero.
+
 Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
 
 A write to THRESH, FLIPS, WEIGHTS or LIMIT updates the APB copy and starts a
 transfer of all four registers to the core. A write that arrives while a
 transfer is pending holds ``pready`` low until that transfer is acknowledged,
-then takes effect and starts another. While ``rst_n`` is asserted no transfer
-is pending and configuration writes complete at once. The transfer at the end
-of the core reset carries them.
+for at most five ``pclk`` cycles, then takes effect and starts another. While
+``rst_n`` is asserted no transfer is pending and configuration writes complete
+at once. The transfer at the end of the core reset carries them.
 
 The core uses a new configuration for every codeword whose syndrome pass
 starts after the core has taken the transfer. A codeword whose first beat is
@@ -136,15 +146,15 @@ Status and events
 ~~~~~~~~~~~~~~~~~
 
 The core sends its event flags and counters to the APB side continuously. A
-read of EVENTS or COUNT returns the last word received, which is at most about
-1 us old. Until ``CORE_READY`` is set, reads of EVENTS and COUNT return zero
+read of EVENTS or COUNT returns the last word received, which is at most 1 us
+old. Until ``CORE_READY`` is set, reads of EVENTS and COUNT return zero
 with ``pslverr`` and writes to EVENTS complete with ``pslverr`` and no effect.
 
-A write to EVENTS with ``CORE_READY`` set holds ``pready`` low until the core
-has cleared the flags and a status word sampled after the clear has reached
-the APB side. A read after the write returns only flags set by codewords
-returned after the clear. An event in the cycle of the clear sets its flag
-again.
+A write to EVENTS with ``CORE_READY`` set holds ``pready`` low for at most
+twelve ``pclk`` cycles, until the core has cleared the flags and a status word
+sampled after the clear has reached the APB side. A read after the write
+returns only flags set by codewords returned after the clear. An event in the
+cycle of the clear sets its flag again.
 
 Resets
 ------
@@ -158,8 +168,9 @@ rst_n    40 ns with   Clears the core and every engine. Codewords in the cluster
          both clocks  are lost, ``rd_ready`` and ``out_valid`` fall within three
          running      ``clk`` cycles, and the counters and event flags clear. The
                       APB registers keep their values. A configuration or clear
-                      in progress is abandoned, and the end of the reset starts a
-                      configuration transfer.
+                      in progress is abandoned, an EVENTS write that waits for it
+                      completes without ``pslverr``, and the end of the reset
+                      starts a configuration transfer.
 presetn  40 ns with   Clears the APB registers to their reset values and the
          both clocks  APB side of each crossing. The core keeps decoding with its
          running      configuration. The end of the reset starts a transfer of
@@ -172,6 +183,9 @@ synchronizer and one for its handshake logic to settle, with margin. While
 ``presetn`` is asserted, APB requests are ignored. The APB side leaves reset
 two ``pclk`` edges after ``presetn`` rises, so an access that starts within
 that time is held with ``pready`` low until then.
+
+After both resets have ended, ``rd_ready`` rises within 100 ns, and
+``CORE_READY`` and ``CFG_ACTIVE`` are set within 200 ns.
 
 ``presetn`` alone does not lower ``rd_ready`` or ``out_valid``, because the
 core keeps its configuration until the transfer of the reset values replaces

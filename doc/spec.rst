@@ -307,11 +307,12 @@ Dispatch and return
 ~~~~~~~~~~~~~~~~~~~
 
 Each engine has three credits, one for each channel slot. The dispatcher
-chooses an engine at the first beat of a codeword, among those with the most
-credits. A credit returns when the engine's codeword ends its decoding. The
-read port has no skid buffer. It lowers ``rd_ready`` for the beat after a last
-beat while no engine has a credit, so a beat that is accepted never waits and
-the stream needs no buffer beyond the pin register.
+chooses an engine at the first beat of a codeword, the lowest-numbered among
+those with the most credits. A credit returns when the engine's codeword ends
+its decoding. The read port has no skid buffer. It lowers ``rd_ready`` at the
+first beat of a codeword while no engine has a credit, and for one cycle after
+a codeword of one beat, so a beat that is accepted never waits and the stream
+needs no buffer beyond the pin register.
 
 Codewords are returned whole, each as 130 beats, in the order in which they
 finished decoding. Codewords that finish in the same cycle go in engine order.
@@ -351,7 +352,7 @@ queue three cycles later. A token that finds no beat comes back on a delay
 line of the same five cycles, so the queue cannot overflow. The port closes
 after the last beat of the codeword, and the grant moves on when that beat
 reaches the merge register, so tokens still on their way find the port
-closed. Each change of engine costs about eight output cycles, and the
+closed. Each change of engine costs at most eight output cycles, and the
 output then needs about 138 of every 150 cycles at the full input rate.
 Completion pulses take three registers to the finish queue, the same for
 every engine, so the order of finishes is kept.
