@@ -181,8 +181,11 @@ presetn  40 ns with   Clears the APB registers to their reset values and the
 The minimum length covers two ``pclk`` cycles for the other domain's
 synchronizer and one for its handshake logic to settle, with margin. While
 ``presetn`` is asserted, APB requests are ignored. The APB side leaves reset
-two ``pclk`` edges after ``presetn`` rises, so an access that starts within
-that time is held with ``pready`` low until then.
+three ``pclk`` edges after ``presetn`` rises, so an access whose setup phase
+falls on the first or second of them is held with ``pready`` low and
+completes at the fourth edge. A write to THRESH, FLIPS, WEIGHTS or LIMIT
+completes later, because it also waits for the transfer of the reset
+values.
 
 After both resets have ended, ``rd_ready`` rises within 100 ns, and
 ``CORE_READY`` and ``CFG_ACTIVE`` are set within 200 ns.
