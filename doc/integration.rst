@@ -101,9 +101,8 @@ for the buffer manager from x = 449.172 um and y = 242.46 um, and its
 obstructions cover M1 to M9 inside the notch.
 The read stream pins are on the south edge between x = 81.9 and 214.7 um, in
 bit order with the chain pins of engines 0 and 2 in their middle. The output
-pins are on the notch's west edge, ``clk`` in the middle of the south edge at
-x = 300 um, and APB, ``pclk`` and resets on the west edge next to the south
-corner. Supply pins are the M9 straps. The static drop inside the block is
+pins are on the notch's west edge, and APB, ``clk``, ``pclk`` and resets on
+the west edge next to the south corner. Supply pins are the M9 straps. The static drop inside the block is
 held to 1.5% of the supply, from which the parent's share follows.
 
 The eight engines inside are instances of one hardened block of 142.992

@@ -493,11 +493,9 @@ bit order, 0.432 um apart, on both sides of the lower engines' chain pins.
 Channel A's copy of each beat then stays above its pin, and only channel
 B's runs along the south channel. The
 output leaves on the notch's west edge, from its corner up over about
-16 um, on every fourth M4 and every fourth M6 track. ``clk`` enters in the middle of the
-south edge, below the abutment of engines 2 and 4, where the engine trunk to
-the farthest engine pins (5 and 7) is shortest. ``pclk``, the resets, APB
-and ``scan_en`` enter on the west edge within the south channel, because the
-west edge above it faces engine 0. The lower engines' chains enter and leave on
+16 um, on every fourth M4 and every fourth M6 track. The clocks, the
+resets, APB and ``scan_en`` enter on the west edge within the south channel,
+because the west edge above it faces engine 0. The lower engines' chains enter and leave on
 the south edge at the foot of the channel their pins face, and the upper
 engines' chains on the north edge at its head, so that no chain runs the
 length of a lower channel. The top's own chains sit east of the read stream.
@@ -568,7 +566,10 @@ notch's edge, where the straps stop.
 Top clock tree
 ~~~~~~~~~~~~~~
 
-``clk`` feeds two trunks from the middle of the south edge. The engine trunk
+The ``clk`` pin is on the west edge in the south channel, above the APB
+pins. A lead-in of four BUFx24 buffers about 75 um apart carries the clock
+along the south channel to x = 300 um, below the abutment of engines 2 and
+4, where two trunks start. Its delay is common to every sink. The engine trunk
 runs BUFx24 buffers about 100 um apart along the south channel and up the
 three channels to the engines' pins. The register trunk runs beside it along
 the south channel, up the lower and upper channels, and along the row

@@ -1,15 +1,15 @@
 # engine trunk
 #
 # The engines' clock pins, which clock_pins.tcl took off the clock net, hang
-# on a trunk of their own from a root buffer beside the clk pin, which stands
-# in the middle of the south edge. Its buffers are placed by hand along the
+# on a trunk of their own from a root buffer at the end of the clock
+# lead-in (clock_pins.tcl), in the middle of the south channel. Its buffers are placed by hand along the
 # south channel and up the three vertical channels, about 100 um apart. From
 # the west end of the south channel (T32), the trunk reached engines 5 and 7
 # 131 and 95 ps after the others. Buffered by repair_clock_nets instead, the
 # trunk chained the pins and reached them from 217 to 758 ps on T23's
 # placement.
 set block [ord::get_db_block]
-set port_net [[$block findBTerm clk] getNet]
+set port_net $::clock_root_net
 
 # The output net takes the buffer's name with _net after it: a netlist may not
 # give a cell and a wire one name (T28's 6_final.v stopped Yosys there).

@@ -63,11 +63,6 @@ foreach pin $pins slot $slots {
     -pin_size [list 0.2 [expr {$layer eq "M4" ? 0.024 : 0.032}]]
 }
 
-# clk in the middle of the south edge, below the abutment of engines 2 and
-# 4, where the trunk to the farthest engine pins is shortest
-place_pin -pin_name clk -layer M5 -location [list [expr {0.012 + 0.048 * round(300.0 / 0.048)}] 0] \
-  -force_to_die_boundary
-
 # Resets, pclk and APB on the west edge within the south channel, two
 # tracks apart, since the west edge above it faces an engine.
 set pins [sorted_ports {rst_n pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr scan_en}]
@@ -76,6 +71,10 @@ foreach pin $pins {
   place_pin -pin_name $pin -layer M4 -location [list 0 $y] -force_to_die_boundary
   set y [expr {$y + 0.096}]
 }
+
+# clk above them, four tracks clear, as a wider M6 pin
+place_pin -pin_name clk -layer M6 -location [list 0 [expr {$y + 0.192}]] -pin_size {0.4 0.064} \
+  -force_to_die_boundary
 
 # The lower engines' chains enter on the south edge at the foot of the
 # channel their pins face, and the upper engines' chains on the north edge at

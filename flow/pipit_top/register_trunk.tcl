@@ -5,13 +5,13 @@
 # 255 um branch reached the south channel's east end, so the registers there
 # came 150 ps after the median at the tree stage and 300 ps after it once
 # routed (T69). The registers now hang on a trunk of their own that runs
-# from the clk pin along the south channel, up the vertical channels and
+# from the end of the clock lead-in along the south channel, up the vertical channels and
 # along the row channel and the strip, with a tap every 35 to 75 um. Each
 # register and clock gate takes the nearest tap that it can reach without
 # crossing an engine, and the tree builder makes only the local trees below
 # the taps and the gates.
 set block [ord::get_db_block]
-set port_net [[$block findBTerm clk] getNet]
+set port_net $::clock_root_net
 source $::env(PIPIT_ROOT)/flow/common/clock_balance.tcl
 
 proc engine_outline {index} {
