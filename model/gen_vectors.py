@@ -28,6 +28,8 @@ from pipit_model import CONVERGED, LIMIT, OUTCOME_NAMES, STALLED, Engine, read_d
 ROOT = Path(__file__).resolve().parent.parent
 WORKLOAD_BER = 0.0046
 STUCK_BER = 0.006
+SATURATED_PERIOD = 20
+SATURATED_FLIP_COLUMNS = 140
 WEIGHTS = 1 << np.arange(Z, dtype=object)
 
 
@@ -46,6 +48,30 @@ class Case:
             flipped = rng.random(self.word.shape) < error_rate
         self.hard, self.reliable = receive(self.word, flipped, rng)
         self.errors = int(flipped.sum())
+
+
+def random_bits(source, seed):
+    """Uniformly random hard and reliability bits, as a codeword seen through a channel that flips half its bits."""
+    case = Case(source, seed, error_rate=0.5)
+    case.reliable = np.random.default_rng(seed + [1]).integers(0, 2, case.reliable.shape, dtype=np.uint8)
+    return case
+
+
+class ColumnFlips(Engine):
+    """Records which columns flip a bit in every iteration of the last decode."""
+
+    def decode(self, hard, reliable, config):
+        self.visits = []
+        results = super().decode(hard, reliable, config)
+        # the last visit is column 0 after the stop
+        visits = np.array(self.visits[:-1])
+        self.flip_columns = visits.reshape(-1, BLOCK_COLUMNS, visits.shape[-1]).sum(axis=1).T
+        return results
+
+    def visit(self, state, column, threshold, active, config):
+        counts, flips = super().visit(state, column, threshold, active, config)
+        self.visits.append(flips > 0)
+        return counts, flips
 
 
 def decode(engine, cases, config):
@@ -89,6 +115,23 @@ def workload(source, engine, defaults, root):
     mean = write_set("workload", defaults, cases, results, root)
     if mean < 4.2:
         raise SystemExit(f"workload mean iterations {mean:.2f} is below 4.2")
+
+
+# one period of the sustained workload, nineteen random words at the limit and a clean codeword
+def saturated(source, engine, defaults, root):
+    config = dataclasses.replace(defaults, t_init=1, t_min=1, flips=0xFFFF, limit=7)
+    cases = [random_bits(source, [6, index]) for index in range(SATURATED_PERIOD - 1)]
+    cases.append(Case(source, [6, SATURATED_PERIOD - 1], errors=0))
+    counter = ColumnFlips(engine.shifts)
+    results = decode(counter, cases, config)
+    for index, result in enumerate(results[:-1]):
+        fewest = counter.flip_columns[index][:result.iterations].min()
+        if result.outcome != LIMIT or result.iterations != config.limit or fewest < SATURATED_FLIP_COLUMNS:
+            raise SystemExit(f"saturated word {index} ends {OUTCOME_NAMES[result.outcome]} after "
+                             f"{result.iterations} iterations, flipping in as few as {fewest} columns")
+    if results[-1].status != 0:
+        raise SystemExit("clean codeword of the saturated set did not converge at once")
+    write_set("saturated", config, cases, results, root)
 
 
 def clean(source, engine, defaults, root):
@@ -147,7 +190,8 @@ def extremes(source, engine, defaults, root):
         write_set(f"extremes_{chr(ord('a') + index)}", config, cases, decode(engine, cases, config), root)
 
 
-SETS = {"workload": workload, "clean": clean, "stop": stop, "stuck": stuck, "extremes": extremes}
+SETS = {"workload": workload, "saturated": saturated, "clean": clean, "stop": stop, "stuck": stuck,
+        "extremes": extremes}
 
 
 def main():
