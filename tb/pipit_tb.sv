@@ -15,6 +15,7 @@ module pipit_tb;
   localparam int MAX_PENDING = 8;
   localparam int APB_TIMEOUT = 600;
   localparam int UNLOAD_CYCLES = OUT_BEATS + 4;
+  localparam int WORKLOAD_CODEWORDS = 150;
 
   localparam logic [11:0] ADDR_THRESH = 12'h000;
   localparam logic [11:0] ADDR_FLIPS = 12'h004;
@@ -1202,31 +1203,38 @@ module pipit_tb;
       drain(30000);
     endtask
 
-    // workload
+    // sustained workload, the saturated set back to back with the output always ready
     static task automatic run_workload();
-      int workload;
+      int saturated;
       int first;
       int tag;
       longint start;
       longint stop;
+      real cycles;
       real iterations;
 
       power_on(1'b0);
-      require_set("workload", workload);
-      apply_set_config(workload);
+      require_set("saturated", saturated);
+      apply_set_config(saturated);
 
       out_ready_percent = 100;
       first = sequences;
-      for (int i = 0; i < set_count[workload]; i++) tag = send_set(workload, i, 0);
-      drain(20000);
+      for (int i = 0; i < WORKLOAD_CODEWORDS; i++) tag = send_set(saturated, i % set_count[saturated], 0);
+      drain(300 * WORKLOAD_CODEWORDS);
 
-      // steady state skips the first quarter, which fills the engines
-      start = sequence_first_accept[first + set_count[workload] / 4];
-      stop = sequence_last_accept[first + set_count[workload] - 1];
+      // A cluster that falls behind still takes codewords at the full rate until its 24 channel slots
+      // fill, so steady state is taken as the second half.
+      start = sequence_first_accept[first + WORKLOAD_CODEWORDS / 2];
+      stop = sequence_last_accept[first + WORKLOAD_CODEWORDS - 1];
+      cycles = real'(stop - start + 1) / real'(WORKLOAD_CODEWORDS - WORKLOAD_CODEWORDS / 2);
       iterations = 0.0;
-      for (int i = 0; i < set_count[workload]; i++) iterations += real'(sequence_status[first + i][7:2]);
-      $display("FIGURE cycles_per_codeword %0.3f", real'(stop - start + 1) / real'(set_count[workload] - set_count[workload] / 4));
-      $display("FIGURE mean_iterations %0.3f", iterations / real'(set_count[workload]));
+      for (int i = 0; i < WORKLOAD_CODEWORDS; i++) iterations += real'(sequence_status[first + i][7:2]);
+      iterations = iterations / real'(WORKLOAD_CODEWORDS);
+      $display("FIGURE cycles_per_codeword %0.3f", cycles);
+      $display("FIGURE mean_iterations %0.3f", iterations);
+      $display("input stalled %0d cycles in %0d codewords", input_stalls, WORKLOAD_CODEWORDS);
+      if (iterations < 6.5) fail($sformatf("the workload averaged %0.3f iterations, too few to load eight engines", iterations));
+      if (cycles > 150.0) fail($sformatf("the input took %0.3f cycles per codeword in steady state, more than 150", cycles));
       check_events(400);
     endtask
 
