@@ -1368,6 +1368,7 @@ module pipit_tb;
     // ordering and backpressure
     static task automatic run_stalls();
       int workload;
+      int saturated;
       int longest;
       int first;
       int tag;
@@ -1474,6 +1475,65 @@ module pipit_tb;
       unload_beside_pass(workload, longest);
       finish_beside_unload(workload, 0, 40);
       finish_beside_unload(workload, 1, 40);
+      require_set("saturated", saturated);
+      unload_beside_iterations(saturated, 0, 1'b1);
+      unload_beside_iterations(saturated, 0, 1'b0);
+    endtask
+
+    // Eight codewords finish, one on each engine, while the output is held. With a copy behind each that
+    // iterates with a flip in every column when the output opens, the unloads share the decision memory
+    // with those iterations, and they must still stream one beat a cycle, apart from at most eight idle
+    // cycles at each change of engine. Without copies behind, the same bound holds for idle engines.
+    static task automatic unload_beside_iterations(input int set_id, input int index, input bit behind);
+      regs_t regs;
+      int first;
+      int tag;
+      int idle;
+      int worst;
+      int total;
+      longint opened;
+      longint last_beat [8];
+
+      drain(20000);
+      regs = DEFAULT_REGS;
+      regs[0] = 32'h11;
+      regs[1] = 32'hffff;
+      regs[3] = 32'd16;
+      model_load_set(set_base[set_id] + index);
+      model_decode(regs);
+      if (model_status != {6'd16, 2'd2}) begin
+        fail($sformatf("codeword %0d of %s ends with status %h, not at the limit of 16", index, set_name[set_id], model_status));
+      end
+      write_config(regs);
+
+      // a decode of 16 iterations outlasts the sixteen loads, so each engine takes one copy of each eight
+      out_ready_percent = 0;
+      first = sequences;
+      for (int c = 0; c < (behind ? 16 : 8); c++) tag = send_set(set_id, index, 0);
+      wait_source_empty(5000);
+      wait_until(sequence_last_accept[first + 7] + 150 * 17 + 6 + 60);
+      out_ready_percent = 100;
+      drain(30000);
+
+      opened = sequence_first_return[first];
+      for (int c = 0; c < 8; c++) begin
+        last_beat[c] = sequence_last_return[first + c];
+        if (sequence_first_return[first + c] < opened) opened = sequence_first_return[first + c];
+      end
+      last_beat.sort();
+      worst = 0;
+      total = 0;
+      for (int c = 0; c < 8; c++) begin
+        idle = int'(last_beat[c] - (c == 0 ? opened - 1 : last_beat[c - 1])) - OUT_BEATS;
+        total += idle;
+        if (idle > worst) worst = idle;
+      end
+      $display("unloads %s: at most %0d idle output cycles a codeword, %0d in eight", behind ? "beside iterations" : "from idle engines",
+               worst, total);
+      if (worst > 8) begin
+        fail($sformatf("unloads %s left up to %0d idle output cycles a codeword", behind ? "beside iterations" : "from idle engines",
+                       worst));
+      end
     endtask
 
     // Sixteen long decodes, two to an engine, so that an unload runs beside the syndrome pass of the codeword
