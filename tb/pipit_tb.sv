@@ -1506,12 +1506,14 @@ module pipit_tb;
       end
       write_config(regs);
 
-      // a decode of 16 iterations outlasts the sixteen loads, so each engine takes one copy of each eight
+      // no credit returns during the sixteen loads, so copies c and c + 8 both go to engine c
       out_ready_percent = 0;
       first = sequences;
       for (int c = 0; c < (behind ? 16 : 8); c++) tag = send_set(set_id, index, 0);
       wait_source_empty(5000);
-      wait_until(sequence_last_accept[first + 7] + 150 * 17 + 6 + 60);
+
+      // the last of the first eight decodes for 150 * (1 + 16) + 6 cycles, with margin for the load and return paths
+      wait_until(sequence_last_accept[first + 7] + 150 * (1 + int'(regs[3])) + 6 + 60);
       out_ready_percent = 100;
       drain(30000);
 
