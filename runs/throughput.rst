@@ -73,8 +73,40 @@ that carry no decision write. An iteration reads one bank in every cycle and
 writes the decisions of every column with a flip, so with a flip in every
 column no cycle is free. The unload of a finished codeword then waits until
 its engine's next codeword stops, and the engine cannot start a third
-codeword until that slot is unloaded. This is the arrangement that the
-specification's section Memories describes.
+codeword until that slot is unloaded. A single-port plane has two accesses in
+every two cycles, and such a decoder uses both, so no schedule of the shared
+plane serves the unload.
+
+Mend
+----
+
+The decision plane of each bank is now six 64x64 one-read one-write macros
+(three blocks of 64 words, each a low and a high half) in place of one
+256x128 single-port macro, and the unloader reads it in every cycle in which
+the decoder does not read that bank (9a6994b, Pipit-LDPC specification,
+section Memories). The same runs at 9e361cc's bench on the mended RTL
+(``signoff run signoff/pipit_top.toml --only design,bench -j 4``, folder
+``build/signoff/top_fn2``) pass, 16 of 16 items:
+
+::
+
+    FIGURE cycles_per_codeword 150.000
+    FIGURE mean_iterations 6.673
+    input stalled 0 cycles in 150 codewords
+    unloads beside a syndrome pass took at most 130 cycles for 130 beats
+    unloads beside iterations: at most 6 idle output cycles a codeword, 41 in eight
+    unloads from idle engines: at most 6 idle output cycles a codeword, 41 in eight
+
+=============================================== ================ =====================
+figure                                          single-port      read port
+=============================================== ================ =====================
+cycles per codeword (sign-off's figure)         223.893, fails   150.000
+mean iterations                                 6.673            6.673
+input stall cycles                              5,542            0
+idle output cycles, unload beside iterations    1,445, fails     6
+=============================================== ================ =====================
+
+The six-engine copy was not run again on the mended RTL.
 
 Bench time
 ----------

@@ -208,7 +208,7 @@ Figures come from main at the commits of the runs named; the run records in
 | engine scan chains | <= 300 flops | 20 of 287 and one of 269, all 6,009 scan flops (160 spares among them) shifted in simulation | E22 placement in CI, `make scan-sim-engine` |
 | top scan chains | <= 300 flops | 23 chains hold all 6,048 scan flops; all 191 chains of the top with its engines shifted in simulation | T70b, `make scan-sim-top` |
 | control outputs after reset, four-state RTL | no X | none in 3,057 clk and 378 pclk samples | `make xcheck` |
-| cycles per codeword, sustained workload (150 codewords of the saturated set, second half) | <= 150 | 223.9, fails: unloads wait while their engine's next codeword flips in every column | `signoff run --only bench` |
+| cycles per codeword, sustained workload (150 codewords of the saturated set, second half) | <= 150 | 150.0, input never stalled; each unload beside iterations loses at most 6 output cycles | `signoff run --only bench`, runs/throughput.rst |
 | mean iterations of the workload | >= 6.5 | 6.67 | same |
 | mutants caught | 85% | engine 27 of 30 (90%), top 30 of 30; control 19 of 20 and 18 of 20; the six left change no port (runs/mutants.rst) | E22 sign-off, top `--only mutants` |
 | coverage, lines and branches | >= 90% | 100% at both levels | `signoff run --only coverage` |
