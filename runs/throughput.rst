@@ -84,7 +84,7 @@ The decision plane of each bank is now six 64x64 one-read one-write macros
 (three blocks of 64 words, each a low and a high half) in place of one
 256x128 single-port macro, and the unloader reads it in every cycle in which
 the decoder does not read that bank (9a6994b, Pipit-LDPC specification,
-section Memories). The same runs at 9e361cc's bench on the mended RTL
+section Memories). The same runs at fcbaafb on the mended RTL
 (``signoff run signoff/pipit_top.toml --only design,bench -j 4``, folder
 ``build/signoff/top_fn2``) pass, 16 of 16 items:
 
