@@ -14,7 +14,7 @@ set clock_net [[$block findBTerm clk] getNet]
 # clock load moves to its end, and the delay it adds is common to all.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set lead_y [expr {[ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]] - 0.135}]
-set loads [$clock_net getITerms]
+set lead_loads [$clock_net getITerms]
 set lead_net $clock_net
 set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 foreach {name x} [list 1 [expr {$core_left + 1.0}] 2 75.0 3 150.0 4 225.0] {
@@ -27,7 +27,7 @@ foreach {name x} [list 1 [expr {$core_left + 1.0}] 2 75.0 3 150.0 4 225.0] {
   $inst setPlacementStatus PLACED
   set lead_net $output
 }
-foreach iterm $loads {
+foreach iterm $lead_loads {
   $iterm disconnect
   $iterm connect $lead_net
 }

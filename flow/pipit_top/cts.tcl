@@ -199,7 +199,7 @@ foreach pin $engine_pins {
 }
 set register_loads {}
 foreach iterm [$port_net getITerms] {
-  if {[[$iterm getInst] getName] ne "engine_clock_root"} {
+  if {[[$iterm getInst] getName] ne "engine_clock_root" && [[$iterm getMTerm] getIoType] eq "INPUT"} {
     lappend register_loads $iterm
   }
 }

@@ -111,7 +111,13 @@ proc trunk_buffer {name master x y input} {
   return $output
 }
 
-set sinks [$port_net getITerms]
+# the lead-in's last buffer drives the net, so its output stays
+set sinks {}
+foreach iterm [$port_net getITerms] {
+  if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+    lappend sinks $iterm
+  }
+}
 foreach node $trunk {
   lassign $node name x y parent
   set input [expr {$parent eq "" ? $port_net : $node_net($parent)}]
