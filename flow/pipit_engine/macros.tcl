@@ -54,58 +54,21 @@ proc pairs {right width channel count} {
   return [lreverse $found]
 }
 
-# bank pairs
-#
-# The two banks of a plane stand side by side at one height, the even bank
-# MY and the odd bank R0, so that every bank multiplexer and every shared
-# write-data net lies in their pin channel. The planes that the lanes read
-# and write run along the north edge with their read pins toward the band.
-# The channel planes, which the loader writes, run along the south edge east
-# of the west strip, with narrower channels to leave the strip room for the
-# syndrome macros.
 set ram_width 16.72
 set ram_height 84.0
 set north [snap [expr {$core_top - $ram_height}] 2.16 floor]
 set south [snap $core_bottom 2.16 ceil]
-set rows [list \
-  $north 12.0 {decision stamp0 stamp1} \
-  $south 8.43 {hard reliability}]
-set strip_right $core_right
-set decision_place {}
-foreach {y channel row} $rows {
-  foreach plane $row place [pairs $core_right $ram_width $channel [llength $row]] {
-    lassign $place west east
-    if {$plane eq "decision"} {
-      set decision_place [list $west [expr {$east + $ram_width}]]
-      continue
-    }
-    if {![dict exists $planes $plane 0] || ![dict exists $planes $plane 1]} {
-      utl::error FLW 911 "Expected an even and an odd bank macro for the $plane plane."
-    }
-    place_macro -macro_name [dict get $planes $plane 0] -location [list $west $y] -orientation MY
-    place_macro -macro_name [dict get $planes $plane 1] -location [list $east $y] -orientation R0
-    if {$y == $south} {
-      set strip_right [expr {min($strip_right, $west)}]
-    }
-  }
-}
-if {[dict size $planes] != 4} {
-  utl::error FLW 914 "Expected four bank planes of single-port macros, found [dict keys $planes]."
-}
 
 # decision plane
 #
 # Each bank's decision plane is three blocks of a low and a high 1R1W macro,
-# one pair of columns whose pins face a channel of their own. The two banks
-# stand back to back in the footprint of a bank pair of the north row, the
-# blocks stacked from the north edge.
+# one pair of columns whose pins face a channel of their own, the blocks
+# stacked from the north edge. The two banks stand back to back at the east
+# end of the north row, where their channels open onto the band. At the
+# west end, above the syndrome macros' upper row, their wires had to pass
+# the row's channels and foot, and the global route overflowed there (E26a).
 set file_width 8.36
 set file_height 28.0
-lassign $decision_place decision_west decision_east
-set middle [snap [expr {($decision_west + $decision_east) / 2.0}] 0.432 round]
-set columns [list \
-  0 [snap $decision_west 0.432 ceil] [snap [expr {$middle - $file_width}] 0.432 floor] \
-  1 [snap $middle 0.432 ceil] [snap [expr {$decision_east - $file_width}] 0.432 floor]]
 set y [expr {$core_top + 0.001}]
 set heights {}
 for {set part 2} {$part >= 0} {incr part -1} {
@@ -115,7 +78,10 @@ for {set part 2} {$part >= 0} {incr part -1} {
 if {[dict get $heights 0] < $north - 1e-3} {
   utl::error FLW 915 "The decision blocks reach below the north row."
 }
-foreach {bank low_x high_x} $columns {
+set decision_west $core_right
+foreach bank {0 1} place [pairs $core_right $file_width 6.0 2] {
+  lassign $place low_x high_x
+  set decision_west [expr {min($decision_west, $low_x)}]
   for {set part 0} {$part < 3} {incr part} {
     if {![dict exists $decision $bank $part low] || ![dict exists $decision $bank $part high]} {
       utl::error FLW 916 "Expected a low and a high decision macro in block $part of bank $bank."
@@ -124,6 +90,36 @@ foreach {bank low_x high_x} $columns {
     place_macro -macro_name [dict get $decision $bank $part low] -location [list $low_x $y] -orientation MY
     place_macro -macro_name [dict get $decision $bank $part high] -location [list $high_x $y] -orientation R0
   }
+}
+
+# bank pairs
+#
+# The two banks of a plane stand side by side at one height, the even bank
+# MY and the odd bank R0, so that every bank multiplexer and every shared
+# write-data net lies in their pin channel. The stamp planes, which the
+# lanes read and write, run along the north edge west of the decision plane
+# with their read pins toward the band. The channel planes, which the loader
+# writes, run along the south edge east of the west strip, with narrower
+# channels to leave the strip room for the syndrome macros.
+set rows [list \
+  $north $decision_west 12.0 {stamp0 stamp1} \
+  $south $core_right 8.43 {hard reliability}]
+set strip_right $core_right
+foreach {y right channel row} $rows {
+  foreach plane $row place [pairs $right $ram_width $channel [llength $row]] {
+    if {![dict exists $planes $plane 0] || ![dict exists $planes $plane 1]} {
+      utl::error FLW 911 "Expected an even and an odd bank macro for the $plane plane."
+    }
+    lassign $place west east
+    place_macro -macro_name [dict get $planes $plane 0] -location [list $west $y] -orientation MY
+    place_macro -macro_name [dict get $planes $plane 1] -location [list $east $y] -orientation R0
+    if {$y == $south} {
+      set strip_right [expr {min($strip_right, $west)}]
+    }
+  }
+}
+if {[dict size $planes] != 4} {
+  utl::error FLW 914 "Expected four bank planes of single-port macros, found [dict keys $planes]."
 }
 
 # syndrome macros

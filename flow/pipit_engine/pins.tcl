@@ -6,9 +6,8 @@ set unload_pins [sorted_ports {ul_ready ul_valid ul_last ul_done ul_tag* ul_stat
 
 # Four M4 tracks a pin. The load group runs from the south end, beside the
 # planes that the loader writes, and the control group above it. The unload
-# group ends 2 um below the core's north edge, beside the decision plane
-# that the unloader reads, so that a lower engine's unload bus leaves at the
-# head of its channel in the top.
+# group ends 2 um below the core's north edge, so that a lower engine's
+# unload bus leaves at the head of its channel in the top.
 set pitch 0.192
 set track 0.048
 set y [expr {0.012 + $track * ceil(2.0 / $track)}]
