@@ -18,10 +18,10 @@ model-check:
 vectors:
 	$(PYTHON) model/gen_vectors.py
 
-# ci: function checks of both levels and the four-state reset run, beside the engine's flow through placement
+# ci: function checks of both levels, the four-state reset run and the abstract's cases, beside the engine's flow through placement
 CI_CHECKS = lock,design,bench,mutants,coverage
 
-ci: girth model-check xcheck
+ci: girth model-check xcheck check-abstract-cases
 	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-engine ci-flow
 
 ci-function-top:

@@ -44,9 +44,25 @@ handoff-top: top-views
 	$(call handoff_copy,pipit_top,$(TOP_RESULTS))
 
 # the top's abstract and timing views, one corner a session, as for the engine
+#
+# The flow's abstract covers the notch on every layer, so
+# flow/pipit_top/abstract.py cuts its obstructions to the L and gives the L
+# as the footprint, and scripts/check_abstract.py holds the result to the
+# notch and the output pins (make check-abstract-cases). TOP_VIEW_SOURCE
+# lets a placed top stand in for the routed one.
+TOP_VIEW_SOURCE ?= 6_final
+KIT_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+abstract_write = ABSTRACT_DB=$(1) ABSTRACT_LEF=$(2) ABSTRACT_TECH_LEF=$(KIT_TECH_LEF) \
+	$(OPENROAD) -python -no_init -exit $(PIPIT_ROOT)/flow/pipit_top/abstract.py
+abstract_check = ABSTRACT_DB=$(1) ABSTRACT_LEF=$(2) ABSTRACT_TECH_LEF=$(KIT_TECH_LEF) \
+	$(OPENROAD) -python -no_init -exit $(PIPIT_ROOT)/scripts/check_abstract.py
+
 top-views: $(TOP_RESULTS)/pipit_top_fast.lib
 
-$(TOP_RESULTS)/pipit_top_fast.lib: $(TOP_RESULTS)/6_final.odb
-	$(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow
-	$(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=typical
-	$(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=fast
+$(TOP_RESULTS)/pipit_top_fast.lib: $(TOP_RESULTS)/$(TOP_VIEW_SOURCE).odb $(PIPIT_ROOT)/flow/pipit_top/abstract.py \
+		$(PIPIT_ROOT)/scripts/check_abstract.py
+	$(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(TOP_VIEW_SOURCE) CORNERS=slow
+	$(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(TOP_VIEW_SOURCE) CORNERS=typical
+	$(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(TOP_VIEW_SOURCE) CORNERS=fast
+	$(call abstract_write,$(TOP_RESULTS)/$(TOP_VIEW_SOURCE).odb,$(TOP_RESULTS)/pipit_top.lef) || { rm -f $@; exit 1; }
+	$(call abstract_check,$(TOP_RESULTS)/$(TOP_VIEW_SOURCE).odb,$(TOP_RESULTS)/pipit_top.lef) || { rm -f $@; exit 1; }

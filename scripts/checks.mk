@@ -167,3 +167,67 @@ flat-timing-cases:
 		fi; \
 		echo "$$case: rejected"; grep -E -m 2 -f $$case/expect $$log; \
 	done
+
+# the top's abstract against its database, a parent routed to its output
+# pins, and the flow's own abstract and one with a pin short of the notch,
+# which must fail
+#
+# The parent reads a copy of the kit's technology LEF with its OVERLAP layer,
+# which the kit leaves commented out, so that the block's footprint is the L.
+TOP_ABSTRACT_DB ?= $(TOP_RESULTS)/$(TOP_VIEW_SOURCE).odb
+TOP_ABSTRACT_LEF ?= $(TOP_RESULTS)/pipit_top.lef
+ABSTRACT_WORK = $(OWN_CHECKS)/abstract
+ABSTRACT_CASE = tests/cases/abstract_flow
+parent_route = PARENT_TECH_LEF=$(ABSTRACT_WORK)/tech_overlap.lef PARENT_BLOCK_LEF=$(2) PARENT_BLOCK=$(1) \
+	PARENT_GAP=$(3) PARENT_DIR=$(4) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(PIPIT_ROOT)/scripts/parent_route.tcl
+
+.PHONY: check-abstract check-abstract-cases parent-route-top
+
+check-abstract:
+	$(call abstract_check,$(TOP_ABSTRACT_DB),$(TOP_ABSTRACT_LEF))
+
+$(ABSTRACT_WORK)/tech_overlap.lef: $(KIT_TECH_LEF)
+	mkdir -p $(ABSTRACT_WORK)
+	sed -e 's/^#LAYER OVERLAP$$/LAYER OVERLAP/' -e 's/^#  TYPE OVERLAP ;$$/  TYPE OVERLAP ;/' \
+		-e 's/^#END OVERLAP$$/END OVERLAP/' $< > $@.new
+	test $$(grep -c -e '^LAYER OVERLAP$$' -e '^  TYPE OVERLAP ;$$' -e '^END OVERLAP$$' $@.new) -eq 3
+	mv $@.new $@
+
+# Buffer manager's stand-in 10 um east of the notch's edge, so that each of
+# the 147 nets runs up to 90 um along that channel before it turns west.
+parent-route-top: $(ABSTRACT_WORK)/tech_overlap.lef
+	rm -rf $(ABSTRACT_WORK)/parent_top
+	mkdir -p $(ABSTRACT_WORK)/parent_top
+	$(call parent_route,pipit_top,$(TOP_ABSTRACT_LEF),10,$(ABSTRACT_WORK)/parent_top) \
+		> $(ABSTRACT_WORK)/parent_top.log 2>&1 || { tail -5 $(ABSTRACT_WORK)/parent_top.log; exit 1; }
+	grep -E "FLW-0962|^Total .*/|DRT-0199|^parent route" $(ABSTRACT_WORK)/parent_top.log | tail -4
+
+check-abstract-cases: $(ABSTRACT_WORK)/tech_overlap.lef
+	rm -rf $(ABSTRACT_WORK)/cases $(ABSTRACT_WORK)/parent_mini $(ABSTRACT_WORK)/parent_flow
+	mkdir -p $(ABSTRACT_WORK)/cases $(ABSTRACT_WORK)/parent_mini $(ABSTRACT_WORK)/parent_flow
+	cp $(ABSTRACT_CASE)/flow.lef $(ABSTRACT_WORK)/mini.lef
+	$(call abstract_write,$(ABSTRACT_CASE)/case.def,$(ABSTRACT_WORK)/mini.lef) > $(ABSTRACT_WORK)/mini_write.log 2>&1 \
+		|| { grep abstract.py $(ABSTRACT_WORK)/mini_write.log; exit 1; }
+	$(call abstract_check,$(ABSTRACT_CASE)/case.def,$(ABSTRACT_WORK)/mini.lef) > $(ABSTRACT_WORK)/mini.log 2>&1 \
+		|| { grep -E "^(ok|FAIL) |abstract checks" $(ABSTRACT_WORK)/mini.log; exit 1; }
+	grep "abstract checks passed" $(ABSTRACT_WORK)/mini.log
+	$(call parent_route,mini,$(ABSTRACT_WORK)/mini.lef,2,$(ABSTRACT_WORK)/parent_mini) \
+		> $(ABSTRACT_WORK)/parent_mini.log 2>&1 || { tail -5 $(ABSTRACT_WORK)/parent_mini.log; exit 1; }
+	grep "^parent route" $(ABSTRACT_WORK)/parent_mini.log
+	if PARENT_NOTCH="12.096 5.4" $(call parent_route,mini,$(ABSTRACT_CASE)/flow.lef,2,$(ABSTRACT_WORK)/parent_flow) \
+		> $(ABSTRACT_WORK)/parent_flow.log 2>&1; then \
+		echo "$(ABSTRACT_CASE): parent route not rejected"; exit 1; \
+	fi
+	echo "$(ABSTRACT_CASE): parent route rejected"; grep -E "^Total .*/|ERROR" $(ABSTRACT_WORK)/parent_flow.log
+	for case in tests/cases/abstract_*; do \
+		lef=$(ABSTRACT_WORK)/cases/$$(basename $$case).lef; \
+		log=$(ABSTRACT_WORK)/cases/$$(basename $$case).log; \
+		if [ -e $$case/case.sed ]; then sed -f $$case/case.sed $(ABSTRACT_WORK)/mini.lef > $$lef; else cp $$case/flow.lef $$lef; fi; \
+		if cmp -s $$lef $(ABSTRACT_WORK)/mini.lef \
+			|| $(call abstract_check,$(ABSTRACT_CASE)/case.def,$$lef) > $$log 2>&1 \
+			|| ! grep -q "abstract checks failed" $$log || ! grep -Eq -f $$case/expect $$log; then \
+			echo "$$case: not rejected"; exit 1; \
+		fi; \
+		echo "$$case: rejected"; grep -E -m 2 -f $$case/expect $$log; \
+	done
