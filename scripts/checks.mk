@@ -179,8 +179,12 @@ TOP_ABSTRACT_LEF ?= $(TOP_RESULTS)/pipit_top.lef
 ABSTRACT_WORK = $(OWN_CHECKS)/abstract
 ABSTRACT_CASE = tests/cases/abstract_flow
 parent_route = PARENT_TECH_LEF=$(ABSTRACT_WORK)/tech_overlap.lef PARENT_BLOCK_LEF=$(2) PARENT_BLOCK=$(1) \
+	PARENT_CELL_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	PARENT_GAP=$(3) PARENT_DIR=$(4) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(PIPIT_ROOT)/scripts/parent_route.tcl
+
+abstract_outline = $(KLAYOUT) -zz -r $(PIPIT_ROOT)/scripts/abstract_outline.py \
+	-rd tech=$(ABSTRACT_WORK)/tech_overlap.lef -rd lef=$(2) -rd block=$(1)
 
 .PHONY: check-abstract check-abstract-cases parent-route-top
 
@@ -201,7 +205,8 @@ parent-route-top: $(ABSTRACT_WORK)/tech_overlap.lef
 	mkdir -p $(ABSTRACT_WORK)/parent_top
 	$(call parent_route,pipit_top,$(TOP_ABSTRACT_LEF),10,$(ABSTRACT_WORK)/parent_top) \
 		> $(ABSTRACT_WORK)/parent_top.log 2>&1 || { tail -5 $(ABSTRACT_WORK)/parent_top.log; exit 1; }
-	grep -E "FLW-0962|^Total .*/|DRT-0199|^parent route" $(ABSTRACT_WORK)/parent_top.log | tail -4
+	grep -E "FLW-096[24]|^parent route" $(ABSTRACT_WORK)/parent_top.log
+	$(call abstract_outline,pipit_top,$(TOP_ABSTRACT_LEF))
 
 check-abstract-cases: $(ABSTRACT_WORK)/tech_overlap.lef
 	rm -rf $(ABSTRACT_WORK)/cases $(ABSTRACT_WORK)/parent_mini $(ABSTRACT_WORK)/parent_flow
@@ -212,6 +217,7 @@ check-abstract-cases: $(ABSTRACT_WORK)/tech_overlap.lef
 	$(call abstract_check,$(ABSTRACT_CASE)/case.def,$(ABSTRACT_WORK)/mini.lef) > $(ABSTRACT_WORK)/mini.log 2>&1 \
 		|| { grep -E "^(ok|FAIL) |abstract checks" $(ABSTRACT_WORK)/mini.log; exit 1; }
 	grep "abstract checks passed" $(ABSTRACT_WORK)/mini.log
+	$(call abstract_outline,mini,$(ABSTRACT_WORK)/mini.lef)
 	$(call parent_route,mini,$(ABSTRACT_WORK)/mini.lef,2,$(ABSTRACT_WORK)/parent_mini) \
 		> $(ABSTRACT_WORK)/parent_mini.log 2>&1 || { tail -5 $(ABSTRACT_WORK)/parent_mini.log; exit 1; }
 	grep "^parent route" $(ABSTRACT_WORK)/parent_mini.log
@@ -220,6 +226,10 @@ check-abstract-cases: $(ABSTRACT_WORK)/tech_overlap.lef
 		echo "$(ABSTRACT_CASE): parent route not rejected"; exit 1; \
 	fi
 	echo "$(ABSTRACT_CASE): parent route rejected"; grep -E "^Total .*/|ERROR" $(ABSTRACT_WORK)/parent_flow.log
+	if $(call abstract_outline,mini,$(ABSTRACT_CASE)/flow.lef) > $(ABSTRACT_WORK)/outline_flow.log 2>&1; then \
+		echo "$(ABSTRACT_CASE): outline not rejected"; exit 1; \
+	fi
+	echo "$(ABSTRACT_CASE): outline rejected"; head -1 $(ABSTRACT_WORK)/outline_flow.log
 	for case in tests/cases/abstract_*; do \
 		lef=$(ABSTRACT_WORK)/cases/$$(basename $$case).lef; \
 		log=$(ABSTRACT_WORK)/cases/$$(basename $$case).log; \

@@ -1,4 +1,5 @@
 read_lef $::env(PARENT_TECH_LEF)
+read_lef $::env(PARENT_CELL_LEF)
 read_lef $::env(PARENT_BLOCK_LEF)
 
 set db [ord::get_db]
@@ -63,7 +64,7 @@ set standin_height [expr {$height - $margin - $standin_y}]
 set pitch 192
 set first [expr {$grid * (($standin_height - $count * $pitch) / 2 / $grid) + 12}]
 proc microns {value} {
-  return [format %.3f [expr {$value / 1000.0}]]
+  return [format %.3f [expr {double($value) / $::dbu}]]
 }
 set lef_path $::env(PARENT_DIR)/standin.lef
 set lef [open $lef_path w]
@@ -102,6 +103,22 @@ read_def $def_path
 set block [ord::get_db_block]
 utl::info FLW 962 "Parent of $name [microns $width] by [microns $height] um, notch from ([microns $notch_x], [microns $notch_y]) um, stand-in at ([microns $standin_x], [microns $standin_y]) um, $count nets."
 
+# The parent's rows in the notch, which cut_rows would take away with the
+# block's bounding box, and the placement check, which must accept the
+# stand-in over that box.
+set site [[$db findLib [file rootname [file tail $::env(PARENT_CELL_LEF)]]] findSite asap7sc7p5t]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set row_x [expr {$site_width * (($notch_x + $site_width - 1) / $site_width)}]
+set sites [expr {($width - $row_x) / $site_width}]
+set row_y [expr {$row_height * (($notch_y + $row_height - 1) / $row_height)}]
+for {set row 0} {$row_y + $row_height <= $height} {incr row} {
+  odb::dbRow_create $block notch_row_$row $site $row_x $row_y [expr {$row % 2 ? "MX" : "R0"}] HORIZONTAL $sites $site_width
+  incr row_y $row_height
+}
+check_placement -verbose
+utl::info FLW 964 "[llength [$block getRows]] rows in the notch, placement check passed."
+
 # route
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7
@@ -109,7 +126,9 @@ set_global_routing_layer_adjustment M2-M7 0.25
 utl::teeStringBegin
 global_route -verbose -allow_congestion -congestion_report_file $::env(PARENT_DIR)/congestion.rpt
 set overflow [lindex [regexp -all -inline -line {^Total\s.*/\s*(\d+)\s*$} [utl::teeStringEnd]] end]
+utl::teeStringBegin
 detailed_route -output_drc $::env(PARENT_DIR)/drc.rpt -droute_end_iter 20 -verbose 1
+set violations [lindex [regexp -all -inline -line {Number of violations = (\d+)} [utl::teeStringEnd]] end]
 write_db $::env(PARENT_DIR)/parent.odb
 
 # results
@@ -136,13 +155,7 @@ foreach net [$block getNets] {
     incr west
   }
 }
-set violations 0
-if {[file exists $::env(PARENT_DIR)/drc.rpt]} {
-  set report [open $::env(PARENT_DIR)/drc.rpt]
-  set violations [regexp -all -line {^violation type:} [read $report]]
-  close $report
-}
 puts "parent route: $routed of $count nets routed, overflow $overflow, $violations violations, $west nets reach the block west of its pins"
-if {$routed < $count || $overflow eq "" || $overflow > 0 || $violations > 0 || $west > 0} {
+if {$routed < $count || $overflow eq "" || $overflow > 0 || $violations eq "" || $violations > 0 || $west > 0} {
   utl::error FLW 963 "The parent's route to the out_ pins of $name is not clean."
 }
