@@ -180,7 +180,7 @@ ABSTRACT_WORK = $(OWN_CHECKS)/abstract
 ABSTRACT_CASE = tests/cases/abstract_flow
 parent_route = PARENT_TECH_LEF=$(ABSTRACT_WORK)/tech_overlap.lef PARENT_BLOCK_LEF=$(2) PARENT_BLOCK=$(1) \
 	PARENT_CELL_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	PARENT_GAP=$(3) PARENT_DIR=$(4) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	PARENT_GAP=$(3) PARENT_DIR=$(4) PARENT_OFFSET=$(or $(5),0) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(PIPIT_ROOT)/scripts/parent_route.tcl
 
 abstract_outline = $(KLAYOUT) -zz -r $(PIPIT_ROOT)/scripts/abstract_outline.py \
@@ -198,12 +198,24 @@ $(ABSTRACT_WORK)/tech_overlap.lef: $(KIT_TECH_LEF)
 	test $$(grep -c -e '^LAYER OVERLAP$$' -e '^  TYPE OVERLAP ;$$' -e '^END OVERLAP$$' $@.new) -eq 3
 	mv $@.new $@
 
-# Buffer manager's stand-in 10 um east of the notch's edge, so that each of
-# the 147 nets runs up to 90 um along that channel before it turns west.
+# The buffer manager's stand-in stands 10 um east of the notch's edge, so
+# that each of the 147 nets runs up to 90 um along that channel before it
+# turns west.
+#
+# The global router takes a pin's side from the block's bounding box and so
+# gives the out_ pins no access allowance. With a gcell edge less than 0.1 um
+# west of the notch's edge, every pin lay in a gcell wholly inside the L and
+# the route counted about one overflow a net there, although the detailed
+# route was clean (188 with the block at the parent's origin, 182 at
+# 0.048 um). The block therefore stands 0.432 um east of the parent's origin,
+# on the site and M5 track grid, which puts the notch's edge 0.444 um into
+# its gcell.
+TOP_PARENT_OFFSET ?= 0.432
+
 parent-route-top: $(ABSTRACT_WORK)/tech_overlap.lef
 	rm -rf $(ABSTRACT_WORK)/parent_top
 	mkdir -p $(ABSTRACT_WORK)/parent_top
-	$(call parent_route,pipit_top,$(TOP_ABSTRACT_LEF),10,$(ABSTRACT_WORK)/parent_top) \
+	$(call parent_route,pipit_top,$(TOP_ABSTRACT_LEF),10,$(ABSTRACT_WORK)/parent_top,$(TOP_PARENT_OFFSET)) \
 		> $(ABSTRACT_WORK)/parent_top.log 2>&1 || { tail -5 $(ABSTRACT_WORK)/parent_top.log; exit 1; }
 	grep -E "FLW-096[24]|^parent route" $(ABSTRACT_WORK)/parent_top.log
 	$(call abstract_outline,pipit_top,$(TOP_ABSTRACT_LEF))

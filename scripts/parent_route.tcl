@@ -48,6 +48,9 @@ foreach mterm [$master getMTerms] {
 set pins [lsort -integer -index 1 $pins]
 set count [llength $pins]
 
+# The block stands PARENT_OFFSET um east of the parent's origin.
+set offset [expr {round($::env(PARENT_OFFSET) * $dbu)}]
+
 # stand-in for the buffer manager
 #
 # It fills the notch but for a channel of PARENT_GAP um along the block's
@@ -57,9 +60,9 @@ set count [llength $pins]
 set gap [expr {round($::env(PARENT_GAP) * $dbu)}]
 set margin [expr {round(2.0 * $dbu)}]
 set grid 48
-set standin_x [expr {$grid * (($notch_x + $gap) / $grid)}]
+set standin_x [expr {$grid * (($offset + $notch_x + $gap) / $grid)}]
 set standin_y [expr {$grid * (($notch_y + $margin + $grid - 1) / $grid)}]
-set standin_width [expr {$width - $margin - $standin_x}]
+set standin_width [expr {$offset + $width - $margin - $standin_x}]
 set standin_height [expr {$height - $margin - $standin_y}]
 set pitch 192
 set first [expr {$grid * (($standin_height - $count * $pitch) / 2 / $grid) + 12}]
@@ -88,8 +91,8 @@ read_lef $lef_path
 set def_path $::env(PARENT_DIR)/parent.def
 set def [open $def_path w]
 puts $def "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN parent ;"
-puts $def "UNITS DISTANCE MICRONS $dbu ;\nDIEAREA ( 0 0 ) ( $width $height ) ;"
-puts $def "COMPONENTS 2 ;\n  - block $name + FIXED ( 0 0 ) N ;"
+puts $def "UNITS DISTANCE MICRONS $dbu ;\nDIEAREA ( 0 0 ) ( [expr {$offset + $width}] $height ) ;"
+puts $def "COMPONENTS 2 ;\n  - block $name + FIXED ( $offset 0 ) N ;"
 puts $def "  - standin standin + FIXED ( $standin_x $standin_y ) N ;\nEND COMPONENTS"
 puts $def "NETS $count ;"
 set index 0
@@ -101,7 +104,7 @@ puts $def "END NETS\nEND DESIGN"
 close $def
 read_def $def_path
 set block [ord::get_db_block]
-utl::info FLW 962 "Parent of $name [microns $width] by [microns $height] um, notch from ([microns $notch_x], [microns $notch_y]) um, stand-in at ([microns $standin_x], [microns $standin_y]) um, $count nets."
+utl::info FLW 962 "Parent with $name at ([microns $offset], 0) um, its notch from ([microns [expr {$offset + $notch_x}]], [microns $notch_y]) um, stand-in at ([microns $standin_x], [microns $standin_y]) um, $count nets."
 
 # The parent's rows in the notch, which cut_rows would take away with the
 # block's bounding box, and the placement check, which must accept the
@@ -109,8 +112,8 @@ utl::info FLW 962 "Parent of $name [microns $width] by [microns $height] um, not
 set site [[$db findLib [file rootname [file tail $::env(PARENT_CELL_LEF)]]] findSite asap7sc7p5t]
 set row_height [$site getHeight]
 set site_width [$site getWidth]
-set row_x [expr {$site_width * (($notch_x + $site_width - 1) / $site_width)}]
-set sites [expr {($width - $row_x) / $site_width}]
+set row_x [expr {$site_width * (($offset + $notch_x + $site_width - 1) / $site_width)}]
+set sites [expr {($offset + $width - $row_x) / $site_width}]
 set row_y [expr {$row_height * (($notch_y + $row_height - 1) / $row_height)}]
 for {set row 0} {$row_y + $row_height <= $height} {incr row} {
   odb::dbRow_create $block notch_row_$row $site $row_x $row_y [expr {$row % 2 ? "MX" : "R0"}] HORIZONTAL $sites $site_width
@@ -134,7 +137,7 @@ write_db $::env(PARENT_DIR)/parent.odb
 # results
 set routed 0
 set west 0
-set west_limit [expr {$notch_x - 200}]
+set west_limit [expr {$offset + $notch_x - 200}]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -144,7 +147,7 @@ foreach net [$block getNets] {
   set walk [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
-  set west_x $width
+  set west_x [expr {$offset + $width}]
   $walk begin $wire
   while {[$walk getNextPath $path]} {
     while {[$walk getNextShape $path_shape]} {
