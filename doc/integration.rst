@@ -17,7 +17,8 @@ file                            contents
 ``<level>.gds``                 layout, the engines' GDS merged into the top's
 ``<level>.lef``                 abstract, from the routed database; the
                                 engine's shows its own shapes in its pin
-                                margin on M4 to M6 and V3 to V5
+                                margin on M4 to M6 and V3 to V5, and the
+                                top's footprint is the L
 ``<level>_<corner>.lib``        timing model at slow, typical and fast, each
                                 written in a session of its own
 ``<level>.v``                   routed netlist
@@ -97,18 +98,75 @@ Floorplan and power
 -------------------
 
 The block is an L of 748.656 by 440.64 um, notched at its northeast corner
-for the buffer manager from x = 449.172 um and y = 242.46 um, and its
-obstructions cover M1 to M9 inside the notch.
+for the buffer manager from x = 449.172 um and y = 242.46 um. Its LEF gives
+the bounding box as ``SIZE`` and the L as the footprint, in two rectangles
+on the ``OVERLAP`` layer. The obstructions cover the L on M1 to M9 and on
+the implant layers, and the notch is free on every layer.
+
 The read stream pins are on the south edge between x = 81.9 and 214.7 um, in
-bit order with the chain pins of engines 0 and 2 in their middle. The output
-pins are on the notch's west edge, and APB, ``clk``, ``pclk`` and resets on
-the west edge next to the south corner. Supply pins are the M9 straps. The static drop inside the block is
+bit order with the chain pins of engines 0 and 2 in their middle. The 147
+output pins are on M4 and M6 on the notch's west edge, from y = 242.88 to
+260.38 um, and each ends on that edge. APB, ``clk``, ``pclk`` and resets
+are on the west edge next to the south corner. Supply pins are the M9
+straps, none of which enters the notch. The static drop inside the block is
 held to 1.5% of the supply, from which the parent's share follows.
 
 The eight engines inside are instances of one hardened block of 142.992
 by 209.52 um, with its signal pins on M4 along one long edge and its supply
 straps on M6. They stand R0 or MY, so that each pin edge faces a vertical
 channel, and the top's grid reaches their M6 straps through stacks from M9.
+
+Placing the block and the buffer manager
+----------------------------------------
+
+The block is placed R0 or mirrored, never rotated, so that the output pins
+stay on the horizontal M4 and M6. A mirrored block takes the notch and the
+output pins to the mirrored corner. The buffer manager is placed in the
+notch, inside the block's bounding box, as a block of its own. It must leave
+a channel along the notch's west edge for the output nets, because each
+parent wire reaches its pin from the notch side, on the pin's layer and
+track. The parent's rows, cells and supply grid may use the rest of the
+notch.
+
+The parent's technology LEF must define the ``OVERLAP`` layer
+(``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP``), which the kit's technology
+LEF has commented out. Without it the readers fall back to the bounding
+box:
+
+========= ================================== ===========================
+reader    kit's technology LEF               with ``OVERLAP`` defined
+========= ================================== ===========================
+OpenROAD  warns ODB-0176 and drops the       reads the L
+          footprint
+KLayout   puts the footprint on a layer of   outline is the L
+          its own, outline is ``SIZE``
+========= ================================== ===========================
+
+OpenROAD drops every obstruction that follows an undefined layer in a
+macro, so ``OVERLAP`` is the last layer in the block's ``OBS``, and the
+routing obstructions are read either way.
+
+OpenROAD (26Q2) still handles the block as a rectangle in three places:
+
+* ``cut_rows`` removes the parent's rows under the whole bounding box, so the
+  rows in the notch are made after it.
+* ``check_placement`` accepts a block in the notch but reports a standard
+  cell there as a padding failure (DPL-0011) against the block's bounding
+  box, although ``detailed_placement`` legalizes cells into the notch.
+* ``global_route`` takes each macro pin's side from the bounding box and
+  gives the output pins no access allowance on the notch's side. When a gcell edge falls between
+  x = 449.072 um of the block (the pins' middle) and the notch's edge, every
+  output pin lies in a gcell wholly inside the L, and the route counts
+  overflow around the pins although the detailed route is clean. The block
+  must be placed so that no gcell edge falls there. With the kit's tracks
+  the gcells are 0.57 um from the parent's origin.
+
+``make parent-route-top`` routes the LEF in a parent of the block's size
+with a stand-in buffer manager that fills the notch but for a 10 um channel
+along the west edge, its own pins centred on the notch's height. With the
+block 0.432 um east of the parent's origin, all 147 output nets of the
+placed top's LEF routed from the notch with no overflow and no violations,
+and the placement check passed.
 
 Revisions
 ---------

@@ -408,3 +408,100 @@ inside engines 5 and 7 at the fast corner, which E24's own run passes with
 balanced against the register trunk at the slow corner with one or two HB
 delay cells each, whose delay falls further from SS to FF than the trunk's
 (runs/top_clock.rst, T70), which is the likely cause.
+
+Top abstract
+------------
+
+The flow's abstract step (``write_abstract_lef -bloat_occupied_layers``)
+covers every occupied layer with one rectangle over the whole die, the notch
+included, so a parent could neither place the buffer manager in the notch
+nor reach the output pins, which end on the notch's west edge. The pins
+themselves were right: in the floorplanned and placed tops every ``out_``
+pin spans x = 448.972 to 449.172 um. flow/pipit_top/abstract.py now cuts
+each obstruction to the L and writes the L on the ``OVERLAP`` layer, last in
+``OBS``. It is a script rather than a writer of its own, because the flow's
+step already writes the pins, supply pins and header as the other views
+expect, and only ``OBS`` is wrong. It reads the notch from the database's
+placement blockage and stops on a pin inside the notch, an ``out_`` pin off
+its edge and a LEF that already has a footprint.
+
+scripts/check_abstract.py holds a LEF to the database: ``SIZE`` is the die,
+no obstruction on any layer overlaps the notch, the ``OVERLAP`` shapes are
+exactly the die less the notch and come last, no pin enters the notch, and
+every ``out_`` pin of the database ends on the notch's west edge. It runs in
+``make top-views`` after the writer. scripts/parent_route.tcl builds a
+parent of the block's size with rows in the notch and a stand-in buffer
+manager 10 um east of the notch's edge, whose pins on every fourth M4 track
+are centred on the notch's height, joins each of its pins to an ``out_``
+pin, checks the placement, and routes on M2 to M7. It fails unless every
+net is routed with no overflow and no violations and no wire reaches the
+block west of its pins.
+
+The top was floorplanned and placed on this machine from the placed
+engine's views (``ENGINE_VIEW_SOURCE=3_place``) and abstracted from each
+stage (``make top-views TOP_VIEW_SOURCE=2_floorplan`` and ``3_place``). On
+the placed top:
+
+================================ ================================ ===============================
+                                 flow's abstract                  rewritten abstract
+================================ ================================ ===============================
+check                            fails: notch covered on 15       passes
+                                 layers, no footprint
+KLayout outline                  rectangle                        L
+parent, global route overflow    46,088                           0
+parent, detailed route           stops, no access point for       147 of 147 nets, 0 violations,
+                                 ``out_data[0]`` (DRT-0073)       14,669 um, 402 vias
+================================ ================================ ===============================
+
+The flow's abstract was routed with the notch given by hand, since it has no
+footprint. The placement check passed in both parents with the stand-in
+over the block's bounding box. The floorplanned top's rewritten abstract
+passed the check and routed the same 147 nets with no overflow and no
+violations.
+
+The first parent route of the rewritten abstract counted 188 overflow and
+no violations, on the floorplanned and on the placed top alike. In
+OpenROAD's source the global router takes a macro pin's side from the
+nearest edge of the bounding box, the north edge for the ``out_`` pins, and
+adds access resources only on that side. With the block at the parent's
+origin the gcell edges fell at x = 448.59 and 449.16 um, 0.012 um short of
+the notch's edge, so every pin lay in a gcell wholly inside the L, and the
+overflow lay in the gcells from 447.45 to 449.73 um. Moving the block east
+in the parent (floorplanned top):
+
+============== ======================== ========== ==========
+offset, um     notch's edge in its      overflow   violations
+               gcell, um
+============== ======================== ========== ==========
+0              0.012                    188        0
+0.048          0.060                    182        0
+0.096          0.108                    0          0
+0.144 to 0.528 0.156 to 0.540           0          0
+============== ======================== ========== ==========
+
+The route is clean once the notch's edge lies at least 0.1 um, half a pin's
+length, into its gcell, so that the gcell that holds each pin's middle
+reaches into the notch. ``make parent-route-top`` places
+the block 0.432 um east of the origin, and the integration notes give the
+rule to the parent.
+
+``make check-abstract-cases`` repeats the writer, the check, the KLayout
+outline and the parent route on a small top with the notch
+(tests/cases/abstract_flow): the rewritten abstract passes with its four
+nets routed, no overflow and no violations, while the flow's abstract is
+rejected by the check (notch covered on 11 layers, no footprint), by
+KLayout (rectangle) and by the parent route (overflow 32, DRT-0073), and the
+rewritten abstract with one pin moved 0.1 um west is rejected by the check.
+
+On a probe block of 20 by 10 um with the same notch, OpenROAD's
+``detailed_placement`` moved standard cells of the parent out of the
+bounding box with the kit's technology LEF and legalized them in the notch
+once ``OVERLAP`` was defined, and ``check_placement`` then reported a
+padding failure on the block (DPL-0011). ``cut_rows`` removed every row
+under the bounding box, the notch's included, with either technology LEF.
+
+Not run: a routed top, so the hand-off LEF from ``6_final`` is untried, and
+the block's own wires near the output pins, which the L's obstruction
+covers, were not seen. The parent used OpenROAD alone, with the block R0 and
+a stand-in block in the notch. A mirrored block and any other router were
+not tried.

@@ -205,9 +205,8 @@ $(ABSTRACT_WORK)/tech_overlap.lef: $(KIT_TECH_LEF)
 # The global router takes a pin's side from the block's bounding box and so
 # gives the out_ pins no access allowance. With a gcell edge less than 0.1 um
 # west of the notch's edge, every pin lay in a gcell wholly inside the L and
-# the route counted about one overflow a net there, although the detailed
-# route was clean (188 with the block at the parent's origin, 182 at
-# 0.048 um). The block therefore stands 0.432 um east of the parent's origin,
+# the route counted overflow around the pins, although the detailed route
+# was clean (188 with the block at the parent's origin, 182 at 0.048 um). The block therefore stands 0.432 um east of the parent's origin,
 # on the site and M5 track grid, which puts the notch's edge 0.444 um into
 # its gcell.
 TOP_PARENT_OFFSET ?= 0.432

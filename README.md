@@ -252,7 +252,14 @@ installed `signoff` command. Only its SIGNOFF PASS counts as signed off.
 corners, routed netlist, SPEF for each corner and SDC for each mode of both
 levels into `build/handoff/`, with a checksum manifest (doc/integration
 notes). The top's views come from its last routed database, which is still
-T28 and is not signed off. `make handoff-engine-b` collects engine revision B's eleven views into `build/handoff/pipit_engine_b` (tried on B1: its abstract equals A's, its Liberty differs in arc values and in 13 pin capacitances by up to 0.13 fF); the top's respin has no views yet.
+T28 and is not signed off. The top's LEF is the flow's abstract cut to the L,
+with the L as its footprint on the OVERLAP layer
+(flow/pipit_top/abstract.py), and `make top-views` stops unless
+`scripts/check_abstract.py` finds the notch free on every layer and every
+`out_` pin on its edge. `make parent-route-top` routes a parent with a
+stand-in buffer manager in the notch to all 147 output pins (no overflow and
+no violations on the floorplanned top, integration notes, section Placing
+the block and the buffer manager). `make handoff-engine-b` collects engine revision B's eleven views into `build/handoff/pipit_engine_b` (tried on B1: its abstract equals A's, its Liberty differs in arc values and in 13 pin capacitances by up to 0.13 fF); the top's respin has no views yet.
 
 ## Test command
 
@@ -260,6 +267,8 @@ T28 and is not signed off. `make handoff-engine-b` collects engine revision B's 
 
 This runs the girth check (with a planted 4-cycle that must fail), the model's
 cross-check, the four-state reset simulation (with spoiled copies that must
+fail), the top abstract's writer and check on a small top with the notch
+(with the flow's own abstract and a pin off the notch's edge, which must
 fail), `signoff run --only lock,design,bench,mutants` at both levels, the
 engine's flow through placement, the floorplan check on the placed engine
 (with spoiled cases that must fail), `signoff run --early` on the placed
