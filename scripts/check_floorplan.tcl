@@ -772,7 +772,7 @@ if {$level eq "pipit_engine"} {
     if {[string match rd_* $name]} {
       set ok [expr {$y0 <= $die_y0 + 1e-3}]
     } elseif {[string match out_* $name]} {
-      set ok [expr {abs($x1 - $nx0) < 0.5 && $y0 >= $ny0 - 1e-3}]
+      set ok [expr {abs($x1 - $nx0) < 1e-3 && $y0 >= $ny0 - 1e-3}]
     } elseif {[regexp {^(p|clk|rst_n|scan_en)} $name]} {
       set ok [expr {$x0 <= $die_x0 + 1e-3 && $y1 <= $engine_bottom}]
     } elseif {[string match scan_* $name]} {
@@ -796,7 +796,7 @@ if {$level eq "pipit_engine"} {
   if {[llength $misplaced]} {
     fail "pins: [llength $misplaced] misplaced, first [lindex $misplaced 0]"
   } else {
-    pass "pins: rd_ on the south edge, chains on the south edge or at a channel's head, out_ on the notch's west edge, APB, clocks and resets on the west edge within the south channel"
+    pass "pins: rd_ on the south edge, chains on the south edge or at a channel's head, out_ ending on the notch's west edge, APB, clocks and resets on the west edge within the south channel"
   }
 
   # the top's own chains come first, the last of them on pclk
