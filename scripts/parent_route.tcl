@@ -48,7 +48,7 @@ foreach mterm [$master getMTerms] {
 set pins [lsort -integer -index 1 $pins]
 set count [llength $pins]
 
-# The block stands PARENT_OFFSET um east of the parent's origin.
+# the block, PARENT_OFFSET um east of the parent's origin
 set offset [expr {round($::env(PARENT_OFFSET) * $dbu)}]
 
 # stand-in for the buffer manager
