@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index ecdb138..3ddec51 100644
+index 4d1b70b..bb57a9a 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -77,7 +77,8 @@ must use the tag.
+@@ -81,7 +81,8 @@ iterations.
  ========= ========== ==========================================================
  status    field      meaning
  ========= ========== ==========================================================
@@ -13,7 +13,7 @@ index ecdb138..3ddec51 100644
  [7:2]     iterations complete iterations, 0 to 63 (0 for framing errors)
  ========= ========== ==========================================================
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 15231c1..65b2c38 100644
+index 2f4cfc9..fd5617b 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -121,11 +121,20 @@ in this order:
@@ -87,8 +87,8 @@ index 15231c1..65b2c38 100644
 +                          next to the lanes
  unloader                  reads the decisions of a finished codeword into an
                            output FIFO and sends them on the ``ul_`` port
- memories                  ten 256x128 single-port macros and eight 64x64
-@@ -249,7 +259,9 @@ The stop decision is taken in the cycle after the syndrome write of column
+ memories                  eight 256x128 single-port macros and twenty 64x64
+@@ -259,7 +269,9 @@ The stop decision is taken in the cycle after the syndrome write of column
  iteration's flip flag registered after column 149's decide stage. When the
  engine stops, the syndrome, decision and stamp write enables of the columns in
  flight (columns 0 to 4 of the next iteration) are gated in that cycle. Column
