@@ -21,6 +21,9 @@ module pipit_decision_ram (
     assign block_read = read_enable && (read_address[7:6] == 2'(b));
     assign block_write = write_enable && (write_address[7:6] == 2'(b));
 
+    // every write is a whole word, so the mask pins share the write enable's
+    // net rather than take a tie cell each in the pin channel
+
     fakeregfile_64x64 u_low (
       .rclk      (clk),
       .ren_in    (block_read),
@@ -30,7 +33,7 @@ module pipit_decision_ram (
       .wen_in    (block_write),
       .waddr_in  (write_address[5:0]),
       .wdata_in  (write_data[63:0]),
-      .wmask_in  ({64{1'b1}})
+      .wmask_in  ({64{block_write}})
     );
 
     fakeregfile_64x64 u_high (
@@ -42,7 +45,7 @@ module pipit_decision_ram (
       .wen_in    (block_write),
       .waddr_in  (write_address[5:0]),
       .wdata_in  (write_data[127:64]),
-      .wmask_in  ({64{1'b1}})
+      .wmask_in  ({64{block_write}})
     );
   end
 
