@@ -885,3 +885,49 @@ slow one at setup +31.7 ps and hold +11.7 ps, and put in 6 delay cells on
 12 nets; its route, E25's GDS and views and its whole sign-off run are not
 in this record, since the session ended first. The engine's sign-off
 figures in runs/signoff.rst are still E24's.
+
+E26: the decision plane with a read port of its own
+---------------------------------------------------
+
+The RTL at 9a6994b gives each bank's decision plane six 64x64 one-read
+one-write macros in place of one 256x128 single-port macro, so that an
+unload streams while its engine iterates (runs/throughput.rst). The engine
+then holds eight ``fakeram_256x128`` and twenty ``fakeregfile_64x64``
+macros, 15,917 um2 as before. Each bank's plane is three blocks of a low
+and a high macro, a pair of columns facing a 6 um channel, stacked from
+the north edge in the footprint of the former decision pair (45.44 by
+84 um). Every run below was built from RTL on 8 threads and stopped
+after its global route.
+
+E26a kept the plane where the decision pair stood, at the west end of the
+north row, above the syndrome macros' upper row. Placement read +32.7 ps
+(an ``ul_ready`` input path) and 47.9% utilization, and the global route
+after the tree could not clear its overflow in 30 extra rounds:
+
+.. code-block:: text
+
+   M3              474294        318750           67.21%             0 /  1 / 10
+   M5              577711        232819           40.30%             0 /  3 / 136
+   Total          2453375       1059847           43.20%             2 /  4 / 186
+   [INFO GRT-0018] Total wirelength: 717418 um
+
+E22's route of the same engine with the single-port plane was 548,280 um
+at 32.80% with none over. The overflow stood at the foot of the upper
+syndrome row and in its channels, where the plane's wires had to pass to
+reach the band.
+
+E26b put the plane at the east end of the north row, where its channels
+open onto the band, and the stamp pairs west of it. Placement read
++55.6 ps. Its route was left with 62 tracks over (M5 49), along the north
+row's foot and at the plane's channel mouths, at 711,278 um. Its repair
+after the route then failed to legalize 11 cells in the reliability pair's
+channel (``DPL-0036``, the loader's ``hold_data`` flops and ``wire``
+buffers at x 119 to 121 um, y 2 to 9 um), so the stage stopped.
+
+On E26b's tree stage the plane's nets add up to 50,177 um of half
+perimeter, against 19,515 um for all eight single-port macros. The mask
+pins took 768 nets of their own, one tie cell each, 13.5 um long on
+average because the placer led the tie cells out of the full pin
+channels; the read data took 768 nets (18,944 um) and the shared write
+data 385 (18,469 um). At 7af36d0 the mask pins share their block's write
+enable, which removes the 768 tie nets.

@@ -51,6 +51,10 @@ E23   engine ECO round 2  -104.3  --        -48.6   0         0      --       7,
 B1    engine respin       +37.4   --        -7.1    0         0      --       6,937    engine_respin.rst
 E24   engine routed       +40.3   --        +10.0   0         0      --       6,940    engine_route.rst
 B2    engine respin       +36.3   --        +10.1   0         0      --       6,940    engine_respin.rst
+E26a  engine placed       +32.7   0         -7.5    2,445     --     39,713   6,003    engine_route.rst
+E26a  engine global route --      --        --      186       --     --       --       engine_route.rst
+E26b  engine placed       +55.6   0         -5.5    --        --     39,746   6,010    engine_route.rst
+E26b  engine global route --      --        --      62        --     --       --       engine_route.rst
 C1    engine placed       +115.6  0         -16.5   --        --     37,439   5,788    make ci at 9d64b14
 C2    engine placed       -9.8    -41       -4.1    --        --     36,945   5,693    make ci at e500821
 T1    top    global place --      --        --      --        --     --       --       not written yet
@@ -168,6 +172,8 @@ T71p0 top    global route -67.0   -685      --      0         --     --       --
 T71p  top    placed       +8.4    0         -2.3    --        --     24,092   4,752    top_route.rst
 T71p  top    global route -7.6    -12       --      0         --     --       --       top_route.rst
 T71pr top    routed       --      --        --      0         1      --       --       top_route.rst
+T72p  top    placed       +21.5   0         -2.3    --        --     24,108   4,755    top_route.rst
+T72p  top    global route -31.5   -71       --      0         --     --       --       top_route.rst
 U1    top    placed       +5.9    0         -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0         -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ========= ======= ========= ====== ======== ======== ====================
@@ -217,6 +223,9 @@ T71p0 and T71p are probes on the views of the engine's placed database,
 built while the engine was built again from RTL: their engines carry no
 clock tree, so they compare with each other, not with T70. T71pr is T71p's
 detailed route, whose DRC count is the router's.
+T72p is such a probe on E26a's placed views, with the ``clk`` pin on the
+west edge and its lead-in. E26a and E26b were stopped after their global
+route, E26b's at its repair's legalization.
 
 E24's and B2's rows are sign-off's readings of the engine after its final ECO
 and of revision B on it (setup at SS,
