@@ -352,8 +352,10 @@ queue three cycles later. A token that finds no beat comes back on a delay
 line of the same five cycles, so the queue cannot overflow. The port closes
 after the last beat of the codeword, and the grant moves on when that beat
 reaches the merge register, so tokens still on their way find the port
-closed. Each change of engine costs at most eight output cycles, and the
-output then needs about 138 of every 150 cycles at the full input rate.
+closed. Each change of engine costs at most eight output cycles (six in
+the testbench, also while the engine iterates on its next codeword), and
+the output then needs about 138 of every 150 cycles at the full input
+rate.
 Completion pulses take three registers to the finish queue, the same for
 every engine, so the order of finishes is kept.
 
@@ -364,8 +366,13 @@ The input accepts one beat per cycle, one codeword every 150 cycles. An engine
 needs ``150 * (1 + I) + 6`` cycles for a codeword of ``I`` iterations, so
 eight engines keep up while the mean iteration count stays below
 ``(8 * 150 - 6) / 150 - 1 = 6.96``, and six below 4.96. The output needs 130
-of every 150 cycles at that rate. The sustained workload of the testbench
-measures the accepted input cycles per codeword.
+of every 150 cycles at that rate. Both hold while unloads overlap
+iterations, because the unloader reads the decision plane through a port of
+its own (section Memories). The testbench's sustained workload, 150
+codewords at 6.67 mean iterations with a flip in every column of every
+iteration, takes 150.0 input cycles per codeword in steady state on eight
+engines, with no input stall (run record Sustained throughput). The
+testbench holds the top at eight engines, so six are not run.
 
 Clocks, resets and crossings
 ----------------------------
