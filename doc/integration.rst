@@ -8,8 +8,8 @@ are placed in the SSD controller, one for each group of eight flash channels.
 
 ``make handoff`` collects the views of each level into
 ``build/handoff/<level>`` with a manifest of checksums, and
-``make handoff-engine-b`` those of the engine's revision B into
-``build/handoff/pipit_engine_b``:
+``make handoff-engine-b`` and ``make handoff-top-b`` those of revision B
+into ``build/handoff/pipit_engine_b`` and ``build/handoff/pipit_top_b``:
 
 =============================== ==============================================
 file                            contents
@@ -25,8 +25,17 @@ file                            contents
 ``<level>_<corner>.spef``       parasitics; ASAP7 has one set of extraction
                                 rules, so the three files hold one extraction
 ``<level>.func.sdc``,           constraints of the two modes, as sign-off
-``<level>.shift.sdc``           reads them
+``<level>.shift.sdc``           reads them, written as plain SDC from the
+                                routed database
 =============================== ==============================================
+
+Each SDC loads on its own, with no other file. Its values are resolved on
+the routed database: the port delays name their reference register by its
+clock pin (the register nearest the mean clock arrival at all three
+corners), and the derates and exceptions name library cells and instances.
+Revision B's top also holds the bounds on its two spare crossing captures.
+The SDC therefore belongs to the netlist and SPEF beside it and to no other
+build.
 
 Clocks and resets
 -----------------

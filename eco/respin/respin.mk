@@ -11,7 +11,8 @@ RESPIN_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' rtl/engine/files.f)
 RESPIN_KEEP = u_sequencer.stalled u_sequencer.pass_end u_sequencer.begin_decode u_sequencer.kill \
 	u_pipeline.u_histogram.next_threshold u_pipeline.u_histogram.threshold u_pipeline.u_histogram.pick
 
-.PHONY: respin-engine respin-engine-proof respin-engine-signoff respin-engine-metal-only respin-engine-clean respin-engine-views handoff-engine-b
+.PHONY: respin-engine respin-engine-proof respin-engine-signoff respin-engine-metal-only respin-engine-clean respin-engine-views
+.PHONY: handoff-engine-b handoff-sdc-engine-b
 
 respin-engine: $(RESPIN_B)/6_final.gds $(RESPIN)/timing.txt $(RESPIN)/tree/b/vectors.log
 
@@ -158,5 +159,9 @@ $(RESPIN_B)/pipit_engine_fast.lib: $(RESPIN_B)/6_final.gds $(PIPIT_ROOT)/flow/pi
 		$(OPENROAD) -python -no_init -exit $(PIPIT_ROOT)/flow/pipit_engine/abstract.py
 
 handoff-engine-b: respin-engine-views
+	$(MAKE) --no-print-directory handoff-sdc-engine-b
 	$(call handoff_copy,pipit_engine_b,$(RESPIN_B),pipit_engine)
+
+handoff-sdc-engine-b: $(RESPIN_B)/6_final.gds
+	$(call handoff_sdc,pipit_engine_b,$(RESPIN_B),pipit_engine,$(RESPIN_STEP))
 

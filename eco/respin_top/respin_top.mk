@@ -31,7 +31,7 @@ RESPIN_TOP_STEP = $(RESPIN_TOP_FLOW) FLOW_VARIANT=b RESULTS_DIR=$(PIPIT_ROOT)/$(
 RESPIN_TOP_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' rtl/top/files.f rtl/engine/files.f | awk 'NF && !seen[$$0]++')
 
 .PHONY: respin-top respin-top-proof respin-top-signoff respin-top-bench respin-top-metal-only \
-	respin-top-metal-only-cases respin-top-views respin-top-clean handoff-top-b
+	respin-top-metal-only-cases respin-top-views respin-top-clean handoff-top-b handoff-sdc-top-b
 
 respin-top: $(RESPIN_TOP_B)/6_final.gds $(RESPIN_TOP)/timing.txt $(RESPIN_TOP)/tree/b/vectors.log
 
@@ -250,4 +250,9 @@ $(RESPIN_TOP_B)/pipit_top_fast.lib: $(RESPIN_TOP_B)/6_final.gds
 	$(RESPIN_TOP_STEP) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=fast
 
 handoff-top-b: respin-top-views
+	$(MAKE) --no-print-directory handoff-sdc-top-b
 	$(call handoff_copy,pipit_top_b,$(RESPIN_TOP_B),pipit_top)
+
+# B's constraints take its crossing bounds too, as its sign-off reads them
+handoff-sdc-top-b: $(RESPIN_TOP_B)/6_final.gds $(RESPIN_TOP)/crossings.sdc
+	$(call handoff_sdc,pipit_top_b,$(RESPIN_TOP_B),pipit_top,$(RESPIN_TOP_STEP),$(RESPIN_TOP)/crossings.sdc)
