@@ -64,13 +64,15 @@ include flow/handoff.mk
 -include eco/respin/respin.mk
 -include eco/respin_top/respin_top.mk
 
-# sign-off: both levels rebuilt to GDS, the command on each, then the own checks
+# sign-off: both levels rebuilt to GDS, the command on each, both respins
+# built and signed off and each compared with its base, then the own checks
 #
 # Every step runs even when an earlier one fails, and the target fails if any
 # did. The own checks read the routed databases (6_final).
-SIGNOFF_STEPS = signoff-engine signoff-top own-checks-final
+SIGNOFF_STEPS = signoff-engine signoff-top signoff-engine-b signoff-top-b \
+	respin-engine-metal-only respin-top-metal-only own-checks-final
 
-.PHONY: signoff signoff-engine signoff-top own-checks-final
+.PHONY: signoff signoff-engine signoff-top signoff-engine-b signoff-top-b own-checks-final
 
 signoff:
 	status=0; \
@@ -88,6 +90,14 @@ signoff-top:
 	$(MAKE) --no-print-directory -j1 engine-views
 	$(MAKE) --no-print-directory -j1 top-eco
 	$(SIGNOFF) run signoff/pipit_top.toml -j $(FLOW_THREADS)
+
+signoff-engine-b:
+	$(MAKE) --no-print-directory -j1 respin-engine
+	$(MAKE) --no-print-directory -j1 respin-engine-signoff
+
+signoff-top-b:
+	$(MAKE) --no-print-directory -j1 respin-top
+	$(MAKE) --no-print-directory -j1 respin-top-signoff
 
 own-checks-final:
 	status=0; \

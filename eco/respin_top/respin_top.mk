@@ -217,7 +217,7 @@ respin-top-bench: $(RESPIN_TOP_B)/6_final.gds $(RESPIN_TOP)/tree/b/vectors.log
 	$(SIGNOFF) run signoff/pipit_top_b.toml --only gatesim -j $(RESPIN_TOP_THREADS) --out build/signoff/pipit_top_b.gates
 
 # every check on revision B, with its bench and workload from designs/pipit_top_b.json
-respin-top-signoff: $(RESPIN_TOP_B)/6_final.gds $(RESPIN_TOP)/tree/b/vectors.log
+respin-top-signoff: $(RESPIN_TOP_B)/6_final.gds $(RESPIN_TOP)/tree/b/vectors.log $(RESPIN_TOP)/crossings.sdc
 	$(SIGNOFF) run signoff/pipit_top_b.toml -j $(RESPIN_TOP_THREADS) --out build/signoff/pipit_top_b
 
 # The same cells in the same places as revision A, and nothing changed below

@@ -183,9 +183,12 @@ the spare check and the ECO rehearsal pass, and flat timing fails (setup
 -310.3 ps at SS, hold -65.2 ps at FF). The scan enable has a tree of its
 own, through which the spare check stitches every spare flop.
 
-`make signoff`, which rebuilds both levels to GDS and runs the command and
-the own checks, has not been run end to end as one target; its pieces
-were run one by one. The top's figures below are T70b's, before its
+`make signoff` rebuilds both levels to GDS, builds revision B of each
+(`make respin-engine`, `make respin-top`), runs the command on all four,
+compares each respin with its base (`make respin-engine-metal-only`,
+`make respin-top-metal-only`) and runs the own checks. Every step runs even
+when an earlier one failed, and the target fails if any did. It has not been
+run end to end as one target; its pieces were run one by one. The top's figures below are T70b's, before its
 closing step. Open items stand in `signoff/pending`.
 
 The RTL is frozen at 9b4990a, the last commit that changed `rtl/`. Coverage
