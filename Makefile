@@ -68,7 +68,7 @@ include flow/handoff.mk
 # built and signed off and each compared with its base, then the own checks
 #
 # Every step runs even when an earlier one fails, and the target fails if any
-# did. The own checks read the routed databases (6_final).
+# did. The own checks read the routed databases (6_final) and revision B's.
 SIGNOFF_STEPS = signoff-engine signoff-top signoff-engine-b signoff-top-b \
 	respin-engine-metal-only respin-top-metal-only own-checks-final
 
@@ -101,8 +101,9 @@ signoff-top-b:
 
 own-checks-final:
 	status=0; \
-	for check in xcheck scan-sim-engine scan-sim-top check-floorplan check-spares top-channels flat-timing eco-rehearsal; do \
-		$(MAKE) --no-print-directory -j1 $$check SPARES_STAGE=6_final \
+	for check in xcheck scan-sim-engine scan-sim-top scan-sim-engine-b scan-sim-top-b check-floorplan check-spares \
+		top-channels flat-timing eco-rehearsal; do \
+		$(MAKE) --no-print-directory -j1 $$check SPARES_STAGE=6_final SCAN_STAGE=6_final \
 			ECO_ENGINE_DB=$(ENGINE_BASE)/6_final.odb ECO_TOP_DB=$(TOP_BASE)/6_final.odb \
 			|| { echo "own check $$check failed"; status=1; }; \
 	done; \

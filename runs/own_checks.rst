@@ -36,11 +36,21 @@ caught it.
 Scan shift simulation
 ---------------------
 
-``make scan-sim-engine`` and ``make scan-sim-top`` trace every chain of the
-placed netlist from its ``scan_in`` port, shift a pseudo-random pattern with
-``scan_en`` high in Icarus on the kit's cell models, and require each
-``scan_out`` to return it after exactly the chain's length, inverted where
-the chain has an odd number of SDFH stages.
+``make scan-sim-engine`` and ``make scan-sim-top`` trace every chain of a
+netlist written from the level's database from its ``scan_in`` port, shift
+a pseudo-random pattern with ``scan_en`` high in Icarus on the kit's cell
+models, and require each ``scan_out`` to return it after exactly the
+chain's length, inverted where the chain has an odd number of SDFH stages.
+The top is simulated with the engine's netlist from the same stage in each
+of its eight engines.
+
+``SCAN_STAGE`` picks the databases. CI builds only to placement and keeps
+3_place. ``make own-checks-final`` sets 6_final, which the check accepts only
+where the closing step's 6_eco.done is newer than the database, and also
+runs ``make scan-sim-engine-b`` and ``make scan-sim-top-b`` on revision B's
+final databases, the top's with B's engines. The final netlists carry what
+placement does not: the clock and scan enable trees, hold buffers, the
+closing step's delay cells at scan inputs and B's rewired spare flops.
 
 ========== ============ ============================================ ==================
 level      placement    chains                                       spoiled case

@@ -15,23 +15,47 @@ xcheck:
 		echo "$$case: rejected"; grep -m 2 "^X on " $$log; \
 	done
 
-# every scan chain of a placed level shifted in simulation, and netlists with a chain cut, which must fail
+# every scan chain of a level shifted in simulation, and netlists with a chain cut, which must fail
+#
+# SCAN_STAGE picks the databases. CI builds only to placement and shifts
+# 3_place. Sign-off's own checks shift 6_final, which counts only once the
+# closing step has ended after it, and revision B's final databases
+# (scan-sim-engine-b, scan-sim-top-b).
+SCAN_STAGE ?= 3_place
+SCAN_LABEL ?= $(SCAN_STAGE)
+SCAN_ENGINE_DB ?= $(ENGINE_RESULTS)/$(SCAN_STAGE).odb
+SCAN_TOP_DB ?= $(TOP_RESULTS)/$(SCAN_STAGE).odb
+SCAN_CLOSED = $(if $(filter 6_final,$(SCAN_STAGE)),$(ENGINE_RESULTS)/6_eco.done $(if $(filter pipit_top,$(SCAN_LEVEL)),$(TOP_RESULTS)/6_eco.done))
+scan_sim = SCAN_ENGINE_DB=$(SCAN_ENGINE_DB) SCAN_TOP_DB=$(SCAN_TOP_DB) SCAN_LABEL=$(SCAN_LABEL) \
+	scripts/scan_sim_run.sh $(SCAN_LEVEL)
+
+.PHONY: scan-sim-engine-b scan-sim-top-b
+
 scan-sim-engine: SCAN_LEVEL = pipit_engine
 scan-sim-engine: SCAN_CASES = tests/cases/scan_engine_*
 scan-sim-top: SCAN_LEVEL = pipit_top
 scan-sim-top: SCAN_CASES = tests/cases/scan_top_*
 
 scan-sim-engine scan-sim-top:
-	scripts/scan_sim_run.sh $(SCAN_LEVEL)
+	for done in $(SCAN_CLOSED); do \
+		[ $$done -nt $$(dirname $$done)/6_final.odb ] \
+			|| { echo "scan sim: $$(dirname $$done)/6_final.odb has no closing step after it"; exit 1; }; \
+	done
+	$(scan_sim)
 	mkdir -p $(OWN_CHECKS)
 	for case in $(SCAN_CASES); do \
-		log=$(OWN_CHECKS)/$$(basename $$case).log; \
-		if scripts/scan_sim_run.sh $(SCAN_LEVEL) $$case > $$log 2>&1 \
+		log=$(OWN_CHECKS)/$$(basename $$case)_$(SCAN_LABEL).log; \
+		if $(scan_sim) $$case > $$log 2>&1 \
 			|| ! grep -q "^scan sim failed" $$log || ! grep -q "bits differ" $$log; then \
 			echo "$$case: not rejected"; exit 1; \
 		fi; \
 		echo "$$case: rejected"; grep "bits differ" $$log; \
 	done
+
+# revision B's final engine, and its top with B's engines in it
+scan-sim-engine-b scan-sim-top-b: scan-sim-%-b:
+	$(MAKE) --no-print-directory scan-sim-$* SCAN_LABEL=6_final_b SCAN_CLOSED= \
+		SCAN_ENGINE_DB=$(RESPIN_B)/6_final.odb SCAN_TOP_DB=$(RESPIN_TOP_B)/6_final.odb
 
 # a make variable of a level's ORFS configuration, as the platform expands it
 orfs_variable = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile PIPIT_ROOT=$(CURDIR) \

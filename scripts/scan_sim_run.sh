@@ -8,40 +8,44 @@ case $level in
   pipit_engine | pipit_top) ;;
   *) echo "scan sim: unknown level $level"; exit 1 ;;
 esac
+engine_db=${SCAN_ENGINE_DB:-build/flow/pipit_engine/results/asap7/pipit_engine/base/3_place.odb}
+top_db=${SCAN_TOP_DB:-build/flow/pipit_top/results/asap7/pipit_top/base/3_place.odb}
+label=${SCAN_LABEL:-3_place}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
-work=build/own_checks/scan_$level/$(basename "${spoil:-good}")
+work=build/own_checks/scan_$level/$label/$(basename "${spoil:-good}")
 rm -rf "$work"
 mkdir -p "$work"
 
-# placed netlist of a level, written from its database unless the flow wrote one
-placed_netlist() {
-  local base=build/flow/$1/results/asap7/$1/base
-  local own=build/own_checks/scan_$1
-  if [ -f "$base/3_place.v" ]; then
-    echo "$base/3_place.v"
-    return
-  fi
-  if [ ! -f "$base/3_place.odb" ]; then
-    echo "scan sim: no $base/3_place.odb" >&2
+# a level's netlist, written again whenever its database is another or newer
+database_netlist() {
+  local database=$1
+  local netlist=build/own_checks/scan_netlists/$label/$2.v
+  if [ ! -f "$database" ]; then
+    echo "scan sim: no $database" >&2
     return 1
   fi
-  mkdir -p "$own"
-  if [ ! -f "$own/3_place.v" ] || [ "$base/3_place.odb" -nt "$own/3_place.v" ]; then
-    SCAN_DB=$base/3_place.odb SCAN_NETLIST=$own/3_place.v \
-      openroad -no_init -exit scripts/scan_sim_netlist.tcl > "$own/netlist.log" 2>&1 \
-      || { cat "$own/netlist.log" >&2; return 1; }
+  local stamp="$(stat -c %Y "$database") $(realpath "$database")"
+  if [ ! -f "$netlist" ] || [ "$(cat "$netlist.stamp" 2>/dev/null)" != "$stamp" ]; then
+    mkdir -p "$(dirname "$netlist")"
+    rm -f "$netlist.stamp"
+    SCAN_DB=$database SCAN_NETLIST=$netlist \
+      openroad -no_init -exit scripts/scan_sim_netlist.tcl > "$netlist.log" 2>&1 \
+      || { cat "$netlist.log" >&2; return 1; }
+    echo "$stamp" > "$netlist.stamp"
   fi
-  echo "$own/3_place.v"
+  echo "$netlist"
 }
 
 # chains of the engine, and of the top through its engines
-engine=$(placed_netlist pipit_engine)
+echo "scan sim: $label engine from $engine_db"
+engine=$(database_netlist "$engine_db" pipit_engine)
 python3 scripts/scan_sim_chains.py "$engine" --module pipit_engine --table "$work/engine_chains.hex" \
   > "$work/engine_chains.log" || { cat "$work/engine_chains.log"; exit 1; }
 netlists=$engine
 defines=
 if [ "$level" = pipit_top ]; then
-  top=$(placed_netlist pipit_top)
+  echo "scan sim: $label top from $top_db"
+  top=$(database_netlist "$top_db" pipit_top)
   python3 scripts/scan_sim_chains.py "$top" --module pipit_top --table "$work/chains.hex" \
     --macro pipit_engine="$work/engine_chains.hex"
   netlists="$engine $top"
