@@ -515,3 +515,96 @@ the block's own wires near the output pins, which the L's obstruction
 covers, were not seen. The parent used OpenROAD alone, with the block R0 and
 a stand-in block in the notch. A mirrored block and any other router were
 not tried.
+
+Hand-off SDC and scan netlists on a trial build
+-----------------------------------------------
+
+Nothing was routed on the machine of this run, so the hand-off SDC check
+and the scan shift on later netlists were tried on a build of the work
+tree: the engine placed (``make engine-place``, 4 threads) and through its
+tree (``make engine-cts``, 3 threads: 634 clock buffers and 3,979 hold
+buffers), and the top placed on the placed engine's views (``make
+engine-views top-place ENGINE_VIEW_SOURCE=3_place``). These databases have
+no SPEF, so the trials time them without parasitics
+(``HANDOFF_STAGE=4_cts`` and ``3_place``).
+
+The written files load alone and give back the original constraints and
+every figure of the check at the slow, typical and fast corners:
+
+============================== ======= ============================================= ========== ======
+database                       mode    port budgets count from                       figures    result
+============================== ======= ============================================= ========== ======
+engine, 4_cts                  func    ``u_pipeline.rotated_low2[20]$_DFF_P_/CLK``   91 of 91   pass
+engine, 4_cts                  shift   ``spare_10_sdfhx1_0/CLK``                     92 of 92   pass
+top, 3_place                   func    ``u_collector.u_merge.q[0]$_DFF_P_/CLK``,     111 of 111 pass
+                                       ``u_apb_regs.u_limit.q[0]$_DFF_P_/CLK``
+top, 3_place                   shift   ``spare_0_sdfhx1_0/CLK``,                     111 of 111 pass
+                                       ``spare_apb0_sdfhx1_0/CLK``
+top, 3_place, with B's bounds  func    as without them                               111 of 111 pass
+top, 3_place, with B's bounds  shift   as without them                               111 of 111 pass
+============================== ======= ============================================= ========== ======
+
+The engine's functional file is 1,517 lines, since the tool writes each
+port's delays and load on lines of their own. The engine's tree read setup
++139.7 ps and hold -64.3 ps at the slow corner with both files. Loaded by
+hand in OpenSTA's own ``sta``, with the slow Liberty and the netlist written
+from the same database and nothing else, the written functional file gives
+the same setup and hold to the hundredth of a ps, and check_setup reports
+nothing. B's bounds
+were tried with a crossing file written as the top's respin writes it, for
+the two spare flops that B's sign-off configuration names
+(``spare_apb1_sdfhx1_1``, ``spare_events1_sdfhx1_1``). A first top trial on
+two threads read the worst pclk to clk setup slack as 1139.97 ps with the
+original constraints and 1423.06 ps with the written file, from the same
+constraints; the same query in four later sessions read 1423.06 ps. The
+writer and the check now time on one thread.
+
+Spoiled inputs:
+
+========================= ===================================================================== ========
+input                     first lines of the check                                              result
+========================= ===================================================================== ========
+``handoff_sdc_copied``    ``FAIL load: pipit_engine.func.sdc does not load alone: Error:        rejected
+                          pipit_engine.func.sdc, 6 the file runs source
+                          constraints/pipit_common.tcl``
+``handoff_sdc_no_derate`` ``FAIL constraints: 14 lines of the original's are missing``,         rejected
+                          ``FAIL figure setup slow worst: 139.67 with the original, 174.03
+                          with the hand-off file``
+top without B's bounds    ``FAIL constraints: 2 lines of the original's are missing``,          rejected
+                          ``FAIL figure setup slow pclk to pclk: 1153.08 with the original,
+                          5248.56 with the hand-off file``
+========================= ===================================================================== ========
+
+The first is the engine's own functional constraints as the hand-off
+copied them, the second the written file without its derates (both in
+tests/cases), and the third the top's trial file without the two
+``set_max_delay`` lines on the spare flops, run by hand.
+
+The scan shift on the same build:
+
+=============================== ============================================= ==================
+netlist                         result                                        broken chain case
+=============================== ============================================= ==================
+engine, 3_place                 21 chains, 6,009 of 6,009 scan flops shift    rejected
+engine, 4_cts                   21 chains, 6,009 of 6,009 scan flops shift    rejected
+top, 3_place, engines 3_place   191 chains, 6,048 of 6,048 top scan flops     rejected
+                                shift (18 minutes)
+=============================== ============================================= ==================
+
+The engine's 4_cts netlist has the clock tree and 3,976 HB4xp67 hold
+buffers, 2,020 of them in strings that end at a flop's scan input, and
+shifts like the placed one.
+
+The paths of ``SCAN_STAGE=6_final``, ``make scan-sim-engine-b`` and
+``make scan-sim-top-b`` were tried with stand-ins linked in place of the
+final databases: the engine's 4_cts for the engines, and the placed top
+for B's top. The engine shifts all 21 chains and the top all 191, with the
+engine's 4_cts netlist in each of its engines, and both cut chains are
+rejected. Without the closing step's 6_eco.done, or with it older than the
+database, ``SCAN_STAGE=6_final`` stops with ``has no closing step after
+it``. The links were removed afterwards.
+
+Not run: the hand-off SDC and the scan shift on any routed database, with
+its SPEF, its closing step's delay cells and revision B's rewired spares,
+and ``make signoff`` itself, whose new steps were only read by ``make -n``
+(on this machine they stop at the missing routed bases).
