@@ -931,3 +931,42 @@ average because the placer led the tie cells out of the full pin
 channels; the read data took 768 nets (18,944 um) and the shared write
 data 385 (18,469 um). At 7af36d0 the mask pins share their block's write
 enable, which removes the 768 tie nets.
+
+The later runs of E26 were built on 4 threads each beside one another
+(E26d on 8), and judged at the global route after the tree:
+
+====== ====================================================== ========== ================= =============
+run    change                                                 placed     global route      where over
+====== ====================================================== ========== ================= =============
+E26b   plane at the east end, channels 6 um, stamps 12 um     +55.6 ps   62, 711,278 um    north row's
+                                                                                           foot, mouths
+E26c   decision channels 8 um, stamp channels 10 um           +53.8 ps   72, 670,852 um    throat
+E26d   E26c's floorplan on 7af36d0 (mask pins on the enable)  +89.8 ps   102, 663,840 um   throat
+E26e   E26d with the upper syndrome row raised 2.16 um        +27.9 ps   50, 663,147 um    throat corner
+E26f   E26d with the plane in the middle of the north row     -20.9 ps   225 at round 15   stopped
+E26g   E26f with the upper syndrome row raised                +1.8 ps    186 at round 15   stopped
+====== ====================================================== ========== ================= =============
+
+The wider channels took the overflow off the plane's mouths: E26c's first
+five extra rounds left 216 tracks over where E26b's left 1,119. What
+remains is the throat, the opening between the west hard bank's top
+(y 86.16 um) and the upper syndrome row's foot through which the rotators
+in the gap reach the lanes, at x 45 to 60 um. Raised against the north
+row, the upper row gives the throat 8.9 um in place of 6.7 um, which
+halved it (E26e). Most of the rest stands at the hard bank's top-left
+corner (x 56.4 to 57.6 um, y 85.5 to 88.4 um), which the congestion report
+lists as horizontal congestion, while M5, a vertical layer, holds 37 of the
+50 tracks over:
+
+.. code-block:: text
+
+   M5              579261        196904           33.99%             0 /  1 / 37
+   Total          2459968        985200           40.05%             3 /  2 / 50
+   [INFO GRT-0018] Total wirelength: 663147 um
+
+E22 routed the same throat without overflow at 548,280 um. The flow cannot
+carry an overflow into the detailed route: the global route's own
+incremental rounds after its repair stop on it (``GRT-0116`` in E26c), or
+its legalization fails in a full channel (E26b), so E26 has no detailed
+route yet. The mask pins' change cut the engine's cells from 39,746 to
+38,696 and raised placement slack, but not the route.

@@ -55,6 +55,14 @@ E26a  engine placed       +32.7   0         -7.5    2,445     --     39,713   6,
 E26a  engine global route --      --        --      186       --     --       --       engine_route.rst
 E26b  engine placed       +55.6   0         -5.5    --        --     39,746   6,010    engine_route.rst
 E26b  engine global route --      --        --      62        --     --       --       engine_route.rst
+E26c  engine placed       +53.8   0         -6.9    --        --     39,413   --       engine_route.rst
+E26c  engine global route --      --        --      72        --     --       --       engine_route.rst
+E26d  engine placed       +89.8   0         -7.1    --        --     38,696   5,939    engine_route.rst
+E26d  engine global route --      --        --      102       --     --       --       engine_route.rst
+E26e  engine placed       +27.9   0         -7.6    --        --     38,975   5,972    engine_route.rst
+E26e  engine global route --      --        --      50        --     --       --       engine_route.rst
+E26f  engine placed       -20.9   -207      --      --        --     39,228   --       engine_route.rst
+E26g  engine placed       +1.8    0         --      --        --     39,200   --       engine_route.rst
 C1    engine placed       +115.6  0         -16.5   --        --     37,439   5,788    make ci at 9d64b14
 C2    engine placed       -9.8    -41       -4.1    --        --     36,945   5,693    make ci at e500821
 T1    top    global place --      --        --      --        --     --       --       not written yet
@@ -224,8 +232,9 @@ built while the engine was built again from RTL: their engines carry no
 clock tree, so they compare with each other, not with T70. T71pr is T71p's
 detailed route, whose DRC count is the router's.
 T72p is such a probe on E26a's placed views, with the ``clk`` pin on the
-west edge and its lead-in. E26a and E26b were stopped after their global
-route, E26b's at its repair's legalization.
+west edge and its lead-in. E26a to E26g were stopped after their global
+route, E26b's at its repair's legalization and E26c's at its incremental
+route; E26f's and E26g's routes were stopped at round 15.
 
 E24's and B2's rows are sign-off's readings of the engine after its final ECO
 and of revision B on it (setup at SS,
