@@ -42,163 +42,56 @@ and the core edges of engines 4 and 5 (runs/top_route.rst, T70).
 
 ## Status
 
-Neither level is signed off. Both are built at full size from RTL by
-`make`. The engine E24 is routed clean and its whole `signoff run` is open
-on clock port skew alone. The top T70b is routed on E24's views with a
-register trunk of its own from the `clk` pin along the channels, its
-global route after the tree has no overflow, and timing is repaired again
-on that route; its detailed route ends with 5 violations at three places.
-Its whole sign-off run, made before the top's closing step, ends SIGNOFF
-OPEN with 21 checks passed: every check that fails is on the pending list.
-Port skew is within its limit at every corner and hold is -16.7 ps at
-worst, -13.3 ps at FF (T69 101.8 ps and -206.1 ps); setup (-117.3 ps at SS on the read port),
-clock and signal slew, the drop inside the engines (2.55%), the route's
-two M6 shorts and the levels stay open (runs/signoff.rst, runs/top_route.rst,
-runs/top_clock.rst). The top's closing step (`make top-eco`) was not run
-on T70b.
+Neither level is signed off, and neither is yet laid out on the current
+RTL.
 
-Since T70b the flow holds the read port's framing flops and the
-dispatcher's credits beside the `rd_valid` pin, where the worst setup path
-began, and buffers every scan output at its pin. Two probe tops built on
-the placed engine's views showed the change at global route (setup -67.0 ps
-without it, -7.6 ps with it) and a detailed route of one violation
-(runs/top_route.rst, T71p0 and T71p); no top has yet been routed with it on
-the routed engine's views, so the top's sign-off figures above are still
-T70b's.
+Since 9a6994b each bank's decision plane is six 64x64 one-read one-write
+macros in place of one 256x128 single-port macro, so that an unload
+streams one beat a cycle while its engine iterates, whatever the decoder
+flips. The bench's sustained workload, 150 codewords at 6.67 mean
+iterations with a flip in every column, takes 150.0 cycles per codeword,
+and an unload beside iterations loses at most 6 output cycles; on the
+single-port plane the same runs took 223.9 cycles and lost 1,445
+(runs/throughput.rst). Every bench run, coverage and the mutants pass at
+both levels. The RTL was frozen at 9b4990a; 9a6994b and 7af36d0 changed it
+for this throughput miss, which the sustained workload found.
 
-The engine E22 moves its `ul_` pins to the north end of the pin edge, as
-the top's cut counts asked, after a review of the change (doc/design
-review, P1 to P8). It routed clean. E24 is E22 after a final closing step
-(`flow/common/eco_final.tcl`, run by `make engine-eco`), which times
-one corner a session as sign-off does, puts delay cells at the last hold
-endpoints, resizes three slow repair buffers, gives a slow clock leaf a
-second driver of the same size, and routes only the nets it touched
-(runs/engine_route.rst). Its whole sign-off run passes 28 checks, setup
-(+40.3 ps at SS) and hold (+10.0 ps at FF) at every corner, slew, the
-static drop, DRC, LVS, equivalence and the gate-level runs among them, and
-is open on clock port skew alone (97.1 ps at SS against 62.5). A closing
-ECO that also balanced the routed clock tree (E23, rebuilt from E22's
-route) moved the late stage2 branch, whose wire runs round a syndrome
-memory, and ended worse on every count (setup -104.3 ps, hold -48.6 ps,
-port skew 99.5 ps at sign-off), so it was taken out. Port skew has now
-missed its limit in E20, E21, E22 and E23, each with a different tree or
-balance; the late branch round the memory limits it. Read by leaf on a
-later build (scripts/port_arrivals.tcl), the late side is the pipeline's
-gated stage trees, some 35 ps later once routed than the tree stage
-estimates them.
+The engine on this RTL has been built only to its global route, in seven
+floorplans (E26a to E26g, runs/engine_route.rst, E26). Its decision plane
+stands at the east end of the north row, three blocks of a low and a high
+macro for each bank facing a channel of their own. The best of them leaves
+50 tracks over (E26e) in the throat through which the rotators reach the
+lanes, where E22 with the single-port plane had none, and the flow cannot
+carry an overflow into its detailed route, so the engine is not routed. No
+top has been built on its views beyond a probe on E26a's placed views
+(T72p, runs/top_route.rst), which routes globally without overflow with
+the `clk` pin on the west edge.
 
-The engine was built again from RTL on a new machine as E25, with E24's
-flow (runs/engine_route.rst): its global route matched E22's and its
-detailed route and closing rounds came out close to E22's and E24's. Its
-whole sign-off run has not been made, so the engine's figures above are
-E24's.
+The routed figures in the table below (E24, B2, T69, T70b and earlier) were
+measured on the RTL before 9a6994b, with the single-port decision plane,
+and on the flow of their commits. They show how far the flow got on that
+design; they are not figures of the current design. The top has since
+gained flow changes that no routed top carries yet: the read port's
+framing flops and the dispatcher's credits held beside `rd_valid` (setup
+-67.0 to -7.6 ps on probes at global route, T71p0 and T71p), a buffer at
+every scan output, the `clk` pin on the west edge with a lead-in to the
+trunks, and a hand-off LEF with the L as its footprint and the notch free.
+Revision B's respin scripts (`eco/respin`, `eco/respin_top`) were last run
+on E24 and T69 at 6d7e215 and have not been run on a base of the current
+RTL.
 
-Revision B of the engine, the metal-only respin of revision A, is built by
-`make respin-engine` (runs/engine_respin.rst), now on E24 (B2). It connects
-29 spare gates and two spare flops and routes the 52 nets it touches again.
-The project's metal-only check finds no cell added, removed, resized or
-moved and nothing changed below M1, and its own sign-off run passes
-equivalence to B's RTL, B's bench and gate-level runs, setup and hold
-(+36.3 ps at SS, +10.1 ps at FF), slew, routing, DRC, LVS, power and drop.
-It is open on revision A's port skew alone (97.0 ps). Revision B of the
-top is built by `make respin-top` on revision B of the engine
-(runs/top_respin.rst). Rehearsed on T69's routed base, it connects 92
-spares and routes the 159 nets it touches clean; the metal-only check and
-its cases, equivalence to B's RTL, the frozen base, B's bench, the
-gate-level runs and the crossings pass. Its whole sign-off run and a run on
-T70b were not made.
-
-The top's routing was traced to its cause with a count of demand against
-supply at every cut (`make top-cuts`, runs/top_route.rst): stage registers
-far from their places, the lower pairs' unload buses climbing the lower
-channels, and the read register feeding two channels along one stretch of
-the south channel. With the registers held at their places through global
-placement, the `rd_` pins at channel A's foot and E22's pins, the placed
-top's global route fell from 94,563 tracks over (T28) to 54,151 (T31), and
-the flow's route after the tree from 69,773 to 37,591 (T32, on E22's final
-views). Holding each stage register's output inverter and its input gates
-beside it, and carrying cells off the engines straight up or down, took
-that route to 12,137 (T42). The read register and channel A's load stage
-now stand over the `rd_` pins bit by bit, so that only channel B's copy of
-the beat runs along the south channel (T43, 9,472). The global router had
-given M7 over the engines no capacity, because M8 lay outside its range;
-with M8 in the range at no capacity the route after T44's tree leaves 4,455
-tracks over (T45). Cells between two channels now move off the engines
-straight up or down, and each pair's flop of the engines' reset tree
-stands among the engine reset flops it drives, which leaves 3,675 (T48).
-The notch's corner could not be routed with the rows in line: 578 nets
-must cross y = 243 um in channel B above the strip, which held 576 tracks
-on M3, M5 and M7 before the straps. After an independent review (doc/design
-review, section Upper row), engines 3 and 5 stand 2.160 um west of the
-lower row, so upper A is 9.072 um and upper B 11.124 um wide, and the
-scripts find each row's channels (T49, 2,773 tracks over, the corner 115
-in place of 1,187). Repairs at the tree stage are now moved off the
-engines like the placement's (T50, 2,370), M3 keeps a 15% reserve, and
-channel A's load stage is held over the read pins as the specification
-places it, which a misread bit index had undone since T43 (T54, 1,940
-after thirty rounds, 1,324 at round 20). Moving the core event block off
-the crowded part of the row channel and lifting repeaters whose wires cross
-an engine between two vertical channels cleared their own regions, but the
-total stayed at 1,928 to 2,212 (T55, T56). A count of the nets across each cut of the south channel then showed the
-status register's bits running from the core event block in the row
-channel to the APB under engine 0: the core registers now stand with the
-APB, each channel's configuration flops with its own load register, and
-channels B's and C's load registers end at their channel's west edge (T58,
-841 tracks over, the south channel from 788 to 78). The router's reserve
-was set to the cuts that remain (T62, 246), the register tree's balancing
-keeps its taps on their side of an upper channel's mouth (T63, 74), and the
-upper row now stands 1.728 um west, so that upper A is 9.504 um and upper
-B 10.692 um, with the output pins packed lower on every second M4 and M6
-track and a buffer in a horizontal channel for any net that would cross an
-engine between two vertical channels, after a second review of the split
-(doc/design review, section Upper row, second split). The flow's route
-after the tree then left 11 tracks over (T66), but the detailed route
-stalled: T63's fell from 19,259 violations to 145 in 28 rounds and T66's
-from 14,828 to 237 in 14, and of T66's 246 after round 12, 109 lay at the
-notch's corner among the output nets and 127 at the engines' pin edges,
-where some pins were reached across the abstract's obstruction (T66p).
-Cutting the M5 supply pair beside the output pins made the corner worse
-(T67r). The engine's abstract now shows its own wires in its 2.16 um pin
-margin in place of one obstruction from the pin edge, with each pin's wire
-along its track as part of the pin, and the output pins take every fourth
-M4 and M6 track (doc/design review, section Engine pin margin): the route
-after the tree has no overflow, and the detailed route falls from 17,861
-violations to 15 in twelve rounds and keeps them to round 16 (T68).
-T68's sign-off was then read for causes, and one run fixed them together
-(T69): the top row, whose VDD rail had no via, is gone, the notch's rows
-end four sites short of it, M2 and M3 are obstructed over the engines'
-back margins (T68's worst path ran three times 213 um of M3 there), clock
-nets route on M4 to M7, the collector's queue control is held in the row
-channel, the top's scan inputs get a buffer at the pin, and the chains keep
-each synchronizer's two flops together; its detailed route ends at 6
-violations. The
-`clk` pin
-stands in the middle of the south edge, the register tree is balanced group
-by group and delayed at its root, and all eight engine pins come within
-10 ps of their target (T48, and 403.8 to 410.5 ps against 407.0 ps in
-T49). The worst setup path after the global route was -51.3 ps in T48 and
--58.8 ps in T50; T54's detours took it to -367.0 ps, and T68's was
--108.2 ps, on `rd_valid` through a hold buffer. On T68's routed database
-the spare check and the ECO rehearsal pass, and flat timing fails (setup
--310.3 ps at SS, hold -65.2 ps at FF). The scan enable has a tree of its
-own, through which the spare check stitches every spare flop.
-
-`make signoff` rebuilds both levels to GDS, builds revision B of each
+The strip between the east engines and the notch is 22.14 um wide against
+the 12 um channel limit (design review R2), and the floorplan check fails
+on it. `make signoff` rebuilds both levels to GDS, builds revision B of each
 (`make respin-engine`, `make respin-top`), runs the command on all four,
 compares each respin with its base (`make respin-engine-metal-only`,
-`make respin-top-metal-only`) and runs the own checks. Every step runs even
-when an earlier one failed, and the target fails if any did. It has not been
-run end to end as one target; its pieces were run one by one. The top's figures below are T70b's, before its
-closing step. Open items stand in `signoff/pending`.
-
-The RTL is frozen at 9b4990a, the last commit that changed `rtl/`. Coverage
-joined the checks that CI runs at the freeze. A later RTL change needs a
-reason from a run report, a review or a failing test, given in its commit
-message. The two respin changes are patches in `eco/` and leave the frozen
-sources as they are.
+`make respin-top-metal-only`) and runs the own checks, the scan shift among
+them on the final netlists of both revisions. Every step runs even when an
+earlier one failed, and the target fails if any did. It has not been run
+end to end as one target. Open items stand in `signoff/pending`.
 
 Figures come from main at the commits of the runs named; the run records in
-`runs/` give the tool's own lines.
+`runs/` give the tool's own lines and the history of each run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -234,7 +127,7 @@ Figures come from main at the commits of the runs named; the run records in
 | --- | --- |
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog of the engine (`rtl/engine`), the top (`rtl/top`) and the shared wrappers |
-| `macros/` | the behavioural model of the syndrome register file |
+| `macros/` | the behavioural model of the 64x64 register file of the syndrome and decision planes |
 | `model/` | reference model, codeword source, shift table and girth check |
 | `tb/` | the self-checking testbench of `pipit_top` |
 | `tests/cases/` | vector sets and spoiled inputs for the project's checks |
