@@ -67,6 +67,8 @@ set south [snap $core_bottom 2.16 ceil]
 # end of the north row, where their channels open onto the band. At the
 # west end, above the syndrome macros' upper row, their wires had to pass
 # the row's channels and foot, and the global route overflowed there (E26a).
+# Their channels are 8 um and the stamp pairs' 10 um: with 6 and 12 um the
+# route overflowed at the decision channels' mouths (E26b, E26c).
 set file_width 8.36
 set file_height 28.0
 set y [expr {$core_top + 0.001}]
@@ -79,7 +81,7 @@ if {[dict get $heights 0] < $north - 1e-3} {
   utl::error FLW 915 "The decision blocks reach below the north row."
 }
 set decision_west $core_right
-foreach bank {0 1} place [pairs $core_right $file_width 6.0 2] {
+foreach bank {0 1} place [pairs $core_right $file_width 8.0 2] {
   lassign $place low_x high_x
   set decision_west [expr {min($decision_west, $low_x)}]
   for {set part 0} {$part < 3} {incr part} {
@@ -102,7 +104,7 @@ foreach bank {0 1} place [pairs $core_right $file_width 6.0 2] {
 # writes, run along the south edge east of the west strip, with narrower
 # channels to leave the strip room for the syndrome macros.
 set rows [list \
-  $north $decision_west 12.0 {stamp0 stamp1} \
+  $north $decision_west 10.0 {stamp0 stamp1} \
   $south $core_right 8.43 {hard reliability}]
 set strip_right $core_right
 foreach {y right channel row} $rows {
@@ -136,7 +138,10 @@ set names [lsort -dictionary $syndrome]
 if {[llength $names] != 8} {
   utl::error FLW 913 "Expected eight syndrome macros, found [llength $names]."
 }
-set upper [snap [expr {$north - 2.16 - $file_height}] 2.16 floor]
+# The upper row stands against the north row, so that the throat below it
+# is 8.9 um high. With a row's gap above it, the throat was 6.7 um and the
+# route left twice the overflow there (E26d, E26e).
+set upper [snap [expr {$north - $file_height}] 2.16 floor]
 set lower $south
 
 # The upper row stands west of the south row, so that the gap's wiring also
@@ -164,7 +169,7 @@ foreach {low high} $names group {0 1 2 3} {
 # throat
 #
 # The gap meets the band only between the west hard bank's top and the
-# upper row's foot, 6.7 um high. The placer filled that opening to 44%,
+# upper row's foot, 8.9 um high. The placer filled that opening to 44%,
 # and the cells' own wiring took the tracks that the gap's wires to the
 # band need, so E12's global route overflowed there. A soft blockage keeps
 # the placer out and still lets repair buffers in.
