@@ -147,8 +147,10 @@ set lower $south
 # The upper row stands west of the south row, so that the gap's wiring also
 # reaches the band beside the upper row. Its channels are narrower than the
 # lower row's to widen that slot, which carries most of the gap's wires to
-# the band (1,156 nets in E13).
-set upper_x [pairs [expr {$strip_right - 5.2}] $file_width 6.0 2]
+# the band (1,156 nets in E13). With the decision plane's read port the slot
+# is 6.8 um and the channels 5.2 um: at 5.2 and 6.0 um the global route left
+# 50 tracks over at the hard bank's corner (E26e), at 6.8 and 5.2 none (E26j).
+set upper_x [pairs [expr {$strip_right - 6.8}] $file_width 5.2 2]
 set lower_x [pairs $strip_right $file_width 7.5 2]
 if {[lindex $upper_x 0 0] < $core_left + 3.5} {
   utl::error FLW 912 "The west strip is too narrow for the syndrome macros."
