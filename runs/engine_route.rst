@@ -945,6 +945,10 @@ E26d   E26c's floorplan on 7af36d0 (mask pins on the enable)  +89.8 ps   102, 66
 E26e   E26d with the upper syndrome row raised 2.16 um        +27.9 ps   50, 663,147 um    throat corner
 E26f   E26d with the plane in the middle of the north row     -20.9 ps   225 at round 15   stopped
 E26g   E26f with the upper syndrome row raised                +1.8 ps    186 at round 15   stopped
+E26h   E26e with channels 6 um and stamp channels 12 um       +74.7 ps   --                tree stage
+                                                                                           failed
+E26i   E26e at a placement density of 0.58                    +27.9 ps   --                stopped
+E26j   E26e with the upper row's slot 6.8 um, channels 5.2 um +39.8 ps   0, 669,667 um     --
 ====== ====================================================== ========== ================= =============
 
 The wider channels took the overflow off the plane's mouths: E26c's first
@@ -964,9 +968,24 @@ lists as horizontal congestion, while M5, a vertical layer, holds 37 of the
    Total          2459968        985200           40.05%             3 /  2 / 50
    [INFO GRT-0018] Total wirelength: 663147 um
 
+E26h's tree stage could not legalize six cells (``DPL-0036``, the
+pipeline's ``reliability2`` flops and a ``stage2_clk`` leaf buffer). E26i's
+placer found 0.58 too low for the free area and placed at a uniform 0.64,
+as E26e had, and came out identical to it, so it was stopped. E26j's first
+floorplan, with the slot at 7.2 um, left the west strip too narrow for the
+upper row (``FLW-0912``); at 6.8 um its route after the tree has no
+overflow:
+
+.. code-block:: text
+
+   M3              476702        298159           62.55%             0 /  0 /  0
+   M5              579552        207871           35.87%             0 /  0 /  0
+   Total          2462371        995991           40.45%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 669667 um
+
 E22 routed the same throat without overflow at 548,280 um. The flow cannot
 carry an overflow into the detailed route: the global route's own
 incremental rounds after its repair stop on it (``GRT-0116`` in E26c), or
-its legalization fails in a full channel (E26b), so E26 has no detailed
-route yet. The mask pins' change cut the engine's cells from 39,746 to
+its legalization fails in a full channel (E26b), which E26j's floorplan
+now avoids. The mask pins' change cut the engine's cells from 39,746 to
 38,696 and raised placement slack, but not the route.
