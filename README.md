@@ -56,16 +56,17 @@ single-port plane the same runs took 223.9 cycles and lost 1,445
 both levels. The RTL was frozen at 9b4990a; 9a6994b and 7af36d0 changed it
 for this throughput miss, which the sustained workload found.
 
-The engine on this RTL has been built only to its global route, in seven
-floorplans (E26a to E26g, runs/engine_route.rst, E26). Its decision plane
+The engine on this RTL has been built to its global route in ten
+floorplans (E26a to E26j, runs/engine_route.rst, E26). Its decision plane
 stands at the east end of the north row, three blocks of a low and a high
-macro for each bank facing a channel of their own. The best of them leaves
-50 tracks over (E26e) in the throat through which the rotators reach the
-lanes, where E22 with the single-port plane had none, and the flow cannot
-carry an overflow into its detailed route, so the engine is not routed. No
-top has been built on its views beyond a probe on E26a's placed views
-(T72p, runs/top_route.rst), which routes globally without overflow with
-the `clk` pin on the west edge.
+macro for each bank facing an 8 um channel, and the upper syndrome row
+stands against the north row with a 6.8 um slot beside the south row, so
+that the rotators reach the lanes: E26j's global route after the tree has
+no overflow (669,667 um, against 548,280 um for E22 with the single-port
+plane). The engine has no detailed route yet. No top has been built on its
+views beyond a probe on E26a's placed views (T72p, runs/top_route.rst),
+which routes globally without overflow with the `clk` pin on the west
+edge.
 
 The routed figures in the table below (E24, B2, T69, T70b and earlier) were
 measured on the RTL before 9a6994b, with the single-port decision plane,
