@@ -16,13 +16,14 @@ the notch in pink, the top's own cells in the south, row and vertical
 channels and the collector's slices in the strip, and the global route's
 overflow in magenta.
 
-![routed engine](doc/images/pipit_engine_route.png)
+![placed engine](doc/images/pipit_engine_place.png)
 
-The routed engine of run E22 after its third ECO round, as the flow's final
-report draws it (`make engine-eco` writes it to the engine's reports folder):
-the memory banks north and south along the east edge with logic between
-them, and the pins on the west edge, the load and control groups at the
-south and the unload group at the north end.
+The placed engine of run E26j on the current RTL (`make engine-place
+engine-image`): the stamp pairs and, at the east end, the decision plane's
+twelve register files along the north edge, the channel planes along the
+south edge, the syndrome macros in the west strip with the throat's soft
+blockage in pink, and the pins on the west edge. Its global route after the
+tree has no overflow.
 
 ![top after its global route](doc/images/pipit_top_global_route.png)
 
