@@ -408,7 +408,8 @@ Engine
 The engine is a rectangle with its pins on its west long edge in its own
 frame. It is placed mirrored but never rotated.
 
-The ten bank macros (16.72 by 84 um) and eight syndrome macros (8.36 by 28 um)
+The eight single-port bank macros (16.72 by 84 um) and twenty 1R1W macros
+(8.36 by 28 um), twelve for the decision planes and eight for the syndrome,
 take 15,918 um2. The cells that enter placement, scan flops, taps and the 3%
 spare allowance included, were estimated at 5,772 um2 (5,883 um2 placed in
 E22, taps included), so a starting utilization
@@ -416,23 +417,27 @@ of 46% needs a core of ``15,918 + 5,772 / 0.46 = 28,466`` um2. The top's box
 fixes the proportions (see below), which gives a core of 138.672 by 205.2 um
 inside a 2.16 um margin, 1.48 to 1.
 
-The two banks of each plane stand side by side at one height, the even bank
-mirrored and the odd bank unmirrored, so that their pin edges face one
-channel. The bank multiplexer and read register of every plane bit, and every
-write-data net that both banks share, then lie in that channel at the height
-of the bit's pins. The decision and stamp planes, which the lanes read and
-write, form the north row with channels of about 12 um and their read pins
-just above the middle band. The hard and reliability planes, which the loader
+The two banks of each single-port plane stand side by side at one height,
+the even bank mirrored and the odd bank unmirrored, so that their pin edges
+face one channel. The bank multiplexer and read register of every plane bit,
+and every write-data net that both banks share, then lie in that channel at
+the height of the bit's pins. The stamp planes, which the lanes read and
+write, form the north row with channels of about 10 um and their read pins
+just above the middle band. The decision planes stand at the east end of
+that row, each bank's three blocks stacked from the north edge as a
+mirrored low half and an unmirrored high half facing an 8 um channel that
+opens onto the band. The hard and reliability planes, which the loader
 writes, form the south row east of the west strip. The syndrome macros stand
 in the west strip in two rows, each of two facing pairs, with a gap between
-the rows for the rotators. The lanes sit in the band and the pin channels.
+the rows for the rotators. The upper row stands against the north row, with
+5.2 um channels and a 6.8 um slot between its east end and the south row's
+west bank, through which the rotators' wires reach the band. The lanes sit in the band and the pin channels.
 Macros keep R0 or MY, because their pins must stay on vertical edges. The
 ``ld_`` pins are grouped at the south end of the pin edge, beside the planes
 that the loader writes, and the control pins (configuration, clock, reset,
 scan) above them at the height they had when both stream groups lay below
-them. The ``ul_`` pins end 2 um below the north edge of the core, beside the
-decision plane that the unloader reads, so that a lower engine's unload bus
-leaves at the head of its channel in the top.
+them. The ``ul_`` pins end 2 um below the north edge of the core, so that a
+lower engine's unload bus leaves at the head of its channel in the top.
 
 Signals use M1 to M6. The grid ends on M6 straps, which are the engine's
 supply pins.
