@@ -65,7 +65,7 @@ E26f  engine placed       -20.9   -207      --      --        --     39,228   --
 E26g  engine placed       +1.8    0         --      --        --     39,200   --       engine_route.rst
 E26h  engine placed       +74.7   0         --      --        --     --       --       engine_route.rst
 E26j  engine placed       +39.8   0         --      --        --     39,120   --       engine_route.rst
-E26j  engine global route --      --        --      0         --     --       --       engine_route.rst
+E26j  engine global route -135.4  -1,733    -244.7  0         --     --       --       engine_route.rst
 C1    engine placed       +115.6  0         -16.5   --        --     37,439   5,788    make ci at 9d64b14
 C2    engine placed       -9.8    -41       -4.1    --        --     36,945   5,693    make ci at e500821
 T1    top    global place --      --        --      --        --     --       --       not written yet
@@ -238,7 +238,8 @@ T72p is such a probe on E26a's placed views, with the ``clk`` pin on the
 west edge and its lead-in. E26a to E26g were stopped after their global
 route, E26b's at its repair's legalization and E26c's at its incremental
 route; E26f's and E26g's routes were stopped at round 15, and E26h at its
-tree stage.
+tree stage. E26j's global-route row gives setup after the route's repair
+and hold before it; the stage stopped at its legalization.
 
 E24's and B2's rows are sign-off's readings of the engine after its final ECO
 and of revision B on it (setup at SS,
