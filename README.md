@@ -64,7 +64,11 @@ macro for each bank facing an 8 um channel, and the upper syndrome row
 stands against the north row with a 6.8 um slot beside the south row, so
 that the rotators reach the lanes: E26j's global route after the tree has
 no overflow (669,667 um, against 548,280 um for E22 with the single-port
-plane). The engine has no detailed route yet. No top has been built on its
+plane). The repair on that route left setup at -135.4 ps, at the
+unloader's entry clock gates, and its hold buffers (-244.7 ps on 3,125
+endpoints before them, at the stamp planes' read registers) filled the
+reliability pair's channel, so the stage stopped and the engine has no
+detailed route yet. No top has been built on its
 views beyond a probe on E26a's placed views (T72p, runs/top_route.rst),
 which routes globally without overflow with the `clk` pin on the west
 edge.
@@ -97,7 +101,8 @@ Figures come from main at the commits of the runs named; the run records in
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| engine placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +84.6 ps, TNS 0 | E22, runs/engine_route.rst |
+| engine placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +39.8 ps, TNS 0 on the current RTL (E22 +84.6 ps) | E26j, runs/engine_route.rst |
+| engine global route overflow, current RTL | none | none after the tree (669,667 um); setup -135.4 ps after the route's repair, whose legalization then failed | E26j, runs/engine_route.rst |
 | engine slack, routed and extracted | 0 at sign-off | setup +40.3 ps at SS and hold +10.0 ps at FF, met at every corner | E24, runs/engine_route.rst |
 | engine routing | no overflow, clean detailed route | 0 tracks over, 0 router and deck violations, GDS built | E24, runs/engine_route.rst |
 | top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +0.4 ps, TNS 0 (T69 -3.3 ps) | T70, runs/top_route.rst |
