@@ -70,8 +70,8 @@ $(TOP_RESULTS)/pipit_top_fast.lib: $(TOP_RESULTS)/$(TOP_VIEW_SOURCE).odb $(PIPIT
 
 # SDC
 #
-# The level's constraints source the project's own files and sign-off's
-# helper, so they cannot be handed off as they stand. Each mode's file is
+# The level's constraints source the project's own files and a Tcl file of
+# the sign-off command's, so they cannot be handed off as they stand. Each mode's file is
 # written by the tool from the final database, read with every corner loaded
 # so that one reference register for the port budgets serves them all. The
 # check loads it alone in a fresh session on the same database, where it must
