@@ -100,7 +100,7 @@ def write_set(name, config, cases, results, root):
     counts = " ".join(f"{OUTCOME_NAMES[code]} {outcomes.count(code)}" for code in range(3))
     mean = np.mean([result.iterations for result in results])
     registers = " ".join(f"{value:x}" for value in config.registers())
-    print(f"{name:11s} {len(cases):3d} codewords  config {registers}  mean iterations {mean:.2f}  {counts}")
+    print(f"{name:13s} {len(cases):3d} codewords  config {registers}  mean iterations {mean:.2f}  {counts}")
     return mean
 
 
@@ -118,8 +118,8 @@ def workload(source, engine, defaults, root):
 
 
 # one period of the sustained workload, nineteen random words at the limit and a clean codeword
-def saturated(source, engine, defaults, root):
-    config = dataclasses.replace(defaults, t_init=1, t_min=1, flips=0xFFFF, limit=7)
+def saturated(source, engine, defaults, root, name="saturated", limit=7):
+    config = dataclasses.replace(defaults, t_init=1, t_min=1, flips=0xFFFF, limit=limit)
     cases = [random_bits(source, [6, index]) for index in range(SATURATED_PERIOD - 1)]
     cases.append(Case(source, [6, SATURATED_PERIOD - 1], errors=0))
     counter = ColumnFlips(engine.shifts)
@@ -127,11 +127,16 @@ def saturated(source, engine, defaults, root):
     for index, result in enumerate(results[:-1]):
         fewest = counter.flip_columns[index][:result.iterations].min()
         if result.outcome != LIMIT or result.iterations != config.limit or fewest < SATURATED_FLIP_COLUMNS:
-            raise SystemExit(f"saturated word {index} ends {OUTCOME_NAMES[result.outcome]} after "
+            raise SystemExit(f"{name} word {index} ends {OUTCOME_NAMES[result.outcome]} after "
                              f"{result.iterations} iterations, flipping in as few as {fewest} columns")
     if results[-1].status != 0:
-        raise SystemExit("clean codeword of the saturated set did not converge at once")
-    write_set("saturated", config, cases, results, root)
+        raise SystemExit(f"clean codeword of the {name} set did not converge at once")
+    write_set(name, config, cases, results, root)
+
+
+# the same words at a limit of 5, for a cluster of six engines
+def saturated_six(source, engine, defaults, root):
+    saturated(source, engine, defaults, root, name="saturated_six", limit=5)
 
 
 def clean(source, engine, defaults, root):
@@ -190,8 +195,8 @@ def extremes(source, engine, defaults, root):
         write_set(f"extremes_{chr(ord('a') + index)}", config, cases, decode(engine, cases, config), root)
 
 
-SETS = {"workload": workload, "saturated": saturated, "clean": clean, "stop": stop, "stuck": stuck,
-        "extremes": extremes}
+SETS = {"workload": workload, "saturated": saturated, "saturated_six": saturated_six, "clean": clean,
+        "stop": stop, "stuck": stuck, "extremes": extremes}
 
 
 def main():
