@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module pipit_tb;
+module pipit_tb #(
+  parameter int ENGINES = 8
+);
 
   import pipit_pkg::*;
 
@@ -104,10 +106,12 @@ module pipit_tb;
   logic pready;
   logic pslverr;
   logic scan_en = 1'b0;
-  logic [TOP_SCAN_CHAINS + ENGINE_SCAN_CHAINS*8-1:0] scan_in = '0;
-  logic [TOP_SCAN_CHAINS + ENGINE_SCAN_CHAINS*8-1:0] scan_out;
+  logic [TOP_SCAN_CHAINS + ENGINE_SCAN_CHAINS*ENGINES-1:0] scan_in = '0;
+  logic [TOP_SCAN_CHAINS + ENGINE_SCAN_CHAINS*ENGINES-1:0] scan_out;
 
-  pipit_top dut (
+  pipit_top #(
+    .NUM_ENGINES (ENGINES)
+  ) dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .rd_valid  (rd_valid),
@@ -1205,6 +1209,8 @@ module pipit_tb;
 
     // sustained workload, the saturated set back to back with the output always ready
     static task automatic run_workload();
+      string set = ENGINES == 6 ? "saturated_six" : "saturated";
+      real least = ENGINES == 6 ? 4.5 : 6.5;
       int saturated;
       int first;
       int tag;
@@ -1214,7 +1220,7 @@ module pipit_tb;
       real iterations;
 
       power_on(1'b0);
-      require_set("saturated", saturated);
+      require_set(set, saturated);
       apply_set_config(saturated);
 
       out_ready_percent = 100;
@@ -1233,7 +1239,7 @@ module pipit_tb;
       $display("FIGURE cycles_per_codeword %0.3f", cycles);
       $display("FIGURE mean_iterations %0.3f", iterations);
       $display("input stalled %0d cycles in %0d codewords", input_stalls, WORKLOAD_CODEWORDS);
-      if (iterations < 6.5) fail($sformatf("the workload averaged %0.3f iterations, too few to load eight engines", iterations));
+      if (iterations < least) fail($sformatf("the workload averaged %0.3f iterations, too few to load %0d engines", iterations, ENGINES));
       if (cycles > 150.0) fail($sformatf("the input took %0.3f cycles per codeword in steady state, more than 150", cycles));
       check_events(400);
     endtask
@@ -2594,6 +2600,12 @@ module pipit_tb;
       default: watchdog_ns = 1000.0;
     endcase
     clocks_started = 1'b1;
+
+    // the other runs count on one copy per engine of eight
+    if (ENGINES != 8 && !(ENGINES == 6 && test_name == "workload")) begin
+      $display("BENCH FAIL test %s does not run with %0d engines", test_name, ENGINES);
+      $finish;
+    end
 
     case (test_name)
       "workload": bench::run_workload();
