@@ -1,7 +1,7 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all girth vectors shift-table model-check check-floorplan-engine early-top-synth ci ci-function-top ci-function-engine ci-flow
+.PHONY: all girth vectors shift-table model-check bench-six check-floorplan-engine early-top-synth ci ci-function-top ci-function-engine ci-flow
 
 all: girth
 
@@ -18,10 +18,14 @@ model-check:
 vectors:
 	$(PYTHON) model/gen_vectors.py
 
-# ci: function checks of both levels, the four-state reset run and the abstract's cases, beside the engine's flow through placement
+# the testbench's sustained workload on a top of six engines
+bench-six:
+	ENGINES=6 scripts/bench_engines.sh
+
+# ci: function checks of both levels, the four-state reset run, the six-engine workload and the abstract's cases, beside the engine's flow through placement
 CI_CHECKS = lock,design,bench,mutants,coverage
 
-ci: girth model-check xcheck check-abstract-cases
+ci: girth model-check xcheck bench-six check-abstract-cases
 	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-engine ci-flow
 
 ci-function-top:

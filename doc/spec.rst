@@ -372,7 +372,9 @@ its own (section Memories). The testbench's sustained workload, 150
 codewords at 6.67 mean iterations with a flip in every column of every
 iteration, takes 150.0 input cycles per codeword in steady state on eight
 engines, with no input stall (run record Sustained throughput). The
-testbench holds the top at eight engines, so six are not run.
+project's six-engine check (``make bench-six``) sends the same words at a
+limit of 5, 150 codewords at 4.77 mean iterations, and takes 150.0 input
+cycles per codeword in steady state.
 
 Clocks, resets and crossings
 ----------------------------

@@ -143,3 +143,29 @@ Sign-off's mutant check needs every run to pass with no mutant. On the top
 it stops with an error after 219 s, before any mutant, because ``workload``
 fails (``build/signoff/tb_mutants``). The engine's mutant check runs the same
 bench and was not run. Coverage with the failing runs was not run either.
+
+Six engines
+-----------
+
+The testbench now takes an ``ENGINES`` parameter, passed to the top as
+``NUM_ENGINES``, whose default of 8 leaves sign-off's bench as it was
+(``signoff run signoff/pipit_top.toml --only bench`` passes 16 of 16, 150
+cycles per codeword at 6.673 iterations). Built with 6, the ``workload`` run
+sends the ``saturated_six`` set, the same words at a limit of 5, and fails
+above 150 cycles per codeword or below 4.5 mean iterations. ``make bench-six``
+builds that bench with Verilator as sign-off does and runs it. The RTL before
+the mend was taken from 6d7e215 into ``build/rtl_6d7e215`` with ``git
+archive`` and run with ``SOURCE=build/rtl_6d7e215 scripts/bench_engines.sh``.
+
+=============================== ================ ===========
+figure                          single-port      read port
+=============================== ================ ===========
+cycles per codeword             220.720, fails   150.000
+mean iterations                 4.767            4.767
+input stall cycles              5,998            0
+=============================== ================ ===========
+
+The check takes about 20 s on four cores, of which the run is about 1 s, and
+is part of ``make ci``. The kit's RAM model ORs every write into the old
+word. Built with it, the eight-engine bench matched only 30 of 150 codewords,
+so the script's copy writes the word as given, as sign-off's model does.

@@ -178,7 +178,9 @@ up to 0.13 fF); the top's respin has no views yet.
 
 This runs the girth check (with a planted 4-cycle that must fail), the model's
 cross-check, the four-state reset simulation (with spoiled copies that must
-fail), the top abstract's writer and check on a small top with the notch
+fail), the testbench's sustained workload on a top of six engines (`make
+bench-six`, which fails above 150 input cycles per codeword), the top
+abstract's writer and check on a small top with the notch
 (with the flow's own abstract and a pin off the notch's edge, which must
 fail), `signoff run --only lock,design,bench,mutants` at both levels, the
 engine's flow through placement, the floorplan check on the placed engine
