@@ -53,8 +53,10 @@ flips. The bench's sustained workload, 150 codewords at 6.67 mean
 iterations with a flip in every column, takes 150.0 cycles per codeword,
 and an unload beside iterations loses at most 6 output cycles; on the
 single-port plane the same runs took 223.9 cycles and lost 1,445
-(runs/throughput.rst). Every bench run, coverage and the mutants pass at
-both levels. The RTL was frozen at 9b4990a; 9a6994b and 7af36d0 changed it
+(runs/throughput.rst). With six engines the same words at a limit of 5
+(mean 4.77) take 150.0 cycles per codeword, 220.7 on the single-port plane
+(`make bench-six`). Every bench run, coverage and the mutants pass at both
+levels. The RTL was frozen at 9b4990a; 9a6994b and 7af36d0 changed it
 for this throughput miss, which the sustained workload found.
 
 The engine on this RTL has been built to its global route in ten
