@@ -132,8 +132,9 @@ workload run would be shorter, about 150 cycles a codeword.
 Not checked
 -----------
 
-Six engines cannot run in this bench. It holds ``pipit_top`` at its default
-of eight engines, and sign-off's bench may not override parameters. A copy of
+Sign-off's bench cannot run six engines. It holds ``pipit_top`` at its
+default of eight engines and may not override parameters; the project's own
+check in section Six engines below runs them. Before it, a copy of
 the bench with ``NUM_ENGINES`` set to 6, built by hand outside sign-off, took
 150.000 cycles per codeword over the second half with random words at a
 limit of 4 (mean 4.00) and 220.7 at a limit of 5 with one clean codeword in
