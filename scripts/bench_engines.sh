@@ -18,6 +18,11 @@ sources="$rtl/pipit_pkg.sv $rtl/pipit_shift_pkg.sv $(ls "$rtl"/common/*.sv "$rtl
 sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' "$kit/fakeram_256x128.v" > "$work/fakeram_256x128.v"
 grep -q 'mem\[addr_in\] <= wd_in;' "$work/fakeram_256x128.v"
 
+# Sign-off's bench may not override the design's parameters, so the bench
+# instantiates the top at its default and a copy of it sets the count.
+sed 's/^  pipit_top dut (/  pipit_top #(.NUM_ENGINES(ENGINES)) dut (/' tb/pipit_tb.sv > "$work/pipit_tb.sv"
+grep -q '^  pipit_top #(.NUM_ENGINES(ENGINES)) dut (' "$work/pipit_tb.sv"
+
 # build
 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$work/obj" --cc --main --exe \
@@ -25,7 +30,7 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
   --output-groups 4 --output-split-cfuncs 1000 \
   -I"$PWD/tb" -I"$rtl" -I"$rtl/common" -I"$rtl/engine" -I"$rtl/top" -I"$PWD" \
   "$work/fakeram_256x128.v" "$source_root/macros/fakeregfile_64x64.sv" scripts/bench_cells.sv \
-  $sources tb/pipit_tb.sv > "$work/build.log" 2>&1 || { cat "$work/build.log"; exit 1; }
+  $sources "$work/pipit_tb.sv" > "$work/build.log" 2>&1 || { cat "$work/build.log"; exit 1; }
 make -s -C "$work/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
   > "$work/compile.log" 2>&1 || { cat "$work/compile.log"; exit 1; }
 

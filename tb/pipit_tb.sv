@@ -109,9 +109,7 @@ module pipit_tb #(
   logic [TOP_SCAN_CHAINS + ENGINE_SCAN_CHAINS*ENGINES-1:0] scan_in = '0;
   logic [TOP_SCAN_CHAINS + ENGINE_SCAN_CHAINS*ENGINES-1:0] scan_out;
 
-  pipit_top #(
-    .NUM_ENGINES (ENGINES)
-  ) dut (
+  pipit_top dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .rd_valid  (rd_valid),
