@@ -179,8 +179,10 @@ presetn  40 ns with   Clears the APB registers to their reset values and the
 ======== ============ ===========================================================
 
 The minimum length covers two ``pclk`` cycles for the other domain's
-synchronizer and one for its handshake logic to settle, with margin. While
-``presetn`` is asserted, APB requests are ignored. The APB side leaves reset
+synchronizer and one for its handshake logic to settle, with margin. APB
+requests are ignored from the third ``pclk`` edge after ``presetn`` falls until
+it rises. An access whose setup phase falls on the first or second edge may
+complete, and a write then has no effect. The APB side leaves reset
 three ``pclk`` edges after ``presetn`` rises, so an access whose setup phase
 falls on the first or second of them is held with ``pready`` low and
 completes at the fourth edge. A write to THRESH, FLIPS, WEIGHTS or LIMIT
