@@ -25,10 +25,11 @@ Ordinary operation
        next iteration for about 100 cycles, more than six engines at five
        iterations can absorb.
      - serious
-     - Decisions are written only for columns with a flip, the unloader also
-       uses write cycles without a decision write, codewords return oldest
-       first, and the capacity counts the stop cycles.
-     - ``workload`` (cycles per codeword), ``stalls``
+     - Each bank's decision plane has a read port of its own, and the
+       unloader reads in every cycle in which the decoder does not read that
+       bank's decisions (D1). Codewords return oldest first, and the capacity
+       counts the stop cycles.
+     - ``workload`` (cycles per codeword), ``stalls``, ``make bench-six``
    * - O2
      - The stop was decided after column 149's decision write, on the edge on
        which column 0 of the next iteration writes its syndrome row, so a
@@ -620,3 +621,89 @@ for the review.
      - minor
      - Stated in the specification. The engine has no shape there.
      - reading the abstract
+
+Decision plane
+--------------
+
+The sustained workload found that unloads starved beside iterations with
+many flips, and the decision plane of each bank was changed from one
+256x128 single-port macro to six 64x64 one-read one-write macros
+(section Memories of the specification). The change was reviewed from the
+statement of work, the specification and the engine's RTL by reading and
+by hand calculation. Nothing was simulated, placed or analysed for drop for
+the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - With a flip in every column the decoder takes both accesses of every
+       two cycles of a single-port decision plane, so an unload beside
+       iterations got no beat. On that plane 150 codewords at 6.67 mean
+       iterations took 223.9 input cycles each, with 1,445 idle output
+       cycles.
+     - serious
+     - Six 1R1W macros a bank, three blocks of 64 words in a low and a high
+       half, the read data from the block read last. The unloader reads in
+       every cycle in which the decoder does not read that bank.
+     - ``workload`` on the saturated set (150.0 cycles per codeword),
+       ``stalls`` (at most 8 idle cycles an unload), ``make bench-six``
+       (150.0 cycles at 4.77 mean iterations)
+   * - D2
+     - The statement of work plans ten 256x128 single-port and eight 64x64
+       1R1W macros an engine, 18, and 144 in the cluster. The engine now
+       holds eight and twenty, 28, and the cluster 224. At 2.0 and 0.8 mW a
+       macro an engine's macro power rises from 26.4 to 32.0 mW, 44.8 mW in
+       the cluster, and the decision planes' power density from 1.42 to 3.42
+       uW/um2 on an unchanged area of 1,404.48 um2 each.
+     - serious
+     - None in the memory plan: a single-port plane cannot serve the
+       required throughput (D1). The departure is listed as not met in the
+       target table, and the floorplan check holds the engine to the new
+       set.
+     - floorplan check, the engine's drop in sign-off
+   * - D3
+     - The specification's budget table still gave 18 macros an engine and
+       144 in the cluster beside 28 in its unit table.
+     - moderate
+     - The table gives 28 and 224.
+     - reading the diff
+   * - D4
+     - The Memories section said that the decision plane is written only for
+       a column with a flip, but every column of a syndrome pass writes its
+       hard decision, so the write port is busy in all 150 columns of that
+       pass.
+     - minor
+     - The section states both cases.
+     - reading the column pipeline
+   * - D5
+     - The top's drop figures assume 99.59 mW an engine, taken before the
+       change. The engine's sign-off now reads 169.1 mW with the saturated
+       workload's activity and the new macros, so the top's drop is not yet
+       known for this engine.
+     - moderate
+     - None yet. The top's sign-off takes its drop from the engines' new
+       power.
+     - the top's sign-off drop
+   * - D6
+     - The block select and the macros' outputs are assumed to hold between
+       reads. Only the project's register file model does so, and the
+       kit's Verilog model of the macro has other ports and drives X after
+       an edge without a read.
+     - minor
+     - None needed: the decoder's stage-2 register and the unloader's FIFO
+       take the data in the cycle after each read.
+     - bench runs on the project's model, equivalence in sign-off
+
+Checked and found sound by the same reading: the macro area (six 64x64 macros
+take the 1,404.48 um2 of one 256x128), the address map (words 150 to 191
+unused, no word read and written in one cycle, since a slot is released only
+after the unloader's last read of it), the decoder's read and write parity,
+the write mask tied to the block's write enable for whole-word writes, and
+the read mux, which lies in stage 1 outside the syndrome loop.

@@ -201,7 +201,10 @@ beside its write port, because the unloader must read one finished codeword
 while the decoder reads and writes the next. A single-port plane has two
 accesses in every two cycles, and a decoder that flips in every column uses
 both, so an unload would wait for iterations with few flips. The read data of
-a bank comes from the block that was read last.
+a bank comes from the block that was read last. This departs from the memory
+plan of the statement of work, which gives each engine ten 256x128
+single-port and eight 64x64 macros (18, against 28 here), and costs 5.6 mW
+of macro power an engine at its figures of 2.0 and 0.8 mW a macro.
 
 Eight more ``fakeregfile_64x64`` macros hold the syndrome. Group ``g`` has two,
 one for bits 0 to 63 and one for bits 64 to 127 of its rows, and row
@@ -218,7 +221,8 @@ reset clears. The decoder visits column ``j`` in a cycle of parity
   holding register, so the load port never stalls.
 * Decision and stamp write-back has a latency of five cycles, which is odd, so
   it also falls in a write cycle. The stamp planes are written on every visit.
-  The decision plane is written only for a column with at least one flip.
+  The decision plane is written for every column of a syndrome pass and, in
+  iterations, only for a column with at least one flip.
 * The unloader reads the decision plane of the finished codeword in every
   cycle in which the decoder does not read that bank's decisions, which
   includes every write cycle. Its reads follow the columns in order, so after
@@ -618,7 +622,8 @@ cells, placed       38,273 (E22)                 23,209 own (T29g), 329,393
 cells, routed       45,412 (E21)                 32,248 own (T28), 277,120
                                                  logic cells in all (E21 and
                                                  T28 sign-off)
-macros              18                           144 inside the engines
+macros              28 (eight 256x128, twenty    224 inside the engines
+                    64x64)
 scan chains         21, at most 300 flops each   23 own, ``pclk`` flops apart
 SLVT cells          at most 32%                  at most 32%
 spares              3% of cell area, every cell  the same, with spare flops on

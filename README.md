@@ -56,7 +56,8 @@ Neither level is signed off. The engine is routed on the current RTL
 Since 9a6994b each bank's decision plane is six 64x64 one-read one-write
 macros in place of one 256x128 single-port macro, so that an unload
 streams one beat a cycle while its engine iterates, whatever the decoder
-flips. The bench's sustained workload, 150 codewords at 6.67 mean
+flips. This departs from the required memory plan (28 macros an engine
+against 18), and the target table lists it as not met. The bench's sustained workload, 150 codewords at 6.67 mean
 iterations with a flip in every column, takes 150.0 cycles per codeword,
 and an unload beside iterations loses at most 6 output cycles; on the
 single-port plane the same runs took 223.9 cycles and lost 1,445
@@ -132,6 +133,7 @@ Figures come from main at the commits of the runs named; the run records in
 | coverage, lines and branches | >= 90% | 100% at both levels | `signoff run --only coverage` |
 | engine SLVT share | <= 32% | 8.2% of cells at placement, floorplan check | E22 |
 | top SLVT share | <= 32% | 4.3% of cells, floorplan check | T28 |
+| engine memories | ten 256x128 single-port and eight 64x64 1R1W macros an engine, 18 (144 in the cluster) | not met: eight 256x128 single-port and twenty 64x64 1R1W an engine, 28 (224 in the cluster), and 5.6 mW more macro power an engine at 2.0 and 0.8 mW a macro. A single-port decision plane leaves an unload no access while the decoder flips in every column, so the required throughput and this memory plan cannot both hold (design review, Decision plane) | E27, floorplan check |
 | cells, engine (synthesis) | 56,000 planned, 84,000 allowed | 36,044 (sign-off's count) | E22, runs/signoff.rst |
 | cells, top (synthesis) | 20,000 planned, 30,000 allowed | 15,807 | T28, runs/signoff.rst |
 | top clock tree | balanced against the engines' insertion | a register trunk with 43 taps; register median 898.8 ps at SS after the tree stage, registers' 1st to 99th percentile within 52.0 ps at SS and 64.6 ps at FF (T69 118.0 and 124.6 ps); all eight engine pins at 382.9 to 400.5 ps against 385.7 ps; at sign-off port skew within its limit at every corner, clock slew 194.6 ps at TT on 43 pins | T70b, runs/top_clock.rst, runs/signoff.rst |
