@@ -275,27 +275,22 @@ Engine, E27
 
 E27 is the engine on the RTL with the decision plane's read port, routed
 with resistance-aware layer assignment and closed by three ECO rounds and
-the closing step's three rounds (runs/engine_route.rst, E27). Its run,
-``signoff run signoff/pipit_engine.toml -j 8 --record``, took 15 minutes
-and ended:
+the closing step's three rounds (runs/engine_route.rst, E27). Its whole
+run, ``signoff run signoff/pipit_engine.toml -j 4 --record``, took 34
+minutes beside the top's detailed route and ended:
 
 .. code-block:: text
 
-   SIGNOFF FAIL pipit_engine (not signed off): 26 passed; failed: routing;
-   open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults,
-   record
+   SIGNOFF OPEN pipit_engine (not signed off): 27 passed; open: clocks;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Setup, hold, slew, the grid and its drop, DRC, LVS, equivalence, the gate
-runs, the bench (150 cycles per codeword at 6.673 mean iterations) and the
-mutants pass. The routing failure is the pending row that stood for the
-missing route:
+runs, the bench (150 cycles per codeword at 6.673 mean iterations), the
+mutants and routing pass. A first whole run on 8 threads (15 minutes) had
+failed routing on the pending row that stood for the missing route alone
+(``nothing fails under the pending row pipit_engine:routing: remove the
+row``), and the row was removed before this one.
 
-.. code-block:: text
-
-   fail pending/*: nothing fails under the pending row pipit_engine:routing: remove the row
-
-The row is removed, and the routing group alone then passes (``signoff
-run signoff/pipit_engine.toml --only routing``, 6 of 6 items).
 The clocks stay open on port skew, which the upper
 layers lowered but did not bring within its limit:
 
