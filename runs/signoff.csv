@@ -14,19 +14,19 @@ pipit_engine,synth_cells,36412
 pipit_engine,timed_endpoints,36924
 pipit_engine,wire_length_um,554028
 pipit_engine_b,bench_cycles_per_codeword,150
-pipit_engine_b,bench_mean_iterations,4.521
-pipit_engine_b,cell_area_um2,6940.09
+pipit_engine_b,bench_mean_iterations,6.673
+pipit_engine_b,cell_area_um2,6747.73
 pipit_engine_b,core_area_um2,28455.5
 pipit_engine_b,die_area_um2,29959.7
 pipit_engine_b,excepted_endpoints,0
 pipit_engine_b,exceptions,1
-pipit_engine_b,hold_slack_ns,0.010063
+pipit_engine_b,hold_slack_ns,0.010537
 pipit_engine_b,period_ns,1.25
-pipit_engine_b,power_mw,101.623
-pipit_engine_b,setup_slack_ns,0.036332
-pipit_engine_b,synth_cells,36228
-pipit_engine_b,timed_endpoints,34024
-pipit_engine_b,wire_length_um,478653
+pipit_engine_b,power_mw,169.149
+pipit_engine_b,setup_slack_ns,0.021742
+pipit_engine_b,synth_cells,36710
+pipit_engine_b,timed_endpoints,36928
+pipit_engine_b,wire_length_um,554628
 pipit_top,bench_cycles_per_codeword,150
 pipit_top,bench_mean_iterations,4.312
 pipit_top,cell_area_um2,5274.21

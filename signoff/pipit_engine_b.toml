@@ -1,7 +1,7 @@
 include = "signoff/pipit_engine.limits.toml"
 design = "designs/pipit_engine_b.json"
 
-# revision B, the metal-only respin of run E22's routed engine
+# revision B, the metal-only respin of revision A's routed engine
 [vars]
 engine = "build/respin/pipit_engine_b"
 base = "build/flow/pipit_engine/results/asap7/pipit_engine/base"
