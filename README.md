@@ -50,57 +50,59 @@ and the core edges of engines 4 and 5 (runs/top_route.rst, T70).
 
 ## Status
 
-Neither level is signed off. The engine is routed on the current RTL
-(E27); the top is not yet laid out on its views.
+Neither level is signed off. The engine on the current RTL is routed,
+closed and open on clock port skew alone (E27). Its revision B passes the
+metal-only check and is open on the same skew (B3). The top is routed on
+E27's final views (T75) and not yet closed.
 
 Since 9a6994b each bank's decision plane is six 64x64 one-read one-write
-macros in place of one 256x128 single-port macro, so that an unload
-streams one beat a cycle while its engine iterates, whatever the decoder
-flips. This departs from the required memory plan (28 macros an engine
-against 18), and the target table lists it as not met. The bench's sustained workload, 150 codewords at 6.67 mean
-iterations with a flip in every column, takes 150.0 cycles per codeword,
-and an unload beside iterations loses at most 6 output cycles; on the
-single-port plane the same runs took 223.9 cycles and lost 1,445
-(runs/throughput.rst). With six engines the same words at a limit of 5
+macros in place of one 256x128 single-port macro, so that an unload streams
+one beat a cycle while its engine iterates, whatever the decoder flips. This
+departs from the required memory plan (28 macros an engine against 18), and
+the target table lists it as not met. The bench's sustained workload, 150
+codewords at 6.67 mean iterations with a flip in every column, takes 150.0
+cycles per codeword, and an unload beside iterations loses at most 6 output
+cycles; on the single-port plane the same runs took 223.9 cycles and lost
+1,445 (runs/throughput.rst). With six engines the same words at a limit of 5
 (mean 4.77) take 150.0 cycles per codeword, 220.7 on the single-port plane
 (`make bench-six`). Every bench run, coverage and the mutants pass at both
-levels. The RTL was frozen at 9b4990a; 9a6994b and 7af36d0 changed it
-for this throughput miss, which the sustained workload found.
+levels. The RTL was frozen at 9b4990a; 9a6994b and 7af36d0 changed it for
+this throughput miss, which the sustained workload found.
 
-E27 is the engine on this RTL with the floorplan of f8b6b8a (E26j's tree
-stage), routed with resistance-aware layer assignment of the critical nets
-(runs/engine_route.rst, E27). Without it the global route had detoured the
-gated trees' first nets around the congested throat, and hold read -739 ps
-before repair; with it the same tree stage read -22.7 ps, and the routed
-clock runs 16.5% of its wire on M2 and M3 (E24 48%). The global route has
-no overflow (637,681 um), and the detailed route was clean in seven rounds.
-After the closing ECO's three rounds and the closing step, sign-off reads
-setup +23.6 ps at SS and hold +10.3 ps. Its run passes 26 checks, DRC, LVS,
-drop, equivalence, gate runs and mutants among them, and is open on clock
-port skew: 76.9 ps at SS and 65.8 ps at TT against 62.5 ps (E24 97.1 and
-88.2 ps), within the limit at FF (runs/signoff.rst, E27). The run also
-failed the pending row for the engine's missing route, which is now
-removed; the routing group alone passes without it.
+E27 is the engine on this RTL with the floorplan of f8b6b8a, routed with
+resistance-aware layer assignment of the critical nets (runs/engine_route.rst,
+E27). Its global route has no overflow (637,681 um), the detailed route was
+clean in seven rounds, and the routed clock runs 16.5% of its wire on M2 and
+M3. After the closing ECO's three rounds and the closing step, its whole
+sign-off run ends SIGNOFF OPEN with 27 checks passed, setup +23.6 ps at SS,
+hold +10.3 ps, DRC, LVS, drop, equivalence, gate runs and mutants among
+them. Port skew is 76.9 ps at SS and 65.8 ps at TT against 62.5 ps: the
+gated trees' leaves come 46 to 82 ps after the port registers' mean and the
+register tree's 67 to 87 ps before it, which only a new tree stage and
+route can mend (runs/signoff.rst and runs/engine_route.rst, E27).
 
-The top's flow routes the same way since 0552578. A probe top on E27's
-views before its closing ECO (T74p) routed to 18 router violations and read
-setup -56.3 ps at SS after the route; no top has been built on the final
-views.
+Revision B of the engine was rebuilt on E27 (B3, runs/engine_respin.rst):
+89 spare pins through 28 new nets, the 48 touched nets routed with no
+violation, the metal-only check passes, and sign-off is open on revision A's
+port skew alone with 28 checks passed. B3's new wires entered the engine's
+2.16 um pin margin on M4 to M6, so its abstract differs from revision A's
+there and the top's respin stops at its view step. The respin's route now
+obstructs the margin on those layers, and its rebuild (B4) was started.
 
-The engine's routed figures in the table below are E27's. The other
-routed figures (E24 for the spares, B2, T69, T70b and earlier) were
-measured on the RTL before 9a6994b, with the single-port decision plane,
-and on the flow of their commits. They show how far the flow got on that
-design; they are not figures of the current design. The top has since
-gained flow changes that no routed top carries yet: the read port's
-framing flops and the dispatcher's credits held beside `rd_valid` (setup
--67.0 to -7.6 ps on probes at global route, T71p0 and T71p), a buffer at
-every scan output, the `clk` pin on the west edge with a lead-in to the
-trunks, and a hand-off LEF with the L as its footprint and the notch free.
-Revision B's respin scripts (`eco/respin`, `eco/respin_top`) were last run
-to sign-off on E24 and T69 at 6d7e215. The engine's respin was started on
-E27 but not finished in time for this status, and the top's needs a top
-on E27's views.
+T75 is the top on E27's final views, with the `clk` pin on the west edge
+and its lead-in, the read port's framing flops and the dispatcher's credits
+held beside `rd_valid`, and the resistance-aware global route
+(runs/top_route.rst, T75). Its global route has no overflow (807,659 um),
+setup +11.1 ps and hold +7.9 ps after the route's repair. The detailed
+route ended its 16 rounds with 45 violations, 35 of them at the south edge
+beside the read port's held flops, where their accept logic gathers, 4 at
+the notch's output pins and 6 at engine edges.
+
+The engine's routed figures in the table below are E27's and B3's. Other
+routed figures (E24 for the spares, T69, T70b and earlier) were measured on
+the RTL before 9a6994b, with the single-port decision plane, and on the
+flow of their commits. They show how far the flow got on that design; they
+are not figures of the current design.
 
 The strip between the east engines and the notch is 22.14 um wide against
 the 12 um channel limit (design review R2), and the floorplan check fails
@@ -111,6 +113,11 @@ compares each respin with its base (`make respin-engine-metal-only`,
 them on the final netlists of both revisions. Every step runs even when an
 earlier one failed, and the target fails if any did. It has not been run
 end to end as one target. Open items stand in `signoff/pending`.
+
+One script in the tree is outside the build: flow/pipit_top/rename_nets.tcl
+renames nets that share a cell's name in a routed database. It was run by
+hand on T28 at 98647c9, before the clock tree's buffers gave their nets
+names of their own, and no current database needs it.
 
 Figures come from main at the commits of the runs named; the run records in
 `runs/` give the tool's own lines and the history of each run.
@@ -140,9 +147,9 @@ Figures come from main at the commits of the runs named; the run records in
 | engine spares | 3% of cell area, every cell within 20 um | 3.18% of the routed cell area, every cell within 17.41 um, 160 spare flops clocked and stitched; ECO rehearsal passes | E24 (spares), E22 (rehearsal), `make check-spares SPARES_STAGE=6_final`, `make eco-rehearsal-engine` |
 | top spares | 3% of cell area, every cell within 20 um | on the routed T70b 4.66% of the cell area, every cell within 17.94 um, all 188 spare flops (184 on clk, 4 on pclk) stitched through the scan enable tree, and the ECO rehearsal passes at its three sites | T70b, `make check-spares SPARES_STAGE=6_final`, `make eco-rehearsal-top` |
 | flat timing, top with its engines | met, every corner | setup -73.3 ps at the slow corner, hold -26.6 ps at the fast one on the top's endpoints and down to -15.0 ps inside engine 5, and -48.0 ps in shift (T69 -129.0, -155.4 and -302.9 ps); before the top's closing step | T70b, `make flat-timing`, runs/own_checks.rst |
-| engine sign-off | SIGNOFF PASS | SIGNOFF FAIL on the pending row for the missing route, now removed, and open on clock port skew (76.9 ps at SS and 65.8 ps at TT against 62.5); 26 checks pass, setup, hold, slew, static drop, DRC, LVS, equivalence, gate runs and mutants among them | E27, runs/signoff.rst |
-| engine revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN on revision A's port skew alone (97.0 ps at SS); 28 checks pass, equivalence to B's RTL, frozen base, setup, hold, slew, routing, DRC, LVS, power 101.6 mW and drop among them | B2, runs/engine_respin.rst |
-| metal-only change, engine revision B | no cell added, removed, resized or moved, nothing below M1 | passes: 97,231 instances on each side unchanged, front-end layers unchanged, M1 to M6 and V1 to V5 changed | B2, `make respin-engine-metal-only` |
+| engine sign-off | SIGNOFF PASS | SIGNOFF OPEN on clock port skew alone (76.9 ps at SS and 65.8 ps at TT against 62.5, within at FF); 27 checks pass, setup, hold, slew, routing, static drop, DRC, LVS, equivalence, gate runs and mutants among them | E27, runs/signoff.rst |
+| engine revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN on revision A's port skew alone (77.2 ps at SS); 28 checks pass, equivalence to B's RTL, frozen base, setup +21.7 ps, hold +10.5 ps, slew, routing, DRC, LVS and drop among them | B3 on E27, runs/engine_respin.rst |
+| metal-only change, engine revision B | no cell added, removed, resized or moved, nothing below M1 | passes: 94,573 instances on each side unchanged, front-end layers unchanged, M1 to M6 and V1 to V5 changed | B3, `make respin-engine-metal-only` |
 | top routing, IR drop, DRC, LVS | as locked | 5 router violations after 16 rounds (2 M6 shorts at the core edges of engines 4 and 5, 1 M2 spacing at the notch's west edge), 2 LVS shorts, drop 2.55% on VDD and 2.25% on VSS inside engine 1, 2 deck markers at engine 5's core edge; sign-off OPEN with 21 checks passed | T70b, runs/signoff.rst |
 
 ## Layout of the repository
