@@ -608,3 +608,33 @@ Not run: the hand-off SDC and the scan shift on any routed database, with
 its SPEF, its closing step's delay cells and revision B's rewired spares,
 and ``make signoff`` itself, whose new steps were only read by ``make -n``
 (on this machine they stop at the missing routed bases).
+
+Final netlists and views, E27 and T75
+-------------------------------------
+
+On E27's final database, ``make handoff-engine`` (4 threads) wrote both
+modes' SDC and loaded each alone in a fresh session with the final
+extraction: the functional file gave 91 of 91 figures as the original
+constraints (port budgets from ``u_pipeline.decision4[34]$_DFF_P_/CLK``),
+the shift file 92 of 92 (from ``spare_18_sdfhx1_0/CLK``). The spoiled
+copies failed as they must:
+
+.. code-block:: text
+
+   FAIL load: pipit_engine.func.sdc does not load alone: Error: pipit_engine.func.sdc, 6 the file runs source constraints/pipit_common.tcl
+   FAIL figure setup slow worst: 22.79 with the original, 93.55 with the hand-off file
+
+The hand-off folder holds the engine's 11 views. ``make scan-sim-engine
+SCAN_STAGE=6_final`` shifted all 6,021 scan flops of E27's final netlist on
+21 chains, after its closing step, and the cut chain was rejected.
+
+On T75's final report, before any closing step, ``make top-views`` wrote
+the top's three timing views and its abstract, which the abstract check
+passes, and ``make parent-route-top`` routed a parent with the stand-in in
+the notch to the routed top's output pins:
+
+.. code-block:: text
+
+   [INFO FLW-0964] 734 rows in the notch, placement check passed.
+   parent route: 147 of 147 nets routed, overflow 0, 0 violations, 0 nets reach the block west of its pins
+   abstract_outline.py: pipit_top reads as an L

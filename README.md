@@ -177,24 +177,25 @@ installed `signoff` command. Only its SIGNOFF PASS counts as signed off.
 
 `make handoff` collects the GDS, LEF, Liberty at the slow, typical and fast
 corners, routed netlist, SPEF for each corner and SDC for each mode of both
-levels into `build/handoff/`, with a checksum manifest (doc/integration
+levels into `build/handoff/`, with a checksum manifest (Integration
 notes). Each SDC is written by OpenSTA from the routed database with the
 level's constraints read as sign-off reads them, and is then loaded alone in
 a fresh session on the same database, where check_setup and the worst slacks
 at every corner must equal those of the level's own constraints
 (`make handoff-sdc-engine`, `handoff-sdc-top` and their `-b` twins). The
-top's views come from its last routed database, which is still T28 and is
-not signed off. The top's LEF is the flow's abstract cut to the L, with the
-L as its footprint on the OVERLAP layer (flow/pipit_top/abstract.py), and
-`make top-views` stops unless `scripts/check_abstract.py` finds the notch
-free on every layer and every `out_` pin on its edge. `make
-parent-route-top` routes a parent with a stand-in buffer manager in the
-notch to all 147 output pins (no overflow and no violations on the
-floorplanned top, integration notes, section Placing the block and the
-buffer manager). `make handoff-engine-b` collects engine revision B's
-eleven views into `build/handoff/pipit_engine_b` (tried on B1: its abstract
-equals A's, its Liberty differs in arc values and in 13 pin capacitances by
-up to 0.13 fF); the top's respin has no views yet.
+top's views come from its last routed database, T75's final report, which
+is neither closed nor signed off. The top's LEF is the flow's abstract cut
+to the L, with the L as its footprint on the OVERLAP layer
+(flow/pipit_top/abstract.py), and `make top-views` stops unless
+`scripts/check_abstract.py` finds the notch free on every layer and every
+`out_` pin on its edge. `make parent-route-top` routes a parent with a
+stand-in buffer manager in the notch to all 147 output pins: on T75's
+abstract, no overflow and no violations (runs/own_checks.rst, Final
+netlists and views; integration notes, section Placing the block and the
+buffer manager). The engine's hand-off SDC was written and checked on E27's
+final database. `make handoff-engine-b` collects engine revision B's eleven
+views into `build/handoff/pipit_engine_b`; its view step requires B's
+abstract to equal A's. The top's respin has no views yet.
 
 ## Test command
 
