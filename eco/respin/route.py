@@ -92,15 +92,6 @@ for net in block.getNets():
     held += 1
 print(f"[INFO FLW-0997] Respin: {held} nets held as special wiring.", flush=True)
 
-# The top's wires beside the engine's pins were routed against the M4 to M6
-# shapes that the abstract shows in the pin margin, so new wires keep out of
-# the margin on those layers and revision B keeps revision A's abstract.
-core = block.getCoreArea()
-die = block.getDieArea()
-for name in ("M4", "M5", "M6"):
-    layer = block.getDataBase().getTech().findLayer(name)
-    odb.dbObstruction_create(block, layer, die.xMin(), die.yMin(), core.xMin(), die.yMax())
-
 # the touched nets, globally and then in detail
 tcl(f"source {env['FASTROUTE_TCL']}")
 drc = f"{env['REPORTS_DIR']}/6_respin_drc.rpt"
