@@ -276,3 +276,21 @@ Equivalence to B's RTL, the frozen base, setup (+21.7 ps at SS), hold
 mutants pass. Port skew, 77.2 ps at SS and 66.0 ps at TT against 62.5, is
 revision A's and stays open. runs/signoff.csv holds B3's figures, among
 them 169.1 mW and 554,628 um of wire.
+
+The top's respin writes B's engine views and requires B's abstract to equal
+A's. On B3 it stopped there:
+
+.. code-block:: text
+
+   abstract.py: the abstract differs from the base's in build/flow/pipit_engine/results/asap7/pipit_engine/base/pipit_engine.lef: the respin changed the pin margin
+
+Five of the 48 routed nets run M4 to M6 wires inside the 2.16 um pin margin
+west of the core (``_25034_``, ``_25045_``, ``net18612``, ``net25567`` and
+``respin_stalled_n``, at x 0.72 to 1.33 um). Two of them, ``net18612`` and
+``net25567``, had margin wires in revision A too, at other places. A probe
+(B4, f8e4caa) put an obstruction over the margin on M4 to M6 into the
+respin's route session. The 48 nets routed with no violation again, but the
+same five nets still ran wires in the margin, so the obstruction was taken
+out (1f84644) and B4 was stopped before its GDS. Why the router crossed the
+obstruction was not found. B3 stays revision B of record, and the top's
+revision B is not built on it.

@@ -86,8 +86,10 @@ Revision B of the engine was rebuilt on E27 (B3, runs/engine_respin.rst):
 violation, the metal-only check passes, and sign-off is open on revision A's
 port skew alone with 28 checks passed. B3's new wires entered the engine's
 2.16 um pin margin on M4 to M6, so its abstract differs from revision A's
-there and the top's respin stops at its view step. The respin's route now
-obstructs the margin on those layers, and its rebuild (B4) was started.
+there and the top's respin stops at its view step. Two of those nets
+already had margin wires in revision A. An obstruction over the margin in
+the respin's route (B4, a probe) did not keep the router out, so the top's
+revision B is not built on E27 and T75.
 
 T75 is the top on E27's final views, with the `clk` pin on the west edge
 and its lead-in, the read port's framing flops and the dispatcher's credits
