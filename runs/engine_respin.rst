@@ -286,7 +286,7 @@ A's. On B3 it stopped there:
 
 Five of the 48 routed nets run M4 to M6 wires inside the 2.16 um pin margin
 west of the core (``_25034_``, ``_25045_``, ``net18612``, ``net25567`` and
-``respin_stalled_n``, at x 0.72 to 1.33 um). Two of them, ``net18612`` and
+``respin_stalled_n``, at x below 1.4 um). Two of them, ``net18612`` and
 ``net25567``, had margin wires in revision A too, at other places. A probe
 (B4, f8e4caa) put an obstruction over the margin on M4 to M6 into the
 respin's route session. The 48 nets routed with no violation again, but the
