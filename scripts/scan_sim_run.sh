@@ -74,9 +74,17 @@ fi
 # block holds only timing, so the block is left out of the simulated copy.
 sed '/^\s*specify/,/^\s*endspecify/d' "$kit/fakeram_256x128.v" > "$work/fakeram_256x128.v"
 
+# The kit's models have no delays, so a flop behind more clock buffers than
+# its chain neighbour took the neighbour's new value in the same time step:
+# six of T75's routed top chains lost bits so. The simulated copy gives each
+# flop's output 50 ps, which no clock buffer in the simulation exceeds, and
+# a cut chain still loses every bit past the cut.
+sed -E 's/^(\s*)buf \((QN?), /\1buf #0.05 (\2, /' "$kit"/stdcell/asap7sc7p5t_SEQ_RVT_*.v > "$work/seq.v"
+grep -q 'buf #0.05 (QN,' "$work/seq.v" || { echo "scan sim: no flop output found in the kit's sequential models"; exit 1; }
+
 iverilog -g2012 $defines -s pipit_scan_tb -P pipit_scan_tb.CHAINS=$chains -o "$work/scan.vvp" \
   scripts/scan_sim_tb.sv "$work/netlist.v" \
-  "$kit"/stdcell/asap7sc7p5t_{AO,OA,SIMPLE,INVBUF,SEQ}_RVT_*.v "$kit/stdcell/empty.v" \
+  "$kit"/stdcell/asap7sc7p5t_{AO,OA,SIMPLE,INVBUF}_RVT_*.v "$work/seq.v" "$kit/stdcell/empty.v" \
   macros/fakeregfile_64x64.sv "$work/fakeram_256x128.v" \
   > "$work/compile.log" 2>&1 || { cat "$work/compile.log"; exit 1; }
 
