@@ -638,3 +638,21 @@ the notch to the routed top's output pins:
    [INFO FLW-0964] 734 rows in the notch, placement check passed.
    parent route: 147 of 147 nets routed, overflow 0, 0 violations, 0 nets reach the block west of its pins
    abstract_outline.py: pipit_top reads as an L
+
+``make scan-sim-top SCAN_STAGE=6_final`` on T75's final report (run with
+``SCAN_CLOSED=`` empty, since the top's closing step did not end) first
+failed 6 of its 191 chains, the top's chains 3, 5, 6, 7, 10 and 11:
+
+.. code-block:: text
+
+   chain 3: 107 of 180 bits differ after 270 cycles
+   scan sim failed: 6 of 191 chains
+
+The kit's cell models have no delays. In a chain whose flops hang on
+clock branches of different buffer depth, the later flop took its
+neighbour's new value in the same time step. With 50 ps on every flop's
+output in the simulated copy of the sequential models, tried by hand on the
+same netlist, all 191 chains shifted, so the check now simulates that copy
+(scripts/scan_sim_run.sh). Run again so, the engine's final netlist shifts
+all 21 chains, the top's all 191, the engines' chains among them,
+and the cut-chain case of each level is still rejected.

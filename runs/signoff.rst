@@ -642,3 +642,61 @@ buffers stand in upper B beside the clock gate and reach the flops in the
 strip over up to 143 um, most of it on M2 and M3. The drop now lies inside
 the engines rather than on the top's rails: each engine is fed from M7 onto
 its M6 straps, and the worst point is the middle of engine 1.
+
+Top, T75 before its closing step
+--------------------------------
+
+T75 (runs/top_route.rst, T75) is the first top on the current RTL's engine,
+judged with E27's final views and GDS on a copy of its final report, before
+any closing step: ``signoff run signoff/pipit_top.toml -D
+top=/var/cache/pipit/t75_pre -j 4 --out build/signoff/pipit_top_t75pre``,
+beside the engine's respin and a CI run. It was not recorded, since the
+database is not the top's final one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T75
+     - T70b
+   * - router violations
+     - 45 (35 at the south edge beside the read port's held flops, 4 at the
+       notch's output pins, 6 at engine edges)
+     - 5
+   * - setup slack, SS
+     - -85.8 ps on 190 endpoints, ``rd_valid`` to
+       ``u_read_port.beat_count[2]``
+     - -117.3 ps (6 endpoints)
+   * - hold slack, worst corner
+     - -19.5 ps at FF on 4 endpoints, a spare flop into
+       ``u_collector.port_open[7]``'s scan input; -10.4 ps at TT; the same
+       in shift
+     - -13.3 ps at FF on 55 endpoints
+   * - port skew
+     - 81.9 ps at SS, 71.4 ps at TT, 64.6 ps at FF on 10 of 493 port
+       registers, the read port's
+     - within 62.5 ps at every corner
+   * - clock slew, TT
+     - 123.2 ps on 33 of 6,048 pins
+     - 194.6 ps on 43 pins
+   * - signal slew over 0.32 ns
+     - 232 pins at SS, 4 at TT, 3 at FF, worst 0.458 ns
+     - 260 pins at SS, worst 0.548 ns
+   * - static drop
+     - VDD 4.32%, VSS 3.82%, inside engine 1, with every engine at E27's
+       169.1 mW
+     - VDD 2.55%, VSS 2.25%, with engines at 99.59 mW
+   * - LVS
+     - 10 shorts, the router's
+     - 2 shorts
+   * - crossings, grid, corners, coverage, gate runs, mutants, RTL
+       comparison
+     - pass
+     - pass
+
+The setup miss and the port skew have one cause: the read port's flops
+hang on a register tap clocked 210 ps before the port budgets' reference
+at SS (runs/top_route.rst, T75), as T70b's read port group was 124 ps
+early. The drop rose with the engines' power, which the saturated
+workload's activity and the twelve register files raised from 99.59 to
+169.1 mW; the grid was not changed.

@@ -98,7 +98,16 @@ held beside `rd_valid`, and the resistance-aware global route
 setup +11.1 ps and hold +7.9 ps after the route's repair. The detailed
 route ended its 16 rounds with 45 violations, 35 of them at the south edge
 beside the read port's held flops, where their accept logic gathers, 4 at
-the notch's output pins and 6 at engine edges.
+the notch's output pins and 6 at engine edges. The closing step was stopped
+after its first route pass, for time. Sign-off on the routed top before it
+passes crossings, grid, corners, coverage, gate runs and mutants and reads
+setup -85.8 ps at SS from `rd_valid`, because the read port's register tap
+clocks its flops 210 ps before the port budgets' reference (which also
+gives 81.9 ps of port skew), hold -19.5 ps at FF on 4 endpoints, 232 pins
+over the slew limit, and 4.32% drop with engines at E27's 169.1 mW
+(runs/signoff.rst, Top, T75). The next top needs that tap at the median,
+room for the read port's accept logic and a stronger grid or leaner
+engines.
 
 The engine's routed figures in the table below are E27's and B3's. Other
 routed figures (E24 for the spares, T69, T70b and earlier) were measured on
@@ -131,10 +140,10 @@ Figures come from main at the commits of the runs named; the run records in
 | engine slack, routed and extracted | 0 at sign-off | setup +23.6 ps at SS and hold +10.3 ps, met at every corner in sign-off | E27, runs/signoff.rst |
 | engine routing | no overflow, clean detailed route | 0 tracks over, 0 router violations, DRC passes, GDS built | E27, runs/engine_route.rst |
 | top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +0.4 ps, TNS 0 (T69 -3.3 ps) | T70, runs/top_route.rst |
-| top global route overflow | none | none in the flow's route after the tree (T70b, on E24's views; T69 none, T66 11, T63 74, T58 841, T57 1,785, T48 3,675, T42 12,137, T32 37,591, T28 69,773), setup -12.7 ps after the route's own repair; the channel check passes on it | T70b, runs/top_route.rst, `make top-channels` |
+| top global route overflow | none | none in the flow's route after the tree (807,659 um; T70b none on E24's views, T66 11, T63 74, T58 841, T28 69,773), setup +11.1 ps and hold +7.9 ps after the route's own repair | T75, runs/top_route.rst |
 | top channels | at most 12 um | not met: the strip between the east engines and the notch is 22.14 um (design review R2); lower row 11.232 um vertical, upper A 9.504 um, upper B 10.692 um, 10.8 um row and south | T66, floorplan check |
 | engine scan chains | <= 300 flops | 20 of 287 and one of 269, all 6,009 scan flops (160 spares among them) shifted in simulation | E22 placement in CI, `make scan-sim-engine` |
-| top scan chains | <= 300 flops | 23 chains hold all 6,048 scan flops; all 191 chains of the top with its engines shifted in simulation | T70b, `make scan-sim-top` |
+| top scan chains | <= 300 flops | 23 chains hold all 6,048 scan flops; all 191 chains of the top with its engines shifted in simulation of T75's routed netlist | T75, `make scan-sim-top SCAN_STAGE=6_final` |
 | control outputs after reset, four-state RTL | no X | none in 3,057 clk and 378 pclk samples | `make xcheck` |
 | cycles per codeword, sustained workload (150 codewords of the saturated set, second half) | <= 150 | 150.0, input never stalled; each unload beside iterations loses at most 6 output cycles | `signoff run --only bench`, runs/throughput.rst |
 | mean iterations of the workload | >= 6.5 | 6.67 | same |
@@ -145,7 +154,7 @@ Figures come from main at the commits of the runs named; the run records in
 | engine memories | ten 256x128 single-port and eight 64x64 1R1W macros an engine, 18 (144 in the cluster) | not met: eight 256x128 single-port and twenty 64x64 1R1W an engine, 28 (224 in the cluster), and 5.6 mW more macro power an engine at 2.0 and 0.8 mW a macro. A single-port decision plane leaves an unload no access while the decoder flips in every column, so the required throughput and this memory plan cannot both hold (design review, Decision plane) | E27, floorplan check |
 | cells, engine (synthesis) | 56,000 planned, 84,000 allowed | 36,044 (sign-off's count) | E22, runs/signoff.rst |
 | cells, top (synthesis) | 20,000 planned, 30,000 allowed | 15,807 | T28, runs/signoff.rst |
-| top clock tree | balanced against the engines' insertion | a register trunk with 43 taps; register median 898.8 ps at SS after the tree stage, registers' 1st to 99th percentile within 52.0 ps at SS and 64.6 ps at FF (T69 118.0 and 124.6 ps); all eight engine pins at 382.9 to 400.5 ps against 385.7 ps; at sign-off port skew within its limit at every corner, clock slew 194.6 ps at TT on 43 pins | T70b, runs/top_clock.rst, runs/signoff.rst |
+| top clock tree | balanced against the engines' insertion | a register trunk with 43 taps fed from the `clk` pin on the west edge by a lead-in of four BUFx24; register median 995.8 ps at SS after the tree stage, engine pins at 519.9 to 554.8 ps against 529.7 ps; at sign-off port skew 81.9 ps at SS on the read port's 10 flops, whose tap runs early, and clock slew 123.2 ps at TT on 33 pins (T70b: within the skew limit, 194.6 ps slew) | T75, runs/top_route.rst, runs/signoff.rst |
 | engine spares | 3% of cell area, every cell within 20 um | 3.18% of the routed cell area, every cell within 17.41 um, 160 spare flops clocked and stitched; ECO rehearsal passes | E24 (spares), E22 (rehearsal), `make check-spares SPARES_STAGE=6_final`, `make eco-rehearsal-engine` |
 | top spares | 3% of cell area, every cell within 20 um | on the routed T70b 4.66% of the cell area, every cell within 17.94 um, all 188 spare flops (184 on clk, 4 on pclk) stitched through the scan enable tree, and the ECO rehearsal passes at its three sites | T70b, `make check-spares SPARES_STAGE=6_final`, `make eco-rehearsal-top` |
 | flat timing, top with its engines | met, every corner | setup -73.3 ps at the slow corner, hold -26.6 ps at the fast one on the top's endpoints and down to -15.0 ps inside engine 5, and -48.0 ps in shift (T69 -129.0, -155.4 and -302.9 ps); before the top's closing step | T70b, `make flat-timing`, runs/own_checks.rst |
