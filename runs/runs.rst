@@ -193,6 +193,7 @@ T73p  top    global route -14.0   --        --      0         --     --       --
 T73q  top    global route -9.6    -14       --      0         --     --       --       top_route.rst
 T74p  top    routed       -56.3   --        -5.2    0         18     --       --       top_route.rst
 T75   top    global route +11.1   0         +7.9    0         --     --       --       top_route.rst
+T75   top    routed       -85.8   -3,044    -19.5   0         --     --       --       signoff.rst
 U1    top    placed       +5.9    0         -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0         -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ========= ======= ========= ====== ======== ======== ====================

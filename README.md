@@ -161,7 +161,7 @@ Figures come from main at the commits of the runs named; the run records in
 | engine sign-off | SIGNOFF PASS | SIGNOFF OPEN on clock port skew alone (76.9 ps at SS and 65.8 ps at TT against 62.5, within at FF); 27 checks pass, setup, hold, slew, routing, static drop, DRC, LVS, equivalence, gate runs and mutants among them | E27, runs/signoff.rst |
 | engine revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN on revision A's port skew alone (77.2 ps at SS); 28 checks pass, equivalence to B's RTL, frozen base, setup +21.7 ps, hold +10.5 ps, slew, routing, DRC, LVS and drop among them | B3 on E27, runs/engine_respin.rst |
 | metal-only change, engine revision B | no cell added, removed, resized or moved, nothing below M1 | passes: 94,573 instances on each side unchanged, front-end layers unchanged, M1 to M6 and V1 to V5 changed | B3, `make respin-engine-metal-only` |
-| top routing, IR drop, DRC, LVS | as locked | 5 router violations after 16 rounds (2 M6 shorts at the core edges of engines 4 and 5, 1 M2 spacing at the notch's west edge), 2 LVS shorts, drop 2.55% on VDD and 2.25% on VSS inside engine 1, 2 deck markers at engine 5's core edge; sign-off OPEN with 21 checks passed | T70b, runs/signoff.rst |
+| top routing, IR drop, DRC, LVS | as locked | 45 router violations after 16 rounds (35 at the south edge beside the read port's held flops, 4 at the notch's output pins, 6 at engine edges), 10 LVS shorts, drop 4.32% on VDD and 3.82% on VSS inside engine 1 with engines at 169.1 mW; the DRC deck's result is not in this record; before the closing step | T75, runs/signoff.rst |
 
 ## Layout of the repository
 
