@@ -25,7 +25,7 @@ bench-six:
 # ci: function checks of both levels, the four-state reset run, the six-engine workload and the abstract's cases, beside the engine's flow through placement
 CI_CHECKS = lock,design,bench,mutants,coverage
 
-ci: girth model-check xcheck bench-six check-abstract-cases
+ci: girth model-check xcheck bench-six check-abstract-cases check-margin-cases
 	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-engine ci-flow
 
 ci-function-top:

@@ -276,3 +276,17 @@ check-abstract-cases: $(ABSTRACT_WORK)/tech_overlap.lef
 		fi; \
 		echo "$$case: rejected"; grep -E -m 2 -f $$case/expect $$log; \
 	done
+
+# a respin's engine abstract against its base's (flow/pipit_engine/margin_compare.py):
+# a shape taken out passes, an added shape or a moved pin is rejected
+.PHONY: check-margin-cases
+check-margin-cases:
+	python3 flow/pipit_engine/margin_compare.py tests/cases/margin_removed/base.lef \
+		tests/cases/margin_removed/respin.lef | grep -E -f tests/cases/margin_removed/expect
+	for case in tests/cases/margin_added tests/cases/margin_pin_moved; do \
+		if python3 flow/pipit_engine/margin_compare.py $$case/base.lef $$case/respin.lef > build/$$(basename $$case).log 2>&1 \
+			|| ! grep -Eq -f $$case/expect build/$$(basename $$case).log; then \
+			echo "$$case: not rejected"; exit 1; \
+		fi; \
+		echo "$$case: rejected"; grep -E -f $$case/expect build/$$(basename $$case).log; \
+	done

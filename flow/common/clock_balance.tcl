@@ -59,10 +59,10 @@ proc open_path {x0 y0 x1 y1 blocks {cuts {}}} {
   return 0
 }
 
-proc balance_register_clocks {clock tolerance reach delay_cells protected {cuts {}}} {
-  set block [ord::get_db_block]
-
-  # groups by the pin that clocks them
+# A group is a clock gate's registers, or the free-running registers of one
+# leaf buffer, keyed by the pin that clocks it. The target is the median
+# arrival of all registers of the clock but the engines and clock gates.
+proc register_clock_groups {clock} {
   set groups [dict create]
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -94,6 +94,13 @@ proc balance_register_clocks {clock tolerance reach delay_cells protected {cuts 
   }
   set arrivals [lsort -real $arrivals]
   set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  return [list $groups $target]
+}
+
+proc balance_register_clocks {clock tolerance reach delay_cells protected {cuts {}}} {
+  set block [ord::get_db_block]
+
+  lassign [register_clock_groups $clock] groups target
 
   # free-running buffers of the clock, engine trunk included
   set taps {}
@@ -350,4 +357,73 @@ proc balance_register_clocks {clock tolerance reach delay_cells protected {cuts 
   estimate_parasitics -placement
   utl::info FLW 956 [format "Register clock groups %d around %.1f ps, %d off by more than %.0f ps: %d moved, %d moves taken back, %d delay cells, %d buffers removed." \
     [dict size $groups] $target [llength $off] $tolerance $moved $reverted $delayed $removed]
+}
+
+# delay cells for early groups, on the global route
+#
+# The tree stage balances on placement estimates. Once routed, T75's groups
+# in the south channel, behind the register taps' longest delay chains, came
+# 25 to 120 ps before the median, and the read port's flops 94 ps before it,
+# which took 86 ps from the rd_valid paths and set the top's port skew.
+# Each group earlier than the tolerance takes a chain of delay cells at its
+# input, chosen by their nominal delays at the slow corner, the largest
+# that does not overshoot first. The caller routes the new nets.
+proc delay_early_groups {clock tolerance delay_cells nominals} {
+  set block [ord::get_db_block]
+  lassign [register_clock_groups $clock] groups target
+  set early 0
+  set cells 0
+  set worst 0.0
+  set index 0
+  dict for {name pins} $groups {
+    set offset [expr {[mean_arrival $pins] - $target}]
+    set worst [expr {min($worst, $offset)}]
+    if {$offset >= -$tolerance} {
+      continue
+    }
+    incr early
+    set input_term [sta::sta_to_db_pin [get_pins $name]]
+    lassign [$input_term getAvgXY] found x y
+    set need [expr {-$offset}]
+    while {$need > $tolerance} {
+      set chosen ""
+      foreach cell $delay_cells nominal $nominals {
+        if {$nominal <= $need + $tolerance} {
+          set chosen $cell
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        break
+      }
+      while {[$block findInst clock_late_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chosen] clock_late_$index]
+      set buffer_net [odb::dbNet_create $block clock_late_${index}_net]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm A] connect [$input_term getNet]
+      $input_term disconnect
+      $input_term connect $buffer_net
+      [$buffer findITerm Y] connect $buffer_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set need [expr {$need - $nominal}]
+      incr cells
+    }
+  }
+  utl::info FLW 958 [format "Register clock groups %d around %.1f ps, the earliest %.1f ps off: %d groups earlier than %.0f ps took %d delay cells." \
+    [dict size $groups] $target $worst $early $tolerance $cells]
+}
+
+# the groups' spread around the median, as a reading
+proc report_group_spread {clock} {
+  lassign [register_clock_groups $clock] groups target
+  set offsets {}
+  dict for {name pins} $groups {
+    lappend offsets [expr {[mean_arrival $pins] - $target}]
+  }
+  set offsets [lsort -real $offsets]
+  utl::info FLW 959 [format "Register clock groups %d around %.1f ps, from %.1f to %+.1f ps off." \
+    [dict size $groups] $target [lindex $offsets 0] [lindex $offsets end]]
 }

@@ -13,7 +13,9 @@
 # Jogs to other tracks stay obstructions, since the macro placer aligns a
 # pin's whole outline to the track grid (MPL-0005, ld_last).
 #
-# With ABSTRACT_BASE_LEF set (a respin), the result must equal the base's.
+# With ABSTRACT_BASE_LEF set (a respin), the result may lack some of the
+# base's margin shapes but add none, and its pins must equal the base's
+# (margin_compare.py); the base's abstract is then written unchanged.
 import os
 import re
 import sys
@@ -22,6 +24,8 @@ import odb
 
 sys.path.insert(0, os.path.join(os.environ["PIPIT_ROOT"], "flow", "common"))
 from wire_shapes import boxes  # noqa: E402
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from margin_compare import compare  # noqa: E402
 
 METALS = ("M4", "M5", "M6")
 CUTS = ("V3", "V4", "V5")
@@ -162,10 +166,12 @@ for pin, boxes_of_pin in pin_shapes.items():
 base_path = os.environ.get("ABSTRACT_BASE_LEF")
 if base_path:
     base_text = open(base_path).read()
-    base_match, _ = obs_section(base_text, base_path)
-    if base_match.group(0) != obs or re.findall(r"\n  PIN .*?\n  END \S+\n", base_text, re.S) != \
-            re.findall(r"\n  PIN .*?\n  END \S+\n", text, re.S):
-        fail("the abstract differs from the base's in %s: the respin changed the pin margin" % base_path)
+    problems, gone = compare(base_text, text)
+    if problems:
+        fail("the abstract adds to the base's in %s: %s" % (base_path, "; ".join(problems[:5])))
+    print("abstract.py: %d of the base's obstruction rectangles are gone in the respin; "
+          "the base's abstract stands" % gone, flush=True)
+    text = base_text
 
 open(lef_path, "w").write(text)
 print("abstract.py: %s: pin margin shapes %s, pin stubs %d on %d pins" % (

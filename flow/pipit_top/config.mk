@@ -80,6 +80,11 @@ export POST_RESIZE_TCL = $(BLOCK_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/detail_place.tcl
 export TNS_END_PERCENT = 100
 
+# Repair aims 20% under the slew limit: on T75's detailed route, 232 pins
+# at the slow corner passed the 0.32 ns limit that repair on the global
+# route had met.
+export SLEW_MARGIN = 20
+
 # clock tree
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock_pins.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

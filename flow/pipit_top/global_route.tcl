@@ -81,3 +81,28 @@ if {[info commands ::repair_timing_helper] ne "" && [info commands ::pipit_repai
     ::pipit_detailed_placement {*}$args
   }
 }
+
+# clock groups on the global route
+#
+# The first repair on the global route starts with delay cells for the
+# register groups that come early on the route's parasitics
+# (clock_balance.tcl), routed at once, so that the repairs after it see the
+# arrivals that the detailed route will have.
+if {[info commands ::repair_design_helper] ne "" && [info commands ::pipit_repair_design_helper] eq ""} {
+  source $::env(PIPIT_ROOT)/flow/common/clock_balance.tcl
+  rename ::repair_design_helper ::pipit_repair_design_helper
+  proc ::repair_design_helper {args} {
+    if {![info exists ::pipit_groups_delayed]} {
+      set ::pipit_groups_delayed 1
+      report_group_spread clk
+      global_route -start_incremental
+      delay_early_groups clk 25.0 \
+        {HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} {80.0 70.0 55.0 42.0}
+      detailed_placement
+      global_route -end_incremental -resistance_aware
+      estimate_parasitics -global_routing
+      report_group_spread clk
+    }
+    ::pipit_repair_design_helper {*}$args
+  }
+}

@@ -72,8 +72,10 @@ foreach pin $pins {
   set y [expr {$y + 0.096}]
 }
 
-# clk above them, four tracks clear, as a wider M6 pin
-place_pin -pin_name clk -layer M6 -location [list 0 [expr {$y + 0.192}]] -pin_size {0.4 0.064} \
+# clk above them, four tracks clear, as a wider M6 pin. Its height is three
+# times M6's minimum width: at two, sign-off's deck flagged the pin itself
+# (M6.W.3, an even multiple of the minimum width, T75).
+place_pin -pin_name clk -layer M6 -location [list 0 [expr {$y + 0.192}]] -pin_size {0.4 0.096} \
   -force_to_die_boundary
 
 # The lower engines' chains enter on the south edge at the foot of the

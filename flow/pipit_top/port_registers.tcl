@@ -283,16 +283,19 @@ utl::info FLW 940 "Held $at_pins engine port registers in their channels beside 
 # T30's blocks in the south channel held about 40% flops before their gates
 # and buffers, and the global route overflowed on M2 and M3 around them
 # (14,885 and 18,238 of 48,245).
-proc hold_block {insts center bottom top} {
+#
+# A block of a wider stride takes one slot in that many, for logic that
+# needs more room around its flops.
+proc hold_block {insts center bottom top {stride 4}} {
   set first [expr {($bottom + $::halo + $::row_height - 1) / $::row_height}]
   set rows [expr {($top - $::halo) / $::row_height - $first}]
   set columns [expr {([llength $insts] + $rows - 1) / $rows}]
-  set west [expr {$center - (2 * $columns * $::slot_width)}]
-  set east [expr {$center + (2 * $columns * $::slot_width)}]
+  set west [expr {$center - ($stride / 2 * $columns * $::slot_width)}]
+  set east [expr {$center + ($stride / 2 * $columns * $::slot_width)}]
   set index 0
   foreach inst $insts {
     set row [expr {$first + $index % $rows}]
-    set column [expr {4 * ($index / $rows) + 2 * ($row % 2)}]
+    set column [expr {$stride * ($index / $rows) + $stride / 2 * ($row % 2)}]
     hold $inst [list [expr {$west + $column * $::slot_width}] [expr {$row * $::row_height}]]
     hold_inverters $inst
     incr index
@@ -462,10 +465,12 @@ utl::info FLW 941 "Held [llength $read_flops] read flops and $stage_held flops o
 # cycle. Left free, the credits followed their return stages toward the
 # engines: T70b's worst setup path ran from rd_valid into
 # u_dispatcher.credits[1][5] through one 237 ps wire between two repair
-# buffers (-117.3 ps at SS in sign-off).
+# buffers (-117.3 ps at SS in sign-off). They take one slot in eight: at one
+# in four, the accept logic and the hold buffers of the rd_ inputs packed
+# x 220 to 222.5 um, where 35 of T75's 45 routing violations stayed.
 set framing [concat [flops_matching {^u_dispatcher\.}] [flops_matching {^u_read_port\.}]]
-set half [expr {2 * (([llength $framing] + $rows - 1) / $rows) * $::slot_width}]
-set span [hold_block $framing [expr {$read_east + [ord::microns_to_dbu 2.0] + $half}] 0 $::south_top]
+set half [expr {4 * (([llength $framing] + $rows - 1) / $rows) * $::slot_width}]
+set span [hold_block $framing [expr {$read_east + [ord::microns_to_dbu 2.0] + $half}] 0 $::south_top 8]
 utl::info FLW 938 "Held [llength $framing] read port and dispatcher flops beside the read pins, x [format %.1f [ord::dbu_to_microns [lindex $span 0]]] to [format %.1f [ord::dbu_to_microns [lindex $span 1]]] um."
 
 # channel A's configuration and valid flops west of them, toward their source
