@@ -290,3 +290,40 @@ check-margin-cases:
 		fi; \
 		echo "$$case: rejected"; grep -E -f $$case/expect build/$$(basename $$case).log; \
 	done
+
+# the top's drop with each engine's current spread over its supply pins
+# (scripts/ir_spread.tcl), standing in for sign-off's drop analysis, which
+# loads each engine at one point. The engine's power and own drop come from
+# its sign-off run, the top's own power from the top's (its total less the
+# engines), and the limit from the top's locked limits; ir-spread-cases must see a grid with nine in ten of engine 1's
+# V6 arrays removed rejected.
+IR_SPREAD_WORK = $(OWN_CHECKS)/ir_spread
+IR_ENGINE_REPORT ?= build/signoff/pipit_engine/report.json
+IR_TOP_REPORT ?= build/signoff/pipit_top/report.json
+IR_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+ir_spread_figures = python3 -c 'import json, sys; \
+	engine = json.load(open(sys.argv[1]))["checks"]; top = json.load(open(sys.argv[2]))["checks"]; \
+	pe = engine["power"]["figures"]["power_mw"]["value"]; de = engine["ir"]["figures"]["ir_drop_pct"]["value"]; \
+	pt = top["power"]["figures"]["power_mw"]["value"] - top["power"]["figures"]["macro_power_mw"]["value"]; \
+	import tomllib; limit = tomllib.load(open(sys.argv[3], "rb"))["limits"]["ir_drop_pct"]; \
+	print("IR_ENGINE_MW=%.4f IR_TOP_MW=%.4f IR_ENGINE_DROP=%.4f IR_LIMIT=%s" % (pe, pt, de, limit))' \
+	$(IR_ENGINE_REPORT) $(IR_TOP_REPORT) signoff/pipit_top.limits.toml
+# 0.7 V is the kit's nominal supply.
+ir_spread = env $$($(ir_spread_figures)) IR_DB=$(IR_TOP_DB) IR_VOLTS=0.7 IR_OUT=$(1) $(2) \
+	sh -c 'IR_PHASE=build $(OPENROAD) -no_init -exit scripts/ir_spread.tcl > $(1)/build.log 2>&1 \
+		|| { tail -3 $(1)/build.log; exit 1; }; \
+		IR_PHASE=solve $(OPENROAD) -no_init -threads 2 -exit scripts/ir_spread.tcl > $(1)/solve.log 2>&1'
+
+.PHONY: ir-spread-top ir-spread-cases
+ir-spread-top:
+	rm -rf $(IR_SPREAD_WORK)/top && mkdir -p $(IR_SPREAD_WORK)/top
+	$(call ir_spread,$(IR_SPREAD_WORK)/top) || { grep -E "^(ok|FAIL) |ir_spread" $(IR_SPREAD_WORK)/top/*.log; exit 1; }
+	grep -E "^(ok|FAIL) |ir_spread" $(IR_SPREAD_WORK)/top/solve.log
+
+ir-spread-cases:
+	rm -rf $(IR_SPREAD_WORK)/cut_vias && mkdir -p $(IR_SPREAD_WORK)/cut_vias
+	if $(call ir_spread,$(IR_SPREAD_WORK)/cut_vias,IR_CASE=cut_vias) \
+		|| ! grep -q "^FAIL drop/" $(IR_SPREAD_WORK)/cut_vias/solve.log; then \
+		echo "cut_vias: not rejected"; exit 1; \
+	fi
+	echo "cut_vias: rejected"; grep -E "^FAIL |case cut_vias" $(IR_SPREAD_WORK)/cut_vias/*.log

@@ -94,17 +94,17 @@ print(f"[INFO FLW-0997] Respin: {held} nets held as special wiring.", flush=True
 
 # The top was routed against the engine's abstract, which shows the shapes
 # of the 2.16 um pin margin on M4 to M6 and the cuts on V3 to V5 up to
-# 0.5 um inside the core (flow/pipit_engine/abstract.py). New wires keep out
-# of both, so that revision A's abstract stands for revision B. Without
-# this, B3 ran five of its 48 nets through the margin.
+# 0.5 um inside the core (flow/pipit_engine/abstract.py). New wires keep off
+# M4 to M6 up to 0.5 um inside the core, which keeps new cuts out of that
+# band too, so that revision A's abstract stands for revision B. Without
+# this, B3 ran five of its 48 nets through the margin. Obstructions on the
+# cut layers themselves crashed the session (B5's first try).
 core = block.getCoreArea()
 die = block.getDieArea()
 tech = block.getDataBase().getTech()
+band = core.xMin() + block.getDbUnitsPerMicron() // 2
 for name in ("M4", "M5", "M6"):
-    odb.dbObstruction_create(block, tech.findLayer(name), die.xMin(), die.yMin(), core.xMin(), die.yMax())
-for name in ("V3", "V4", "V5"):
-    odb.dbObstruction_create(block, tech.findLayer(name), die.xMin(), die.yMin(),
-                             core.xMin() + block.getDbUnitsPerMicron() // 2, die.yMax())
+    odb.dbObstruction_create(block, tech.findLayer(name), die.xMin(), die.yMin(), band, die.yMax())
 
 # the touched nets, globally and then in detail
 tcl(f"source {env['FASTROUTE_TCL']}")

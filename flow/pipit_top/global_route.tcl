@@ -71,6 +71,7 @@ if {[info commands ::pipit_global_route] eq ""} {
 if {[info commands ::repair_timing_helper] ne "" && [info commands ::pipit_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::pipit_repair_timing_helper
   proc ::repair_timing_helper {args} {
+    delay_early_groups_once
     unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R \
       */HB4xp67_ASAP7_75t_R}]
     ::pipit_repair_timing_helper -max_buffer_percent 40 {*}$args
@@ -84,25 +85,25 @@ if {[info commands ::repair_timing_helper] ne "" && [info commands ::pipit_repai
 
 # clock groups on the global route
 #
-# The first repair on the global route starts with delay cells for the
+# The repair of timing on the global route starts with delay cells for the
 # register groups that come early on the route's parasitics
-# (clock_balance.tcl), routed at once, so that the repairs after it see the
-# arrivals that the detailed route will have.
-if {[info commands ::repair_design_helper] ne "" && [info commands ::pipit_repair_design_helper] eq ""} {
-  source $::env(PIPIT_ROOT)/flow/common/clock_balance.tcl
-  rename ::repair_design_helper ::pipit_repair_design_helper
-  proc ::repair_design_helper {args} {
-    if {![info exists ::pipit_groups_delayed]} {
-      set ::pipit_groups_delayed 1
-      report_group_spread clk
-      global_route -start_incremental
-      delay_early_groups clk 25.0 \
-        {HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} {80.0 70.0 55.0 42.0}
-      detailed_placement
-      global_route -end_incremental -resistance_aware
-      estimate_parasitics -global_routing
-      report_group_spread clk
-    }
-    ::pipit_repair_design_helper {*}$args
+# (clock_balance.tcl), routed at once, so that the repair sees the arrivals
+# that the detailed route will have. Ahead of repair_design, the same step
+# stopped it with EST-0104 (inconsistent parasitics state, T76's first
+# try); after it, the step follows the stage's own pattern of an
+# incremental route and a new estimate before repair_timing.
+source $::env(PIPIT_ROOT)/flow/common/clock_balance.tcl
+proc ::delay_early_groups_once {} {
+  if {[info exists ::pipit_groups_delayed]} {
+    return
   }
+  set ::pipit_groups_delayed 1
+  report_group_spread clk
+  global_route -start_incremental
+  delay_early_groups clk 25.0 \
+    {HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} {80.0 70.0 55.0 42.0}
+  detailed_placement
+  global_route -end_incremental -resistance_aware
+  estimate_parasitics -global_routing
+  report_group_spread clk
 }
