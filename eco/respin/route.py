@@ -97,14 +97,36 @@ print(f"[INFO FLW-0997] Respin: {held} nets held as special wiring.", flush=True
 # 0.5 um inside the core (flow/pipit_engine/abstract.py). New wires keep off
 # M4 to M6 up to 0.5 um inside the core, which keeps new cuts out of that
 # band too, so that revision A's abstract stands for revision B. Without
-# this, B3 ran five of its 48 nets through the margin. Obstructions on the
-# cut layers themselves crashed the session (B5's first try).
+# this, B3 ran five of its 48 nets through the margin. The band leaves each
+# signal pin's own M4 track open by the pin's half height and 36 nm: a band
+# over the pins crashed the session on signal 11 (B5's first two tries, with
+# and without obstructions on the cut layers).
 core = block.getCoreArea()
 die = block.getDieArea()
-tech = block.getDataBase().getTech()
+layers = block.getDataBase().getTech()
 band = core.xMin() + block.getDbUnitsPerMicron() // 2
-for name in ("M4", "M5", "M6"):
-    odb.dbObstruction_create(block, tech.findLayer(name), die.xMin(), die.yMin(), band, die.yMax())
+open_rows = []
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for pin in bterm.getBPins():
+        for shape in pin.getBoxes():
+            if shape.getTechLayer().getName() == "M4" and shape.xMin() < band:
+                open_rows.append((shape.yMin() - 36, shape.yMax() + 36))
+pieces = []
+bottom = die.yMin()
+for low, high in sorted(open_rows):
+    if low > bottom:
+        pieces.append((bottom, low))
+    bottom = max(bottom, high)
+if bottom < die.yMax():
+    pieces.append((bottom, die.yMax()))
+for low, high in pieces:
+    odb.dbObstruction_create(block, layers.findLayer("M4"), die.xMin(), low, band, high)
+for name in ("M5", "M6"):
+    odb.dbObstruction_create(block, layers.findLayer(name), die.xMin(), die.yMin(), band, die.yMax())
+print(f"[INFO FLW-0890] Respin: pin margin kept out on M4 to M6 up to {band / block.getDbUnitsPerMicron():.2f} um, "
+      f"{len(open_rows)} pin tracks left open.", flush=True)
 
 # the touched nets, globally and then in detail
 tcl(f"source {env['FASTROUTE_TCL']}")

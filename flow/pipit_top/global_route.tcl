@@ -91,7 +91,11 @@ if {[info commands ::repair_timing_helper] ne "" && [info commands ::pipit_repai
 # that the detailed route will have. Ahead of repair_design, the same step
 # stopped it with EST-0104 (inconsistent parasitics state, T76's first
 # try); after it, the step follows the stage's own pattern of an
-# incremental route and a new estimate before repair_timing.
+# incremental route and a new estimate before repair_timing. The estimator
+# marks every net that the step edits as invalid, and only an estimate on
+# placement clears those marks; left set, repair_timing stopped on EST-0104
+# again (T76's second try). The step so estimates on placement first, then
+# on the new global route.
 source $::env(PIPIT_ROOT)/flow/common/clock_balance.tcl
 proc ::delay_early_groups_once {} {
   if {[info exists ::pipit_groups_delayed]} {
@@ -104,6 +108,7 @@ proc ::delay_early_groups_once {} {
     {HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} {80.0 70.0 55.0 42.0}
   detailed_placement
   global_route -end_incremental -resistance_aware
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   report_group_spread clk
 }
