@@ -287,10 +287,68 @@ A's. On B3 it stopped there:
 Five of the 48 routed nets run M4 to M6 wires inside the 2.16 um pin margin
 west of the core (``_25034_``, ``_25045_``, ``net18612``, ``net25567`` and
 ``respin_stalled_n``, at x below 1.4 um). Two of them, ``net18612`` and
-``net25567``, had margin wires in revision A too, at other places. A probe
-(B4, f8e4caa) put an obstruction over the margin on M4 to M6 into the
-respin's route session. The 48 nets routed with no violation again, but the
-same five nets still ran wires in the margin, so the obstruction was taken
-out (1f84644) and B4 was stopped before its GDS. Why the router crossed the
-obstruction was not found. B3 stays revision B of record, and the top's
-revision B is not built on it.
+``net25567``, had margin wires in revision A too, at other places.
+
+B4 (f8e4caa) put an obstruction over the margin on M4 to M6 into the
+respin's route session. The 48 nets routed with no violation again, and
+the abstract check still failed. B4 was stopped before its GDS, first read
+as the router crossing the obstruction. A second reading of B4's database
+(its ``6_1_fill.odb``) showed no wire of the five nets in the margin: the
+check failed because ``net25567``'s revision A wire there (M4 at x 2.049 to
+2.232 um, with its VIA34) had been routed again elsewhere, so revision B's
+margin lacked shapes that A's abstract shows. The top is routed against
+A's abstract, and a shape that B leaves out breaks nothing there, so the
+check now accepts a margin that is a subset of A's with the same pins, and
+the base's abstract then stands for B (flow/pipit_engine/margin_compare.py;
+``make check-margin-cases`` shows an added shape and a moved pin rejected
+and a removed shape accepted).
+
+B5, on E27 and the same plan, obstructs the margin in the route session
+(eco/respin/route.py). Its first try, with obstructions on V3 to V5 as well
+as M4 to M6, and its second, on M4 to M6 alone, ended on signal 11 right
+after the wiring was held and before the global route printed anything. The
+band covered the 496 signal pins on M4 at the die's west edge, some of them
+on touched nets. The band on M4 now leaves each signal pin's own track
+open (the pin's height and 36 nm each side):
+
+.. code-block:: text
+
+   [INFO FLW-0890] Respin: pin margin kept out on M4 to M6 up to 2.66 um, 496 pin tracks left open.
+
+The plan is B3's: 40 registers with a new next state and 2 new, 89 spare
+pins through 28 new nets, 6 loads moved, 48 nets touched and 20 of them
+stripped of their wires. The first route left one short on M2 at (94.05,
+106.96) um between ``net25617`` and ``respin_pick_or_step_n`` beside
+``spare_40_nor2x1_1``, which the plan then left out, as in B3; the second
+routed clean. The splice's check lists the same single Corner Spacing spot
+as B3's (M3 at 83.79, 107.12 um beside ``_02804_``).
+
+``make respin-engine-metal-only`` passes: 94,573 instances on each side,
+none added, removed, resized, moved or reoriented, 11 layers changed, all
+of them M1 to M6 and V1 to V5, no front-end layer. ``make
+respin-engine-views`` writes B's three timing views and its abstract, and
+the abstract check ends:
+
+.. code-block:: text
+
+   abstract.py: 11 of the base's obstruction rectangles are gone in the respin; the base's abstract stands
+
+B5's timing on its own extraction (``build/respin/timing.txt``) gives the
+block B3's figures: setup +19.1 ps and hold +12.6 ps at the slow corner,
+hold +10.4 ps at the fast one, no slew or capacitance miss. The change's
+worst setup is +134.6 ps (B3 +130.1 ps), at
+``u_histogram.u_icg_threshold``'s enable.
+
+B5's whole sign-off run (``make respin-engine-signoff``, 4 threads, 25
+minutes beside T76's detailed route) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pipit_engine_b (not signed off): 29 passed; open: clocks; not applicable: antenna, rebuilt, levels, faults
+
+Equivalence to B's RTL, the frozen base, setup (+21.8 ps at SS), hold
+(+10.5 ps), slew, routing, DRC, LVS, drop, the gate runs, the bench, the
+mutants and the record (B3's rows, which B5's figures equal) pass. Port
+skew, 77.2 ps at SS on 281 of 6,021 port registers and 66.0 ps at TT on 25
+against 62.5, is revision A's and stays open. B5 replaces B3 as revision B
+of record.

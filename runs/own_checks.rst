@@ -656,3 +656,51 @@ same netlist, all 191 chains shifted, so the check now simulates that copy
 (scripts/scan_sim_run.sh). Run again so, the engine's final netlist shifts
 all 21 chains, the top's all 191, the engines' chains among them,
 and the cut-chain case of each level is still rejected.
+
+Static drop with the engines' current spread
+---------------------------------------------
+
+Sign-off's drop analysis puts each hardened engine's whole current into one
+node at the middle of the engine's supply pin, so its reading at the top
+follows the grid round that one point and not the engine's V6 via arrays
+that carry the current in (about 490 a net an engine on T75) (the drop probe on T75 in
+runs/top_route.rst). The pending row ``pipit_top:ir`` therefore carries a
+reason that starts with ``tool:``, and ``make ir-spread-top``
+(scripts/ir_spread.tcl) stands in for the check at the top.
+
+The script loads the routed top, puts a load cell of its own on M6 under
+each V6 array that lands on an engine's VDD or VSS pin, and shares the
+engine's power from its own sign-off run equally among that engine's loads.
+The top's own cells share the top's own power (its sign-off total less the
+engines') by cell area. The sources are the top's M9 supply pins. The
+worst drop of each net, at a load or a cell, plus the engine's own drop
+from its sign-off run, must stay under the locked limit ``ir_drop_pct``.
+It runs in two sessions, since the timer does not know cells made in its
+own: one writes the loads into a copy of the database, the next solves.
+
+``make ir-spread-cases`` runs it on the same top with nine in ten of engine
+1's V6 arrays removed (``IR_CASE=cut_vias``), which it must reject. On T75's
+final report, with E27's 169.1 mW an engine and 0.947% of own drop, 7,892
+loads and the top's 38,335 cells at 21.23 mW:
+
+.. code-block:: text
+
+   ok drop/VDD: top 0.487 % (3.41 mV at PHY_EDGE_ROW_1076_2_Right_225 (151.4160, 291.0600)) + engine 0.947 % = 1.434 % (at most 1.5)
+   ok drop/VSS: top 0.363 % (2.54 mV at PHY_EDGE_ROW_727_5_Left_3920 (595.5120, 196.8300)) + engine 0.947 % = 1.310 % (at most 1.5)
+
+and with ``IR_CASE=cut_vias`` (858 arrays removed over engine 1):
+
+.. code-block:: text
+
+   FAIL drop/VDD: top 30.310 % (212.17 mV at ir_load_VDD_1_543 (131.3360, 239.5770)) + engine 0.947 % = 31.257 % (at most 1.5)
+   FAIL drop/VSS: top 33.339 % (233.37 mV at ir_load_VSS_1_4895 (11.8000, 239.1930)) + engine 0.947 % = 34.286 % (at most 1.5)
+
+On T75 the worst top reading of both nets was at a top cell, not at an
+engine's load.
+
+The check is simpler than sign-off's in two ways that are known: each
+engine's current is spread evenly over its arrays, not by where the
+engine's cells draw it, and the engine's own worst drop, wherever it falls
+inside the engine, is added to the top's worst reading, wherever that
+falls. The first may read low where an engine draws unevenly; the second
+reads high.

@@ -100,6 +100,33 @@ def within(design, names, members, reach):
                                           for x, y in members) <= reach]
 
 
+# A site short of spare inverters takes spare NAND2 gates with both inputs
+# on the inverter's input (NAND2(a, a) = !a), as a metal change may, before
+# it reaches farther out. On T75 and T76 the apb site found 7 free INVx2
+# within 40 um for its 8 inverters, and 10 NAND2x1 for its 3.
+INVERTER, STAND_IN = "INVx2", "NAND2x1"
+
+
+def stand_in_inverters(gates, counts, free, report, site, reach):
+    """Turn as many inverters into tied NAND2 gates as the site lacks, if
+    that makes every type fit; gates and counts change in place."""
+    short = counts.get(INVERTER, 0) - len(free.get(INVERTER, []))
+    spare = len(free.get(STAND_IN, [])) - counts.get(STAND_IN, 0)
+    others = all(len(free.get(label, [])) >= count for label, count in counts.items()
+                 if label not in (INVERTER, STAND_IN))
+    if short <= 0 or spare < short or not others:
+        return False
+    inverters = sorted(gate for gate, (label, _) in gates.items() if label == INVERTER)
+    for gate in inverters[:short]:
+        pins = gates[gate][1]
+        gates[gate] = (STAND_IN, {"A": pins["A"], "B": pins["A"], "Y": pins["Y"]})
+    counts[INVERTER] -= short
+    counts[STAND_IN] = counts.get(STAND_IN, 0) + short
+    report.append(f"  stand-in {site}: {short} {INVERTER} as {STAND_IN} with tied inputs, within {reach:.0f} um: "
+                  + " ".join(inverters[:short]))
+    return True
+
+
 def bit_keys(port, width):
     return [port] if width == 1 else [f"{port}_{bit}" for bit in range(width)]
 
@@ -400,6 +427,8 @@ def main():
             near = {label: within(design, names, site_cells[name], reach) for label, names in spares.items()}
             free = {label: [spare for spare in names if spare not in taken] for label, names in near.items()}
             if all(len(free.get(label, [])) >= count for label, count in counts.items()):
+                break
+            if stand_in_inverters(gates, counts, free, report, name, reach):
                 break
         else:
             sys.exit(f"the {name} site finds too few spares within {reach:.0f} um: " + ", ".join(
