@@ -101,32 +101,29 @@ print(f"[INFO FLW-0997] Respin: {held} nets held as special wiring.", flush=True
 # signal pin's own M4 track open by the pin's half height and 36 nm: a band
 # over the pins crashed the session on signal 11 (B5's first two tries, with
 # and without obstructions on the cut layers).
-core = block.getCoreArea()
-die = block.getDieArea()
-layers = block.getDataBase().getTech()
-band = core.xMin() + block.getDbUnitsPerMicron() // 2
-open_rows = []
-for bterm in block.getBTerms():
-    if bterm.getSigType() in ("POWER", "GROUND"):
-        continue
-    for pin in bterm.getBPins():
-        for shape in pin.getBoxes():
-            if shape.getTechLayer().getName() == "M4" and shape.xMin() < band:
-                open_rows.append((shape.yMin() - 36, shape.yMax() + 36))
-pieces = []
-bottom = die.yMin()
-for low, high in sorted(open_rows):
-    if low > bottom:
-        pieces.append((bottom, low))
-    bottom = max(bottom, high)
-if bottom < die.yMax():
-    pieces.append((bottom, die.yMax()))
-for low, high in pieces:
-    odb.dbObstruction_create(block, layers.findLayer("M4"), die.xMin(), low, band, high)
-for name in ("M5", "M6"):
-    odb.dbObstruction_create(block, layers.findLayer(name), die.xMin(), die.yMin(), band, die.yMax())
-print(f"[INFO FLW-0890] Respin: pin margin kept out on M4 to M6 up to {band / block.getDbUnitsPerMicron():.2f} um, "
-      f"{len(open_rows)} pin tracks left open.", flush=True)
+# The top's respin routes with the same script and has no such margin.
+if block.getName() == "pipit_engine":
+    core = block.getCoreArea()
+    die = block.getDieArea()
+    layers = block.getDataBase().getTech()
+    band = core.xMin() + block.getDbUnitsPerMicron() // 2
+    open_rows = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for pin in bterm.getBPins():
+            for shape in pin.getBoxes():
+                if shape.getTechLayer().getName() == "M4" and shape.xMin() < band:
+                    open_rows.append((shape.yMin() - 36, shape.yMax() + 36))
+    bottom = die.yMin()
+    for low, high in sorted(open_rows) + [(die.yMax(), die.yMax())]:
+        if low > bottom:
+            odb.dbObstruction_create(block, layers.findLayer("M4"), die.xMin(), bottom, band, low)
+        bottom = max(bottom, high)
+    for name in ("M5", "M6"):
+        odb.dbObstruction_create(block, layers.findLayer(name), die.xMin(), die.yMin(), band, die.yMax())
+    print(f"[INFO FLW-0890] Respin: pin margin kept out on M4 to M6 up to {band / block.getDbUnitsPerMicron():.2f} um, "
+          f"{len(open_rows)} pin tracks left open.", flush=True)
 
 # the touched nets, globally and then in detail
 tcl(f"source {env['FASTROUTE_TCL']}")
