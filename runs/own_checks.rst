@@ -696,7 +696,15 @@ and with ``IR_CASE=cut_vias`` (858 arrays removed over engine 1):
    FAIL drop/VSS: top 33.339 % (233.37 mV at ir_load_VSS_1_4895 (11.8000, 239.1930)) + engine 0.947 % = 34.286 % (at most 1.5)
 
 On T75 the worst top reading of both nets was at a top cell, not at an
-engine's load.
+engine's load. On T76's final report (``make ir-spread-top
+IR_TOP_DB=...``, with T76's sign-off run for the top's own power), the
+same:
+
+.. code-block:: text
+
+   ir_spread: 8 engines at 169.15 mW over 7892 loads, the top's 39842 cells at 21.73 mW
+   ok drop/VDD: top 0.492 % (3.45 mV at PHY_EDGE_ROW_1076_2_Right_225 (151.4160, 291.0600)) + engine 0.947 % = 1.439 % (at most 1.5)
+   ok drop/VSS: top 0.367 % (2.57 mV at FILLER_192_11029 (595.6200, 52.1100)) + engine 0.947 % = 1.313 % (at most 1.5)
 
 The check is simpler than sign-off's in two ways that are known: each
 engine's current is spread evenly over its arrays, not by where the

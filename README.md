@@ -51,9 +51,10 @@ and the core edges of engines 4 and 5 (runs/top_route.rst, T70).
 ## Status
 
 Neither level is signed off. The engine on the current RTL is routed,
-closed and open on clock port skew alone (E27). Its revision B passes the
-metal-only check and is open on the same skew (B3). The top is routed on
-E27's final views (T75) and not yet closed.
+closed and open on clock port skew alone (E27). Its revision B (B5) passes
+the metal-only check, keeps revision A's abstract, and is open on the same
+skew. The top is routed on E27's final views (T76) and not yet closed; its
+revision B is not built on T76.
 
 Since 9a6994b each bank's decision plane is six 64x64 one-read one-write
 macros in place of one 256x128 single-port macro, so that an unload streams
@@ -81,35 +82,44 @@ gated trees' leaves come 46 to 82 ps after the port registers' mean and the
 register tree's 67 to 87 ps before it, which only a new tree stage and
 route can mend (runs/signoff.rst and runs/engine_route.rst, E27).
 
-Revision B of the engine was rebuilt on E27 (B3, runs/engine_respin.rst):
+Revision B of the engine was rebuilt on E27 (B5, runs/engine_respin.rst):
 89 spare pins through 28 new nets, the 48 touched nets routed with no
-violation, the metal-only check passes, and sign-off is open on revision A's
-port skew alone with 28 checks passed. B3's new wires entered the engine's
-2.16 um pin margin on M4 to M6, so its abstract differs from revision A's
-there and the top's respin stops at its view step. Two of those nets
-already had margin wires in revision A. An obstruction over the margin in
-the respin's route (B4, a probe) did not keep the router out, so the top's
-revision B is not built on E27 and T75.
+violation while the route keeps out of the engine's 2.16 um pin margin,
+and the metal-only check passes. B's abstract lacks 11 of A's margin
+shapes and adds none, with the same pins, so A's abstract, which the top
+was routed against, stands for B (flow/pipit_engine/margin_compare.py).
+Sign-off is open on revision A's port skew alone, with 29 checks passed.
 
-T75 is the top on E27's final views, with the `clk` pin on the west edge
-and its lead-in, the read port's framing flops and the dispatcher's credits
-held beside `rd_valid`, and the resistance-aware global route
-(runs/top_route.rst, T75). Its global route has no overflow (807,659 um),
-setup +11.1 ps and hold +7.9 ps after the route's repair. The detailed
-route ended its 16 rounds with 45 violations, 35 of them at the south edge
-beside the read port's held flops, where their accept logic gathers, 4 at
-the notch's output pins and 6 at engine edges. The closing step was stopped
-after its first route pass, for time. Sign-off on the routed top before it
-passes crossings, grid, corners, coverage, gate runs and mutants and reads
-setup -85.8 ps at SS from `rd_valid`, because the read port's register tap
-clocks its flops 210 ps before the port budgets' reference (which also
-gives 81.9 ps of port skew), hold -19.5 ps at FF on 4 endpoints, 232 pins
-over the slew limit, and 4.32% drop with engines at E27's 169.1 mW
-(runs/signoff.rst, Top, T75). The next top needs that tap at the median,
-room for the read port's accept logic and a stronger grid or leaner
-engines.
+T76 is the top on E27's final views, with the `clk` pin on the west edge
+and its lead-in, the read port's and dispatcher's flops held beside
+`rd_valid` one slot in eight, delay cells for the register groups that
+come early on the global route, and repair 20% under the slew limit
+(runs/top_route.rst, T76). Its global route has no overflow (811,617 um),
+setup +3.75 ps and hold +7.9 ps after the route's repair. The detailed
+route ended its 16 rounds with 3 violations (T75 45), two at the notch's
+output pins and one at engine 6's edge; rerouting those nets alone left
+the same three. The closing step was not run, for time. Sign-off on the
+routed top before it passes crossings, grid, corners, coverage, the bench,
+gate runs, equivalence, mutants and the top's port skew, and reads setup
+-71.2 ps at SS on 32 endpoints inside the collector, hold -15.8 ps at FF
+on 59, 83 pins over the slew limit, clock slew 87.3 ps at TT on 17 pins,
+one LVS short (VDD to `out_data[90]`) and two DRC markers at one route
+violation (runs/signoff.rst, Top, T76).
 
-The engine's routed figures in the table below are E27's and B3's. Other
+Sign-off's drop analysis gives each engine its whole current at one node
+and reads 4.32% inside engine 1 at the top, against 1.5%. That row is
+pending with a reason that starts with `tool:`; `make ir-spread-top`
+stands in, with each engine's current spread over the V6 arrays on its
+supply pins (runs/own_checks.rst, Static drop with the engines' current
+spread). On T76 it reads 1.439% on VDD and 1.313% on VSS, the engine's
+own 0.947% included.
+
+The top's revision B on T76 is not built: its plan fits, with two spare
+NAND2 gates standing in for inverters at the APB site, but the route of its
+165 touched nets ended with violations and spares in the way
+(runs/top_respin.rst, T76).
+
+The engine's routed figures in the table below are E27's and B5's. Other
 routed figures (E24 for the spares, T69, T70b and earlier) were measured on
 the RTL before 9a6994b, with the single-port decision plane, and on the
 flow of their commits. They show how far the flow got on that design; they
@@ -140,10 +150,10 @@ Figures come from main at the commits of the runs named; the run records in
 | engine slack, routed and extracted | 0 at sign-off | setup +23.6 ps at SS and hold +10.3 ps, met at every corner in sign-off | E27, runs/signoff.rst |
 | engine routing | no overflow, clean detailed route | 0 tracks over, 0 router violations, DRC passes, GDS built | E27, runs/engine_route.rst |
 | top placed setup slack, SS, ideal clocks | >= -62 ps (trial), 0 at sign-off | +0.4 ps, TNS 0 (T69 -3.3 ps) | T70, runs/top_route.rst |
-| top global route overflow | none | none in the flow's route after the tree (807,659 um; T70b none on E24's views, T66 11, T63 74, T58 841, T28 69,773), setup +11.1 ps and hold +7.9 ps after the route's own repair | T75, runs/top_route.rst |
+| top global route overflow | none | none in the flow's route after the tree (811,617 um; T75 807,659 um, T70b none on E24's views, T66 11, T63 74, T58 841, T28 69,773), setup +3.75 ps and hold +7.9 ps after the route's own repair | T76, runs/top_route.rst |
 | top channels | at most 12 um | not met: the strip between the east engines and the notch is 22.14 um (design review R2); lower row 11.232 um vertical, upper A 9.504 um, upper B 10.692 um, 10.8 um row and south | T66, floorplan check |
 | engine scan chains | <= 300 flops | 20 of 287 and one of 269, all 6,009 scan flops (160 spares among them) shifted in simulation | E22 placement in CI, `make scan-sim-engine` |
-| top scan chains | <= 300 flops | 23 chains hold all 6,048 scan flops; all 191 chains of the top with its engines shifted in simulation of T75's routed netlist | T75, `make scan-sim-top SCAN_STAGE=6_final` |
+| top scan chains | <= 300 flops | 23 chains hold all 6,048 scan flops; all 191 chains of the top with its engines shifted in simulation of T76's routed netlist | T76, `make scan-sim-top SCAN_STAGE=6_final` |
 | control outputs after reset, four-state RTL | no X | none in 3,057 clk and 378 pclk samples | `make xcheck` |
 | cycles per codeword, sustained workload (150 codewords of the saturated set, second half) | <= 150 | 150.0, input never stalled; each unload beside iterations loses at most 6 output cycles | `signoff run --only bench`, runs/throughput.rst |
 | mean iterations of the workload | >= 6.5 | 6.67 | same |
@@ -154,14 +164,14 @@ Figures come from main at the commits of the runs named; the run records in
 | engine memories | ten 256x128 single-port and eight 64x64 1R1W macros an engine, 18 (144 in the cluster) | not met: eight 256x128 single-port and twenty 64x64 1R1W an engine, 28 (224 in the cluster), and 5.6 mW more macro power an engine at 2.0 and 0.8 mW a macro. A single-port decision plane leaves an unload no access while the decoder flips in every column, so the required throughput and this memory plan cannot both hold (design review, Decision plane) | E27, floorplan check |
 | cells, engine (synthesis) | 56,000 planned, 84,000 allowed | 36,044 (sign-off's count) | E22, runs/signoff.rst |
 | cells, top (synthesis) | 20,000 planned, 30,000 allowed | 15,807 | T28, runs/signoff.rst |
-| top clock tree | balanced against the engines' insertion | a register trunk with 43 taps fed from the `clk` pin on the west edge by a lead-in of four BUFx24; register median 995.8 ps at SS after the tree stage, engine pins at 519.9 to 554.8 ps against 529.7 ps; at sign-off port skew 81.9 ps at SS on the read port's 10 flops, whose tap runs early, and clock slew 123.2 ps at TT on 33 pins (T70b: within the skew limit, 194.6 ps slew) | T75, runs/top_route.rst, runs/signoff.rst |
+| top clock tree | balanced against the engines' insertion | a register trunk with 43 taps fed from the `clk` pin on the west edge by a lead-in of four BUFx24, and 27 delay cells for the register groups more than 25 ps early on the global route (155 groups from -97.8..+58.6 to -38.6..+42.2 ps around the median); at sign-off the top's port skew is within its limit at every corner (T75 81.9 ps at SS) and clock slew is 87.3 ps at TT on 17 pins (T75 123.2 ps on 33) | T76, runs/top_route.rst, runs/signoff.rst |
 | engine spares | 3% of cell area, every cell within 20 um | 3.18% of the routed cell area, every cell within 17.41 um, 160 spare flops clocked and stitched; ECO rehearsal passes | E24 (spares), E22 (rehearsal), `make check-spares SPARES_STAGE=6_final`, `make eco-rehearsal-engine` |
 | top spares | 3% of cell area, every cell within 20 um | on the routed T70b 4.66% of the cell area, every cell within 17.94 um, all 188 spare flops (184 on clk, 4 on pclk) stitched through the scan enable tree, and the ECO rehearsal passes at its three sites | T70b, `make check-spares SPARES_STAGE=6_final`, `make eco-rehearsal-top` |
 | flat timing, top with its engines | met, every corner | setup -73.3 ps at the slow corner, hold -26.6 ps at the fast one on the top's endpoints and down to -15.0 ps inside engine 5, and -48.0 ps in shift (T69 -129.0, -155.4 and -302.9 ps); before the top's closing step | T70b, `make flat-timing`, runs/own_checks.rst |
 | engine sign-off | SIGNOFF PASS | SIGNOFF OPEN on clock port skew alone (76.9 ps at SS and 65.8 ps at TT against 62.5, within at FF); 27 checks pass, setup, hold, slew, routing, static drop, DRC, LVS, equivalence, gate runs and mutants among them | E27, runs/signoff.rst |
-| engine revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN on revision A's port skew alone (77.2 ps at SS); 28 checks pass, equivalence to B's RTL, frozen base, setup +21.7 ps, hold +10.5 ps, slew, routing, DRC, LVS and drop among them | B3 on E27, runs/engine_respin.rst |
-| metal-only change, engine revision B | no cell added, removed, resized or moved, nothing below M1 | passes: 94,573 instances on each side unchanged, front-end layers unchanged, M1 to M6 and V1 to V5 changed | B3, `make respin-engine-metal-only` |
-| top routing, IR drop, DRC, LVS | as locked | 45 router violations after 16 rounds (35 at the south edge beside the read port's held flops, 4 at the notch's output pins, 6 at engine edges), 10 LVS shorts, drop 4.32% on VDD and 3.82% on VSS inside engine 1 with engines at 169.1 mW; the DRC deck's result is not in this record; before the closing step | T75, runs/signoff.rst |
+| engine revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN on revision A's port skew alone (77.2 ps at SS); 29 checks pass, equivalence to B's RTL, frozen base, setup +21.8 ps, hold +10.5 ps, slew, routing, DRC, LVS, drop and record among them | B5 on E27, runs/engine_respin.rst |
+| metal-only change, engine revision B | no cell added, removed, resized or moved, nothing below M1 | passes: 94,573 instances on each side unchanged, front-end layers unchanged, M1 to M6 and V1 to V5 changed; B's abstract is a subset of A's, so A's stands | B5, `make respin-engine-metal-only`, `make respin-engine-views` |
+| top routing, IR drop, DRC, LVS | as locked | 3 router violations after 16 rounds (2 at the notch's output pins, 1 at engine 6's edge), and sign-off's checker lists a fourth (VDD and net15344 on M4); 1 LVS short (VDD to `out_data[90]`); 2 DRC markers (M4.S.1) at that fourth spot in the 675 windows run; drop 4.32% on VDD and 3.82% on VSS at sign-off's single node inside engine 1 (pending, `tool:`), and 1.439% on VDD and 1.313% on VSS with the engines' current spread over their V6 arrays, `make ir-spread-top`; before the closing step | T76, runs/signoff.rst, runs/own_checks.rst |
 
 ## Layout of the repository
 
@@ -194,19 +204,20 @@ level's constraints read as sign-off reads them, and is then loaded alone in
 a fresh session on the same database, where check_setup and the worst slacks
 at every corner must equal those of the level's own constraints
 (`make handoff-sdc-engine`, `handoff-sdc-top` and their `-b` twins). The
-top's views come from its last routed database, T75's final report, which
+top's views come from its last routed database, T76's final report, which
 is neither closed nor signed off. The top's LEF is the flow's abstract cut
 to the L, with the L as its footprint on the OVERLAP layer
 (flow/pipit_top/abstract.py), and `make top-views` stops unless
 `scripts/check_abstract.py` finds the notch free on every layer and every
 `out_` pin on its edge. `make parent-route-top` routes a parent with a
-stand-in buffer manager in the notch to all 147 output pins: on T75's
+stand-in buffer manager in the notch to all 147 output pins: on T76's
 abstract, no overflow and no violations (runs/own_checks.rst, Final
 netlists and views; integration notes, section Placing the block and the
 buffer manager). The engine's hand-off SDC was written and checked on E27's
 final database. `make handoff-engine-b` collects engine revision B's eleven
 views into `build/handoff/pipit_engine_b`; its view step requires B's
-abstract to equal A's. The top's respin has no views yet.
+abstract to keep A's pins and add no shape to A's pin margin, and then
+hands off A's abstract. The top's respin has no views yet.
 
 ## Test command
 
