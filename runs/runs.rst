@@ -52,6 +52,7 @@ B1    engine respin       +37.4   --        -7.1    0         0      --       6,
 E24   engine routed       +40.3   --        +10.0   0         0      --       6,940    engine_route.rst
 B2    engine respin       +36.3   --        +10.1   0         0      --       6,940    engine_respin.rst
 B3    engine respin       +21.7   --        +10.5   0         0      --       6,748    engine_respin.rst
+B5    engine respin       +21.8   --        +10.5   0         0      --       6,748    engine_respin.rst
 E26a  engine placed       +32.7   0         -7.5    2,445     --     39,713   6,003    engine_route.rst
 E26a  engine global route --      --        --      186       --     --       --       engine_route.rst
 E26b  engine placed       +55.6   0         -5.5    --        --     39,746   6,010    engine_route.rst
@@ -194,6 +195,8 @@ T73q  top    global route -9.6    -14       --      0         --     --       --
 T74p  top    routed       -56.3   --        -5.2    0         18     --       --       top_route.rst
 T75   top    global route +11.1   0         +7.9    0         --     --       --       top_route.rst
 T75   top    routed       -85.8   -3,044    -19.5   0         --     --       --       signoff.rst
+T76   top    global route +3.8    0         +7.9    0         --     --       --       top_route.rst
+T76   top    routed       -71.2   -1,051    -15.8   0         2      --       --       signoff.rst
 U1    top    placed       +5.9    0         -1.1    78,218    --     22,352   4,317    top_placement.rst
 U2    top    placed       +4.6    0         -1.8    98,703    --     22,962   4,421    top_placement.rst
 ===== ====== ============ ======= ========= ======= ========= ====== ======== ======== ====================

@@ -312,19 +312,7 @@ proc balance_register_clocks {clock tolerance reach delay_cells protected {cuts 
         }
         lassign [$input_term getAvgXY] found x y
         incr delayed
-        while {[$block findInst clock_balance_$delay_index] ne "NULL"} {
-          incr delay_index
-        }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_cells $size]] \
-          clock_balance_$delay_index]
-        set buffer_net [odb::dbNet_create $block clock_balance_${delay_index}_net]
-        $buffer_net setSigType CLOCK
-        [$buffer findITerm A] connect [$input_term getNet]
-        $input_term disconnect
-        $input_term connect $buffer_net
-        [$buffer findITerm Y] connect $buffer_net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        set delay_index [insert_clock_delay $input_term [lindex $delay_cells $size] clock_balance $delay_index $x $y]
         incr changed
       }
     }
@@ -357,6 +345,25 @@ proc balance_register_clocks {clock tolerance reach delay_cells protected {cuts 
   estimate_parasitics -placement
   utl::info FLW 956 [format "Register clock groups %d around %.1f ps, %d off by more than %.0f ps: %d moved, %d moves taken back, %d delay cells, %d buffers removed." \
     [dict size $groups] $target [llength $off] $tolerance $moved $reverted $delayed $removed]
+}
+
+# a delay cell of the given master ahead of one clock input, named
+# PREFIX_N with the first free N from INDEX on, placed at (X, Y); returns N
+proc insert_clock_delay {input_term master prefix index x y} {
+  set block [ord::get_db_block]
+  while {[$block findInst ${prefix}_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
+  set buffer_net [odb::dbNet_create $block ${prefix}_${index}_net]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect [$input_term getNet]
+  $input_term disconnect
+  $input_term connect $buffer_net
+  [$buffer findITerm Y] connect $buffer_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $index
 }
 
 # delay cells for early groups, on the global route
@@ -396,18 +403,7 @@ proc delay_early_groups {clock tolerance delay_cells nominals} {
       if {$chosen eq ""} {
         break
       }
-      while {[$block findInst clock_late_$index] ne "NULL"} {
-        incr index
-      }
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chosen] clock_late_$index]
-      set buffer_net [odb::dbNet_create $block clock_late_${index}_net]
-      $buffer_net setSigType CLOCK
-      [$buffer findITerm A] connect [$input_term getNet]
-      $input_term disconnect
-      $input_term connect $buffer_net
-      [$buffer findITerm Y] connect $buffer_net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      set index [insert_clock_delay $input_term $chosen clock_late $index $x $y]
       set need [expr {$need - $nominal}]
       incr cells
     }
