@@ -700,3 +700,63 @@ at SS (runs/top_route.rst, T75), as T70b's read port group was 124 ps
 early. The drop rose with the engines' power, which the saturated
 workload's activity and the twelve register files raised from 99.59 to
 169.1 mW; the grid was not changed.
+
+Top, T76 before its closing step
+--------------------------------
+
+T76 (runs/top_route.rst, T76) is the top on E27's final views with the
+read port's flops spread, the early register groups delayed on the global
+route and repair aimed 20% under the slew limit, judged on a copy of its
+final report before any closing step: ``signoff run
+signoff/pipit_top.toml -D top=/var/cache/pipit/t76_pre -j 8 --out
+build/signoff/pipit_top`` (52 minutes). That run
+failed ``record`` on T70b's rows, and a second whole run with
+``--record`` wrote T76's figures to runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T76
+     - T75
+   * - router violations
+     - 3 (2 at the notch's output pins, 1 at engine 6's edge); sign-off's
+       checker lists VDD and ``net15344`` on M4 at (481.14, 225.74) um too
+     - 45
+   * - setup slack, SS
+     - -71.2 ps on 32 endpoints, ``u_collector.u_merge.q[144]`` to
+       ``u_collector.u_finish_queue.head_select[5]``
+     - -85.8 ps on 190 endpoints from ``rd_valid``
+   * - hold slack, worst corner
+     - -15.8 ps at FF on 59 endpoints, ``u_collector.gen_pair[4].u_beat``
+       into ``gen_channel[2].u_beat``; -5.7 ps at TT on 3; the same in
+       shift
+     - -19.5 ps at FF on 4 endpoints
+   * - port skew
+     - within 62.5 ps at every corner
+     - 81.9 ps at SS on the read port's 10 flops
+   * - clock slew, TT
+     - 87.3 ps on 17 of 6,048 pins
+     - 123.2 ps on 33 pins
+   * - signal slew over 0.32 ns
+     - 83 pins at SS, 1 at TT and FF, worst 0.396 ns
+     - 232 pins at SS
+   * - static drop
+     - VDD 4.32%, VSS 3.82%, inside engine 1 (pending, ``tool:``);
+       ``make ir-spread-top`` 1.439% and 1.313%
+     - the same at sign-off
+   * - LVS
+     - 1 short, VDD to ``out_data[90]``, the router's
+     - 10 shorts
+   * - DRC, 675 of 3,375 windows
+     - 2 markers of M4.S.1 at (481.14, 225.74) um
+     - M4.AUX.3 and M4.S.2 at the south edge, M6.W.3 at ``clk``'s pin
+   * - crossings, grid, corners, coverage, bench, gate runs, equivalence,
+       mutants, RTL comparison
+     - pass
+     - pass
+
+The read port's setup paths and the top's port skew are mended by the
+delayed register groups (runs/top_route.rst, T76). What fails now is in
+the collector and at the notch's edge, and the closing step, which would
+repair the hold and slew misses, was not run.

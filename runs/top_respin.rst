@@ -323,3 +323,45 @@ Not run or open
 * Each relay, the limit's above all, is placed by distance alone. The route
   puts most of the new wire on M2 and M3 (4,497 of 5,816 um), and no route
   layer was set for the relays.
+
+T76
+---
+
+``make respin-top`` on T76's final report, with engine revision B5's views,
+4 threads. The view step passed: B5's abstract adds nothing to A's pin
+margin, so A's abstract stands. The plan first stopped:
+
+.. code-block:: text
+
+   the apb site finds too few spares within 40 um: AOI21x1 4 of 3, INVx2 7 of 8, NAND2x1 10 of 3, NAND3x1 6 of 4, NOR2x1 10 of 7, NOR3x1 6 of 2, OAI21x1 4 of 1
+
+The same plan stopped the same way on T75's final report. Where a site
+lacks inverters and has NAND2x1 spares to spare, the plan now ties both
+inputs of a spare NAND2x1 and uses it as an inverter
+(``stand_in_inverters`` in eco/respin_top/plan.py). On T76 the apb site
+then fits within 20 um, with two such gates:
+
+.. code-block:: text
+
+   stand-in apb: 2 INVx2 as NAND2x1 with tied inputs, within 20 um: ...
+   new nets: 91, spare pins connected: 255, loads moved: 1
+   [INFO FLW-0994] Respin: 91 new nets, 255 spare pins connected, 1 loads moved, 165 nets touched.
+
+The route of the 165 touched nets, every other net held, did not end clean:
+
+============ ========== ================================================
+attempt      violations spares named in the way
+============ ========== ================================================
+1            17         10 (repeaters of the collector's relays and
+                        ``spare_events0_nand2x1_1``)
+2            28         13 (relay repeaters, ``spare_collector0_aoi22x1_0``)
+============ ========== ================================================
+
+After the first attempt, the plan left the named spares out and placed the
+patch again. The second attempt's violations are 25 shorts and 3 spacing
+faults, nearly all at x 440 to 460 um and y 210 to 250 um: the strip
+between the east engines and the notch, where the collector's relays
+(``respin_collector_limit_*``, ``respin_collector_iterations_*``) meet the
+held nets on M2. On T69 the respin routed clean. Why T76's strip leaves
+the relays no room was not looked into; each relay's repeaters are placed
+by distance alone, and no layer is set for the relays.
