@@ -28,17 +28,17 @@ pipit_engine_b,synth_cells,36710
 pipit_engine_b,timed_endpoints,36928
 pipit_engine_b,wire_length_um,554628
 pipit_top,bench_cycles_per_codeword,150
-pipit_top,bench_mean_iterations,4.312
-pipit_top,cell_area_um2,5274.21
+pipit_top,bench_mean_iterations,6.673
+pipit_top,cell_area_um2,5527.06
 pipit_top,core_area_um2,329686
 pipit_top,die_area_um2,329888
 pipit_top,excepted_endpoints,324
 pipit_top,exceptions,9
-pipit_top,hold_slack_ns,-0.016703
+pipit_top,hold_slack_ns,-0.015823
 pipit_top,max_delays_ns,1.25
 pipit_top,period_ns,1.25
-pipit_top,power_mw,814.128
-pipit_top,setup_slack_ns,-0.117332
+pipit_top,power_mw,1374.9
+pipit_top,setup_slack_ns,-0.071223
 pipit_top,synth_cells,15800
 pipit_top,timed_endpoints,29621
-pipit_top,wire_length_um,762978
+pipit_top,wire_length_um,764065

@@ -711,7 +711,12 @@ final report before any closing step: ``signoff run
 signoff/pipit_top.toml -D top=/var/cache/pipit/t76_pre -j 8 --out
 build/signoff/pipit_top`` (52 minutes). That run
 failed ``record`` on T70b's rows, and a second whole run with
-``--record`` wrote T76's figures to runs/signoff.csv.
+``--record`` (``-j 7``, 68 minutes beside the top's respin) wrote T76's
+figures to runs/signoff.csv and ended with the same items:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pipit_top (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1

@@ -170,6 +170,7 @@ Figures come from main at the commits of the runs named; the run records in
 | flat timing, top with its engines | met, every corner | setup -73.3 ps at the slow corner, hold -26.6 ps at the fast one on the top's endpoints and down to -15.0 ps inside engine 5, and -48.0 ps in shift (T69 -129.0, -155.4 and -302.9 ps); before the top's closing step | T70b, `make flat-timing`, runs/own_checks.rst |
 | engine sign-off | SIGNOFF PASS | SIGNOFF OPEN on clock port skew alone (76.9 ps at SS and 65.8 ps at TT against 62.5, within at FF); 27 checks pass, setup, hold, slew, routing, static drop, DRC, LVS, equivalence, gate runs and mutants among them | E27, runs/signoff.rst |
 | engine revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN on revision A's port skew alone (77.2 ps at SS); 29 checks pass, equivalence to B's RTL, frozen base, setup +21.8 ps, hold +10.5 ps, slew, routing, DRC, LVS, drop and record among them | B5 on E27, runs/engine_respin.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN before the closing step: 21 checks pass, crossings, grid, corners, coverage, bench, gate runs, equivalence, mutants and the top's port skew among them; open on routing, drop (`tool:`), DRC, LVS, slack, clock slew, electrical and levels (the engine's own run is open) | T76, recorded, runs/signoff.rst |
 | metal-only change, engine revision B | no cell added, removed, resized or moved, nothing below M1 | passes: 94,573 instances on each side unchanged, front-end layers unchanged, M1 to M6 and V1 to V5 changed; B's abstract is a subset of A's, so A's stands | B5, `make respin-engine-metal-only`, `make respin-engine-views` |
 | top routing, IR drop, DRC, LVS | as locked | 3 router violations after 16 rounds (2 at the notch's output pins, 1 at engine 6's edge), and sign-off's checker lists a fourth (VDD and net15344 on M4); 1 LVS short (VDD to `out_data[90]`); 2 DRC markers (M4.S.1) at that fourth spot in the 675 windows run; drop 4.32% on VDD and 3.82% on VSS at sign-off's single node inside engine 1 (pending, `tool:`), and 1.439% on VDD and 1.313% on VSS with the engines' current spread over their V6 arrays, `make ir-spread-top`; before the closing step | T76, runs/signoff.rst, runs/own_checks.rst |
 
