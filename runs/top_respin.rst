@@ -355,13 +355,19 @@ attempt      violations spares named in the way
 1            17         10 (repeaters of the collector's relays and
                         ``spare_events0_nand2x1_1``)
 2            28         13 (relay repeaters, ``spare_collector0_aoi22x1_0``)
+3            32         13 (relay repeaters and gates of the collector
+                        site)
 ============ ========== ================================================
 
-After the first attempt, the plan left the named spares out and placed the
-patch again. The second attempt's violations are 25 shorts and 3 spacing
+After each attempt, the plan left the named spares out and placed the
+patch again, and after the third ``make respin-top`` stopped, so B is not
+built on T76 and its sign-off did not run. The second attempt's violations are 25 shorts and 3 spacing
 faults, nearly all at x 440 to 460 um and y 210 to 250 um: the strip
 between the east engines and the notch, where the collector's relays
 (``respin_collector_limit_*``, ``respin_collector_iterations_*``) meet the
 held nets on M2. On T69 the respin routed clean. Why T76's strip leaves
 the relays no room was not looked into; each relay's repeaters are placed
-by distance alone, and no layer is set for the relays.
+by distance alone, and no layer is set for the relays. The third
+attempt's 32 violations (22 shorts) lie at x 442 to 503 um: 19 at y 225
+to 255 um, by the strip, 10 at y 35 to 65 um, in the vertical channel
+between the lower engines, and 3 elsewhere.

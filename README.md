@@ -116,8 +116,10 @@ own 0.947% included.
 
 The top's revision B on T76 is not built: its plan fits, with two spare
 NAND2 gates standing in for inverters at the APB site, but the route of its
-165 touched nets ended with violations and spares in the way
-(runs/top_respin.rst, T76).
+touched nets ended with 17, 28 and 32 violations in three attempts, most
+in the strip between the east engines and the notch, where the
+collector's relays meet held wiring (runs/top_respin.rst, T76). Revision B
+of the top was last built and checked on T69.
 
 The engine's routed figures in the table below are E27's and B5's. Other
 routed figures (E24 for the spares, T69, T70b and earlier) were measured on
