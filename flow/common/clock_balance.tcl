@@ -366,6 +366,31 @@ proc insert_clock_delay {input_term master prefix index x y} {
   return $index
 }
 
+# a chain of delay cells at INPUT_TERM for NEED ps, chosen by their nominal
+# delays at the slow corner, each the largest that leaves no more than
+# TOLERANCE past what is still needed; returns the next free index and the
+# number of cells
+proc delay_chain {input_term need tolerance delay_cells nominals prefix index} {
+  lassign [$input_term getAvgXY] found x y
+  set cells 0
+  while {$need > $tolerance} {
+    set chosen ""
+    foreach cell $delay_cells nominal $nominals {
+      if {$nominal <= $need + $tolerance} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      break
+    }
+    set index [insert_clock_delay $input_term $chosen $prefix $index $x $y]
+    set need [expr {$need - $nominal}]
+    incr cells
+  }
+  return [list $index $cells]
+}
+
 # delay cells for early groups, on the global route
 #
 # The tree stage balances on placement estimates. Once routed, T75's groups
@@ -390,23 +415,8 @@ proc delay_early_groups {clock tolerance delay_cells nominals} {
     }
     incr early
     set input_term [sta::sta_to_db_pin [get_pins $name]]
-    lassign [$input_term getAvgXY] found x y
-    set need [expr {-$offset}]
-    while {$need > $tolerance} {
-      set chosen ""
-      foreach cell $delay_cells nominal $nominals {
-        if {$nominal <= $need + $tolerance} {
-          set chosen $cell
-          break
-        }
-      }
-      if {$chosen eq ""} {
-        break
-      }
-      set index [insert_clock_delay $input_term $chosen clock_late $index $x $y]
-      set need [expr {$need - $nominal}]
-      incr cells
-    }
+    lassign [delay_chain $input_term [expr {-$offset}] $tolerance $delay_cells $nominals clock_late $index] index added
+    incr cells $added
   }
   utl::info FLW 958 [format "Register clock groups %d around %.1f ps, the earliest %.1f ps off: %d groups earlier than %.0f ps took %d delay cells." \
     [dict size $groups] $target $worst $early $tolerance $cells]

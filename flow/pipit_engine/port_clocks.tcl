@@ -133,25 +133,9 @@ proc delay_early_port_groups {clock corner names width target tolerance delay_ce
       utl::warn FLW 882 "Port register group of $driver has no clock input to delay."
       continue
     }
-    lassign [$input_term getAvgXY] found x y
-    set need [expr {-$target - $offset}]
-    set added 0
-    while {$need > $tolerance} {
-      set chosen ""
-      foreach cell $delay_cells nominal $nominals {
-        if {$nominal <= $need + $tolerance} {
-          set chosen $cell
-          break
-        }
-      }
-      if {$chosen eq ""} {
-        break
-      }
-      set index [insert_clock_delay $input_term $chosen $prefix $index $x $y]
-      set need [expr {$need - $nominal}]
-      incr cells
-      incr added
-    }
+    lassign [delay_chain $input_term [expr {-$target - $offset}] $tolerance $delay_cells $nominals $prefix $index] \
+      index added
+    incr cells $added
     if {$added} {
       incr delayed
     }
