@@ -369,8 +369,11 @@ Throughput
 The input accepts one beat per cycle, one codeword every 150 cycles. An engine
 needs ``150 * (1 + I) + 6`` cycles for a codeword of ``I`` iterations, so
 eight engines keep up while the mean iteration count stays below
-``(8 * 150 - 6) / 150 - 1 = 6.96``, and six below 4.96. The output needs 130
-of every 150 cycles at that rate. Both hold while unloads overlap
+``(8 * 150 - 6) / 150 - 1 = 6.96``, and six below 4.96. These are figures
+for a steady load: a stretch of codewords whose own mean is higher can take
+all 24 credits (18 with six engines) and stall the input, although the mean
+of the whole stream is below the figure. The output needs 130 of every 150
+cycles at that rate. Both hold while unloads overlap
 iterations, because the unloader reads the decision plane through a port of
 its own (section Memories). The testbench's sustained workload, 150
 codewords at 6.67 mean iterations with a flip in every column of every
