@@ -799,6 +799,51 @@ if {$level eq "pipit_engine"} {
     pass "pins: rd_ on the south edge, chains on the south edge or at a channel's head, out_ ending on the notch's west edge, APB, clocks and resets on the west edge within the south channel"
   }
 
+  # out_ pins' access
+  #
+  # Each out_ pin runs at least 1.0 um west from the notch's west edge, and
+  # no supply shape stands on M3 to M5 (via stacks from M2 included) within
+  # 1.5 um of that edge, from 0.54 um under the notch's south edge to 0.54
+  # um above the highest out_ pin. T76's router shorted an output to a rail's
+  # via stack there and left one too close to the notch, under pins of 0.2
+  # um (runs/top_route.rst, T76).
+  set short_pins {}
+  set pins_top $ny0
+  foreach bterm [$block getBTerms] {
+    if {[string match out_* [$bterm getName]]} {
+      lassign [bounds $bterm] x0 y0 x1 y1
+      set pins_top [expr {max($pins_top, $y1)}]
+      if {$x1 - $x0 < 1.0 - 1e-3} {
+        lappend short_pins [$bterm getName]
+      }
+    }
+  }
+  set corridor [list [expr {$nx0 - 1.5}] [expr {$ny0 - 0.54}] $nx0 [expr {$pins_top + 0.54}]]
+  set intruders {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [expr {[$sbox getBlockVia] ne "NULL" ? [$sbox getBlockVia] : [$sbox getTechVia]}]
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$sbox getTechLayer] getName]]
+        }
+        if {[llength [lsearch -all -inline -regexp $layers {^M[345]$}]] && [overlaps [bounds $sbox] $corridor]} {
+          lappend intruders "[$net getName] [join $layers -] at [lmap v [bounds $sbox] {format %.3f $v}]"
+        }
+      }
+    }
+  }
+  if {[llength $short_pins] || [llength $intruders]} {
+    fail "out_ access: [llength $short_pins] out_ pins shorter than 1.0 um (first [lindex $short_pins 0]), [llength $intruders] supply shapes on M3 to M5 within 1.5 um of the notch beside them (first [lindex $intruders 0])"
+  } else {
+    pass "out_ access: every out_ pin 1.0 um or longer, no supply shape on M3 to M5 within 1.5 um of the notch beside them"
+  }
+
   # the top's own chains come first, the last of them on pclk
   set ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
   set own [expr {$ports - 21 * [llength $engines]}]

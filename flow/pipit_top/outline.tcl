@@ -9,6 +9,26 @@ proc notch_box {block} {
   return [list $x $y $width $height]
 }
 
+# The out_ pins run this far west from the notch's west edge (pins.tcl), and
+# no supply shape stands on M3 to M5 within out_corridor of that edge beside
+# them (pdn.tcl).
+set ::out_pin_length 1.0
+set ::out_corridor 1.5
+
+# the box beside the out_ pins kept free of supply shapes on M3 to M5, in
+# um: from a row pitch under the notch's south edge, where the output nets
+# turn north, to a row pitch above the highest out_ pin
+proc out_corridor_box {block} {
+  lassign [notch_box $block] notch_x notch_y
+  set top $notch_y
+  foreach bterm [$block getBTerms] {
+    if {[string match out_* [$bterm getName]]} {
+      set top [expr {max($top, [ord::dbu_to_microns [[$bterm getBBox] yMax]])}]
+    }
+  }
+  return [list [expr {$notch_x - $::out_corridor}] [expr {$notch_y - 0.54}] $notch_x [expr {$top + 0.54}]]
+}
+
 # The upper row east of channel A (engines 3 and 5, back to back) stands
 # 1.728 um west of the lower row, four placement columns of 0.432 um, so
 # that the two upper channels share their 20.196 um as 9.504 um (A) and

@@ -29,3 +29,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells pipit_engine \
   -orient {R0 MY MX} -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
+
+# The out_ pins' corridor (outline.tcl) takes no rail via stack and no M5
+# strap: pdngen builds around obstructions on M3 to M5 over it, which
+# supply_pins.tcl takes away again after pdngen, so that the output nets
+# route there. The rails in it are fed from the next strap pair, 5.4 um
+# west. T76's detailed route ended with out_data[90] shorted to the VDD
+# stack of the strap pair 0.42 to 0.73 um west of the notch.
+source $::env(PIPIT_ROOT)/flow/pipit_top/outline.tcl
+set corridor [lmap value [out_corridor_box [ord::get_db_block]] {ord::microns_to_dbu $value}]
+set ::out_corridor_obstructions {}
+foreach layer {M3 M4 M5} {
+  lappend ::out_corridor_obstructions [odb::dbObstruction_create [ord::get_db_block] \
+    [[[ord::get_db] getTech] findLayer $layer] {*}$corridor]
+}

@@ -11,3 +11,10 @@ foreach net {VDD VSS} {
     }
   }
 }
+
+# the out_ pins' corridor's obstructions served pdngen only (pdn.tcl)
+foreach obstruction $::out_corridor_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+utl::info FLW 889 [format "Out_ corridor (%.3f %.3f %.3f %.3f) um free of supply shapes on M3 to M5." \
+  {*}[out_corridor_box $block]]
