@@ -26,7 +26,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(PIPIT_ROOT)/flow/pipit_top/config.mk WORK_HOM
 .PHONY: engine-synth engine-floorplan engine-place engine-views engine-congestion engine-image
 .PHONY: engine-cts engine-grt engine-route engine-final engine-eco
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-congestion top-cuts top-image top-grt-image
-.PHONY: check-floorplan check-floorplan-cases early early-engine early-top
+.PHONY: check-floorplan check-floorplan-cases clock-detour-cases early early-engine early-top
 
 engine-synth:
 	$(ENGINE_FLOW) synth
@@ -207,6 +207,21 @@ check-floorplan-cases:
 		if LEVEL=$$level RESULTS_DIR=$(PIPIT_ROOT)/build/flow/$$level/results/asap7/$$level/base CHECK_CASE=$$case \
 			$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $$log 2>&1 \
 			|| ! grep -q "floorplan checks failed" $$log; then \
+			echo "$$case: not rejected"; exit 1; \
+		fi; \
+		echo "$$case: rejected"; grep "^FAIL" $$log; \
+	done
+
+# the global route's clock detour check on a global-routed database (the
+# engine's by default), and its spoiled case, which must fail
+CLOCK_DETOUR_DB ?= $(ENGINE_RESULTS)/5_1_grt.odb
+clock-detour-cases:
+	DETOUR_DB=$(CLOCK_DETOUR_DB) $(OPENROAD) -no_init -exit scripts/check_clock_detours.tcl
+	for case in tests/cases/clock_detour_*/case.tcl; do \
+		log=build/$$(basename $$(dirname $$case)).log; \
+		if DETOUR_DB=$(CLOCK_DETOUR_DB) DETOUR_CASE=$$case \
+			$(OPENROAD) -no_init -exit scripts/check_clock_detours.tcl > $$log 2>&1 \
+			|| ! grep -q "^FAIL clock detours" $$log; then \
 			echo "$$case: not rejected"; exit 1; \
 		fi; \
 		echo "$$case: rejected"; grep "^FAIL" $$log; \

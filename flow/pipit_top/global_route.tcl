@@ -112,3 +112,15 @@ proc ::delay_early_groups_once {} {
   estimate_parasitics -global_routing
   report_group_spread clk
 }
+
+# clock nets detoured, as on the engine (flow/pipit_engine/
+# global_route.tcl): the first route is checked and the stage stops on a
+# detoured clock net. The placed trial top T77p's route had none of 1,279.
+source $::env(PIPIT_ROOT)/flow/common/clock_detours.tcl
+if {[info procs ::orfs_repair_design_helper] eq ""} {
+  rename ::repair_design_helper ::orfs_repair_design_helper
+  proc ::repair_design_helper {} {
+    stop_on_clock_detours 1.5 4
+    ::orfs_repair_design_helper
+  }
+}
