@@ -74,6 +74,8 @@ E27   engine sign-off     +23.6   --        +10.3   0         0      --       6,
 E28   engine clock tree   +0.2    0         +8.9    --        --     --       --       engine_route.rst
 E29   engine clock tree   +1.9    0         +5.8    --        --     --       --       engine_route.rst
 E29   engine global route --      --        --      2         --     --       --       engine_route.rst
+E30   engine clock tree   +1.9    0         +5.8    --        --     --       --       engine_route.rst
+E30   engine global route --      --        --      2         --     --       --       engine_route.rst
 C1    engine placed       +115.6  0         -16.5   --        --     37,439   5,788    make ci at 9d64b14
 C2    engine placed       -9.8    -41       -4.1    --        --     36,945   5,693    make ci at e500821
 T1    top    global place --      --        --      --        --     --       --       not written yet
@@ -266,7 +268,9 @@ hold at FF) with the router's count, and the run was stopped there.
 E28's and E29's clock-tree rows are the tree stage's own figures after its
 repair (placement parasitics). E29's global route was stopped after its
 first route and ``repair_design``, with 2 overflow; E28's routed database
-was read for its port registers' clock arrivals only.
+was read for its port registers' clock arrivals only. E30's rows are E29's
+tree stage and first route again; its stage stopped on the clock detour
+check after that route in each of its four attempts.
 
 E24's and B2's rows are sign-off's readings of the engine after its final ECO
 and of revision B on it (setup at SS,

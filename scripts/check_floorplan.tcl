@@ -803,7 +803,7 @@ if {$level eq "pipit_engine"} {
   #
   # Each out_ pin runs at least 1.0 um west from the notch's west edge, and
   # no supply shape stands on M3 to M5 (via stacks from M2 included) within
-  # 1.5 um of that edge, from 0.54 um under the notch's south edge to 0.54
+  # 1.5 um of that edge, from 5.4 um under the notch's south edge to 0.54
   # um above the highest out_ pin. T76's router shorted an output to a rail's
   # via stack there and left one too close to the notch, under pins of 0.2
   # um (runs/top_route.rst, T76).
@@ -818,7 +818,7 @@ if {$level eq "pipit_engine"} {
       }
     }
   }
-  set corridor [list [expr {$nx0 - 1.5}] [expr {$ny0 - 0.54}] $nx0 [expr {$pins_top + 0.54}]]
+  set corridor [list [expr {$nx0 - 1.5}] [expr {$ny0 - 5.4}] $nx0 [expr {$pins_top + 0.54}]]
   set intruders {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {

@@ -16,8 +16,11 @@ set ::out_pin_length 1.0
 set ::out_corridor 1.5
 
 # the box beside the out_ pins kept free of supply shapes on M3 to M5, in
-# um: from a row pitch under the notch's south edge, where the output nets
-# turn north, to a row pitch above the highest out_ pin
+# um: from a strap pitch (5.4 um) under the notch's south edge, round whose
+# corner the output nets turn north, to a row pitch above the highest out_
+# pin. From a row pitch under the edge, the trial top T77p's detailed route
+# still had output nets against the rails' via stacks 0.8 to 4.3 um under it
+# after ten rounds (runs/top_route.rst, T77p).
 proc out_corridor_box {block} {
   lassign [notch_box $block] notch_x notch_y
   set top $notch_y
@@ -26,7 +29,7 @@ proc out_corridor_box {block} {
       set top [expr {max($top, [ord::dbu_to_microns [[$bterm getBBox] yMax]])}]
     }
   }
-  return [list [expr {$notch_x - $::out_corridor}] [expr {$notch_y - 0.54}] $notch_x [expr {$top + 0.54}]]
+  return [list [expr {$notch_x - $::out_corridor}] [expr {$notch_y - 5.4}] $notch_x [expr {$top + 0.54}]]
 }
 
 # The upper row east of channel A (engines 3 and 5, back to back) stands
