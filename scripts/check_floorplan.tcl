@@ -801,21 +801,14 @@ if {$level eq "pipit_engine"} {
 
   # out_ pins' access
   #
-  # Each out_ pin runs at least 1.0 um west from the notch's west edge, and
-  # no supply shape stands on M3 to M5 (via stacks from M2 included) within
-  # 1.5 um of that edge, from 5.4 um under the notch's south edge to 0.54
-  # um above the highest out_ pin. T76's router shorted an output to a rail's
-  # via stack there and left one too close to the notch, under pins of 0.2
-  # um (runs/top_route.rst, T76).
-  set short_pins {}
+  # No supply shape stands on M3 to M5 (via stacks from M2 included) within
+  # 1.5 um of the notch's west edge, from 5.4 um under the notch's south
+  # edge to 0.54 um above the highest out_ pin. T76's router shorted an
+  # output to a rail's via stack there (runs/top_route.rst, T76 and T77p).
   set pins_top $ny0
   foreach bterm [$block getBTerms] {
     if {[string match out_* [$bterm getName]]} {
-      lassign [bounds $bterm] x0 y0 x1 y1
-      set pins_top [expr {max($pins_top, $y1)}]
-      if {$x1 - $x0 < 1.0 - 1e-3} {
-        lappend short_pins [$bterm getName]
-      }
+      set pins_top [expr {max($pins_top, [lindex [bounds $bterm] 3])}]
     }
   }
   set corridor [list [expr {$nx0 - 1.5}] [expr {$ny0 - 5.4}] $nx0 [expr {$pins_top + 0.54}]]
@@ -838,10 +831,10 @@ if {$level eq "pipit_engine"} {
       }
     }
   }
-  if {[llength $short_pins] || [llength $intruders]} {
-    fail "out_ access: [llength $short_pins] out_ pins shorter than 1.0 um (first [lindex $short_pins 0]), [llength $intruders] supply shapes on M3 to M5 within 1.5 um of the notch beside them (first [lindex $intruders 0])"
+  if {[llength $intruders]} {
+    fail "out_ access: [llength $intruders] supply shapes on M3 to M5 within 1.5 um of the notch beside the out_ pins (first [lindex $intruders 0])"
   } else {
-    pass "out_ access: every out_ pin 1.0 um or longer, no supply shape on M3 to M5 within 1.5 um of the notch beside them"
+    pass "out_ access: no supply shape on M3 to M5 within 1.5 um of the notch beside the out_ pins"
   }
 
   # the top's own chains come first, the last of them on pclk

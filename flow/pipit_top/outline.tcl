@@ -9,10 +9,8 @@ proc notch_box {block} {
   return [list $x $y $width $height]
 }
 
-# The out_ pins run this far west from the notch's west edge (pins.tcl), and
-# no supply shape stands on M3 to M5 within out_corridor of that edge beside
-# them (pdn.tcl).
-set ::out_pin_length 1.0
+# No supply shape stands on M3 to M5 within out_corridor of the notch's
+# west edge beside the out_ pins (pdn.tcl).
 set ::out_corridor 1.5
 
 # the box beside the out_ pins kept free of supply shapes on M3 to M5, in

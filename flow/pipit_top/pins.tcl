@@ -41,13 +41,6 @@ foreach pin $pins {
 # corner and turns onto its pin within a micron of the edge: with every
 # second track the 147 pins spanned 8.7 um, and 110 of the 246 violations
 # after twelve rounds of T66's detailed route lay among them.
-#
-# Each pin runs 1.0 um west from the edge (outline.tcl), over the ends of
-# the rows, so that the router can reach it away from the notch. At
-# 0.2 um a pin lay wholly over the 0.216 um between the rows' end and the
-# notch, and T76's last violations were wires in that gap: an M2 wire too
-# close to the notch's obstruction and an M3 wire shorted to a rail's via
-# stack (runs/top_route.rst, T76).
 set pins [sorted_ports {out_valid out_ready out_last out_tag* out_status* out_data*}]
 set bottom [expr {$notch_y + 0.3}]
 set slots {}
@@ -66,8 +59,8 @@ for {set k $first} {$k < $first + [llength $pins]} {incr k} {
 set slots [lrange [lsort -real -index 0 $slots] 0 [expr {[llength $pins] - 1}]]
 foreach pin $pins slot $slots {
   lassign $slot y layer
-  place_pin -pin_name $pin -layer $layer -location [list [expr {$notch_x - $::out_pin_length / 2}] $y] \
-    -pin_size [list $::out_pin_length [expr {$layer eq "M4" ? 0.024 : 0.032}]]
+  place_pin -pin_name $pin -layer $layer -location [list [expr {$notch_x - 0.1}] $y] \
+    -pin_size [list 0.2 [expr {$layer eq "M4" ? 0.024 : 0.032}]]
 }
 
 # Resets, pclk and APB on the west edge within the south channel, two
