@@ -91,10 +91,17 @@ groups to split their long wires, and its tree stage reads -31.2 to +60.0
 ps with none beyond. Its global route ended with 2 overflow and clock nets
 detoured to several times their length, which put the stage2 leaves 146 to
 240 ps late, and was stopped; a probe route of the same tree with no
-overflow read -42.8 to +52.1 ps. The route has no guard against such
-detours yet. The last finished engine layout is E27, recorded at f93ba51;
-the top (T76) and revision B of both levels stand on it, and the current
-flow has not built a routed engine.
+overflow read -42.8 to +52.1 ps. The global route stage of both levels now
+checks the clock nets on its first route and stops if one is detoured
+(`make clock-detour-cases`). E30, the current flow on a new machine, gave
+E29's tree and first route again, and the check found 18 of 740 clock nets
+detoured (up to 725 gcells against 389 allowed). Four ways of routing them
+again inside the global router were tried, and none kept them short while
+the route's two overflowing edges stay congested (runs/engine_route.rst,
+E30), so the current flow stops at the engine's global route. The last
+finished engine layout is E27, recorded at f93ba51; the top (T76) and
+revision B of both levels stand on it, and the current flow has not built
+a routed engine.
 
 Revision B of the engine was rebuilt on E27 (B5, runs/engine_respin.rst):
 89 spare pins through 28 new nets, the 48 touched nets routed with no
@@ -127,6 +134,15 @@ stands in, with each engine's current spread over the V6 arrays on its
 supply pins (runs/own_checks.rst, Static drop with the engines' current
 spread). On T76 it reads 1.439% on VDD and 1.313% on VSS, the engine's
 own 0.947% included.
+
+The top's floorplan now keeps the rails' via stacks and the M5 straps out
+of a corridor 1.5 um wide beside the output pins, from 5.4 um under the
+notch's south edge, where T76 shorted `out_data[90]` to a VDD via stack
+(the floorplan check's `out_ access` item). A trial top on the placed
+engine's views, with the corridor from 0.54 um under the edge (T77p), had
+81 router violations after ten of sixteen rounds, 72 of them round the
+notch's corner where the output nets turn north (runs/top_route.rst,
+T77p); no top has been routed with the corridor as it is now.
 
 The top's revision B on T76 is not built: its plan fits, with two spare
 NAND2 gates standing in for inverters at the APB site, but the route of its
