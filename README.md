@@ -139,10 +139,12 @@ The top's floorplan now keeps the rails' via stacks and the M5 straps out
 of a corridor 1.5 um wide beside the output pins, from 5.4 um under the
 notch's south edge, where T76 shorted `out_data[90]` to a VDD via stack
 (the floorplan check's `out_ access` item). A trial top on the placed
-engine's views, with the corridor from 0.54 um under the edge (T77p), had
-81 router violations after ten of sixteen rounds, 72 of them round the
-notch's corner where the output nets turn north (runs/top_route.rst,
-T77p); no top has been routed with the corridor as it is now.
+engine's views, with the corridor from 0.54 um under the edge (T77p),
+ended its sixteen rounds with 21 router violations: 14 round the notch's
+corner where the output nets turn north, 2 of them against via stacks
+under that corridor, 3 M2 wires too close to the notch's west edge, and 6
+shorts at an engine's edge (runs/top_route.rst, T77p). No top has been
+routed with the corridor as it is now.
 
 The top's revision B on T76 is not built: its plan fits, with two spare
 NAND2 gates standing in for inverters at the APB site, but the route of its
